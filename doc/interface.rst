@@ -161,8 +161,13 @@ reset must be seen by the ring side (three ``ring_clk`` edges), and a ring
 reset by the core side (three ``adc_clk`` edges). The ``adc_clk`` must run
 during a core reset. After ``rst_n`` rises, the core takes part in ring
 accesses from the third ``adc_clk`` edge on. A command strobed in the first
-ring cycle after either reset is carried out normally, and its answer is
+ring cycle after either reset is accepted and carried out once both sides of
+the crossing are idle, at most three ring cycles later, and its answer is
 never the result of an access from before the reset.
+
+The memories keep their contents through both resets. A write that a core
+reset answers with status ``11`` may or may not have been done, so the host
+writes it again.
 
 Register ring
 -------------
@@ -369,7 +374,8 @@ Trigger and windows
 -------------------
 
 The host drives ``laser_trig`` and the ADC buses so that they are stable at
-each rising edge of ``adc_clk``. Let *E* be the edge at which ``laser_trig``
+each rising edge of ``adc_clk``. ``laser_trig`` stays high and low for at least
+two ``adc_clk`` cycles each. Let *E* be the edge at which ``laser_trig``
 is sampled high after it was sampled low. The edge detector resets to the
 high state, so after a core reset the trigger must first be sampled low, and a
 trigger that is already high when the reset ends is not taken.
@@ -494,8 +500,9 @@ BIST ports, all macros at once. On the two-port macros the writes use port B
 and the reads port A. A run takes about 10,300 cycles and destroys the memory
 contents, templates included.
 
-- ``CTRL.bist_start`` starts a run when capture and processing are idle.
-  ``STATUS`` and ``BIST_RESULT`` show busy, done and the fail flags.
+- ``CTRL.bist_start`` starts a run when capture and processing are idle, and
+  is ignored otherwise. ``STATUS`` and ``BIST_RESULT`` show busy, done and the
+  fail flags.
 - A rising edge of ``bist_mode`` starts a run too. While ``bist_mode`` is
   high the host pins show BIST: ``host_valid`` is the done flag,
   ``host_data[8:0]`` the fail flags and ``host_data[15]`` busy, the other bits

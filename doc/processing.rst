@@ -138,7 +138,7 @@ and *G* the ``GATE``.
    first.
 2. For each valid slot in order 0 to 15: the prediction is *P* = *R* + *V*.
    Among measurements not yet taken, the one nearest *P* is chosen, the
-   lower *m* on a tie. If |*z* - *P*| <= *G*, the slot takes it:
+   lower *m* on a tie. If abs(*z* - *P*) <= *G*, the slot takes it:
    with *u* = *z* - *P*, *R* becomes *P* + ((``alpha`` *u*) >>> 8), *V*
    becomes *V* + ((``beta`` *u*) >>> 8) saturated to 16 bits, and *S*
    becomes min(*S* + 1, 15). Otherwise *R* becomes *P* and *S* becomes

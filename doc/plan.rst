@@ -1,0 +1,610 @@
+Bhiwandi-EDM specification
+==========================
+
+Bhiwandi-EDM is the range discriminator of a robotic total station. It sits
+between the instrument's dual-channel 12-bit ADC and its host processor and
+replaces the previous part pin for pin. The chip sums the echo windows of a
+frame's laser shots, picks the eight strongest echoes, fits each of them
+against prism, foil and background templates, tracks up to 16 targets and
+sends one report per frame to the host. The report leaves a fixed number of
+cycles after the frame's last sample, so the telescope servo can predict on a
+constant delay.
+
+The chip is built in IHP SG13G2 and runs at 100 MHz on the ADC's data clock.
+It is laid out flat as one level, ``edm_chip``, which holds the 76-pad ring and
+the core ``edm_core``. About 32,000 cells and nine SRAM macros fit well within
+one run, and a second level would only add views, budgets and flat-timing
+scripts.
+
+What is seen at the pins and through the register ring is specified in the
+Bhiwandi-EDM interface. The board and host side is described in the
+Bhiwandi-EDM integration notes.
+
+Units and pipeline
+------------------
+
+All units run on the core clock except the shift register of the register
+ring. Each SRAM sits behind a wrapper, each register behind one of the
+clock-gate wrappers, and each clock crossing behind a synchronizer wrapper.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - function
+   * - capture
+     - ``edm_capture``
+     - registers both channels at the pads, subtracts each channel's offset,
+       opens a measurement window of 2,048 samples and a reference window of
+       256 samples after their programmed delays, and counts accepted shots
+       into frames of 1 to 4,096
+   * - accumulator
+     - ``edm_accum``
+     - read-modify-write of 32-bit bins in the filling buffer. The first shot
+       of a frame writes instead of adding. The buffers swap at frame end.
+   * - peak search
+     - ``edm_peak``
+     - scans the fitted buffer two bins per cycle, keeps the eight strongest
+       local maxima and interpolates the reference pulse
+   * - correlator
+     - ``edm_corr``, ``edm_corr_lane``
+     - ``LANES`` lanes, each a 16x10 multiply into a 40-bit accumulator,
+       8 candidates x 3 templates x 32 lags, then sub-bin interpolation
+   * - tracker
+     - ``edm_tracker``
+     - 16 hypotheses of range, range rate and score, gated association,
+       alpha-beta update, birth and retirement, history of the last 32 frames
+   * - report
+     - ``edm_report``
+     - assembles the frame report and releases it at the fixed cycle on the
+       16-bit valid stream with the forwarded clock
+   * - register ring
+     - ``edm_ring``, ``edm_regs``
+     - ring shift register and strobe decode on ``ring_clk``, handshake
+       crossing, register file on the core clock
+   * - memory BIST
+     - ``edm_bist``
+     - March C- test of all nine macros through their BIST ports, with one
+       collar register stage beside each macro
+   * - clocks and resets
+     - ``edm_clock_reset``
+     - test clock muxes, shift slot counter, reset synchronizers with test
+       bypass
+
+A frame fills one set of measurement and reference buffers while the previous
+frame is processed from the other set. The peak search hands each candidate's
+bin and peak value to the correlator, which scales the candidate's window by
+the exponent of that peak so that a weak foil echo next to a strong prism
+keeps its resolution.
+
+The correlator lanes work on adjacent lags of one fit (one candidate against
+one template), because the single-port template memory gives one tap per
+cycle. The tap and the waveform sample are broadcast to all lanes each cycle.
+A fit takes ceil(32 / ``LANES``) passes of 64 taps. While one pass runs, the
+leading samples of the next pass are loaded into a second delay line, so the
+passes follow each other without a fill gap. Each pass ends with one idle
+cycle of the template memory, which serves a waiting ring access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - width
+   * - bin
+     - 32 bits, of which 25 are used at 4,096 shots of 13-bit terms
+   * - lane sample
+     - 10 bits signed, the bin scaled by the candidate's exponent, rounded and
+       saturated
+   * - template tap
+     - 16 bits signed
+   * - product
+     - 26 bits
+   * - 64-tap sum
+     - 40-bit accumulator, stored as 32 bits in ``u_corr``
+
+``LANES`` is the sizing parameter, 7 to 12 with a default of 8. The first
+synthesis counts cells, and ``LANES`` is then set to the value that lands
+nearest 32,000 cells. Note that 8, 9 and 10 lanes all need four passes per
+fit and so give the same fit time.
+
+.. include:: processing.rst
+
+Latency budget
+--------------
+
+The report of a frame leaves R = 10,240 cycles after the frame end *F*, which
+is the longest latency allowed. The schedule in section Processing, Frame
+timeline fits inside it as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles after *F*
+     - budget
+     - need at 8 lanes
+   * - accumulator drain and buffer swap
+     - 0 to 16
+     - 16
+     - under 16
+   * - peak and reference search, 2,048 bins at two per cycle
+     - 16 to 1,072
+     - 1,056
+     - 1,024 plus pipeline
+   * - candidate hand-over and first delay line load
+     - 1,072 to 1,088
+     - 16
+     - under 16
+   * - fits
+     - 1,088 to 9,280
+     - 8,192
+     - 6,240
+   * - interpolation, tracker update, history write, report assembly
+     - 9,280 to 10,240
+     - 960
+     - about 400 (estimate)
+
+The fit time is *Nfit* = 24 x ceil(32 / ``LANES``) x 65 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - passes per fit
+     - *Nfit*
+     - fits end
+   * - 7
+     - 5
+     - 7,800
+     - *F* + 8,888
+   * - 8 to 10
+     - 4
+     - 6,240
+     - *F* + 7,328
+   * - 11, 12
+     - 3
+     - 4,680
+     - *F* + 5,768
+
+Each accepted lane count therefore meets the 8,192-cycle fit budget. With a
+delay line that is refilled at each pass, 7 lanes would take 70 cycles per
+pass and 8,400 cycles in all, which is why the second delay line is needed.
+Because R is fixed, extra pipelining cannot buy fit time back, and extra lanes
+only add slack before the release cycle.
+
+A kept frame ends at least R cycles after the previous kept frame (see
+Bhiwandi-EDM interface, section Frames, overruns and latency). Processing of
+one buffer set is therefore finished before that set is filled again, and the
+fitted buffers are never written while they are read.
+
+Capture stays busy from an accepted trigger until the later of its two windows
+has closed, delays included. The shortest trigger period at which no trigger
+is ignored is therefore max(*Dm* + 2,049, *Dr* + 257) cycles, plus one for a
+trigger that is not synchronous to ``adc_clk``. It depends on both delays, and
+with a long reference delay and a short measurement delay the measurement
+window can still be the one that closes last.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - size (um)
+     - use
+   * - ``u_meas_b0_lo``, ``u_meas_b0_hi``, ``u_meas_b1_lo``, ``u_meas_b1_hi``
+     - RM_IHPSG13_2P_1024x32_c2_bm_bist
+     - 685.49 x 385.37
+     - measurement buffers 0 and 1, 2,048 bins each. Even bins are in
+       ``lo`` and odd bins in ``hi``, so two bins can be read per cycle.
+   * - ``u_ref_b0``, ``u_ref_b1``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 702.83 x 136.97
+     - reference buffers 0 and 1, 256 bins each
+   * - ``u_template``
+     - RM_IHPSG13_1P_256x16_c2_bm_bist
+     - 236.8 x 118.78
+     - prism, foil and background templates of 64 taps
+   * - ``u_corr``
+     - RM_IHPSG13_1P_1024x32_c2_bm_bist
+     - 416.64 x 336.46
+     - 768 correlation values of the current frame
+   * - ``u_history``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 784.48 x 118.78
+     - candidate records of the last 32 frames for host readback
+
+The sizes are taken from the macros' LEF views in the PDK. The nine macros
+cover 1.51 mm2.
+
+We tie all ``BM`` and ``BIST_BM`` pins high and the ``DIN`` of each port that
+never writes. Each macro's ``BIST_DIN`` pins share one background net.
+``A_DLY`` and ``B_DLY`` are tied to 1. ``BIST_EN`` changes only while the
+memory enables have been low for a cycle and stay low for a cycle after it.
+
+Two-port macros
+~~~~~~~~~~~~~~~
+
+The measurement and reference buffers are read on port A and written on port
+B. The macro has no conflict handling. A read and a write of one address in
+the same cycle give undefined read data, and no unit may rely on that data.
+The design never makes such a pair:
+
+- The accumulator writes a bin three or four cycles after it reads it, and
+  reads that bin again one shot later, which is at least 2,049 cycles.
+- The buffers swap only after the accumulator pipeline has drained, so the
+  peak search and the correlator never read a bin with a write pending.
+- The ring reads a buffer only while ``CTRL.enable`` is 0 and capture and
+  processing are idle.
+- BIST reads and writes an address in different cycles.
+
+The testbench asserts that no two-port macro sees a read and a write of one
+address in one cycle.
+
+Single-port macros
+~~~~~~~~~~~~~~~~~~
+
+The correlator and the ring both use the template and correlation memories,
+and the report unit and the ring both use the history memory. The
+functional unit always has priority. A ring access to the template or
+correlation memory is served while the correlator is idle, or else in the idle
+cycle at the end of the current pass, so it waits at most one pass. A ring
+access to the history is served in the first cycle that the report unit leaves
+free. Only one ring access is pending at a time.
+
+SRAM timing
+~~~~~~~~~~~
+
+The figures below are read from the kit's Liberty models of the macros at the
+slow corner (1.08 V, 125 C). The clock-to-output is up to 7.5 ns (the two-port
+1024x32). Hold is about 1.0 ns on data and mask pins and 0.85 ns on address
+pins. A register's clock-to-output is about 0.38 ns.
+
+Each SRAM output is captured by a register with no logic in front of it, and
+each SRAM input is driven straight from a register. The macro clock pins
+(functional and BIST) are fed from a separate branch of the clock tree, which
+reaches them 0.5 to 0.8 ns before the registers that feed and capture them.
+The target is 0.8 ns.
+
+The early macro clock helps both sides. The input hold that a register must
+cover shrinks by the offset, and the read path gains it. The input paths lose
+the same time on setup, but they have no logic and keep about 8 ns for
+routing. Clocking the macros late instead would add the offset to the hold of
+several hundred input pins and take it from the read path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - with 10 ns period, 0.3 ns setup and 0.05 ns hold uncertainty
+     - no offset
+     - macros 0.5 ns early
+     - macros 0.8 ns early
+   * - data and mask pins, earliest change after register clock
+     - 1.05 ns
+     - 0.55 ns
+     - 0.25 ns
+   * - address pins, earliest change after register clock
+     - 0.90 ns
+     - 0.40 ns
+     - 0.10 ns
+   * - delay to add per data pin (register gives 0.38 ns)
+     - 0.67 ns
+     - 0.17 ns
+     - none
+   * - delay to add per address pin
+     - 0.52 ns
+     - 0.02 ns
+     - none
+   * - read path slack (7.5 ns clock-to-output)
+     - 1.5 ns
+     - 2.0 ns
+     - 2.3 ns
+   * - input path time left for routing (0.45 ns setup on enables)
+     - 8.9 ns
+     - 8.4 ns
+     - 8.1 ns
+
+At the fast corner the macro hold falls to about 0.40 ns on data and 0.34 ns on
+address pins and the clock-to-output to 2.7 ns. The offset and the register
+delays shrink too, and the routed hold check at both corners decides.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - clocks
+   * - ``adc_clk``
+     - ``adc_clk`` pad
+     - 10 ns
+     - the core in ``func`` and ``bist``
+   * - ``ring_clk``
+     - ``ring_clk`` pad
+     - 50 ns
+     - the ring shift register, asynchronous to the core
+   * - ``host_clk``
+     - generated on the ``host_clk`` output
+     - 10 ns
+     - the host, forwarded with the report data
+   * - ``scan_clk``
+     - ``scan_clk`` pad
+     - 40 ns
+     - all registers in ``shift`` and ``capture``
+
+The SDC clock names are the port names. All clocks have 0.3 ns of setup and
+0.05 ns of hold uncertainty, and timing is checked with 5% OCV. The insertion
+delay of ``adc_clk`` from its pad is at most 3.5 ns, to keep the ADC capture
+window, and the macro branch sits 0.5 to 0.8 ns ahead of the register tree.
+
+``host_clk`` is taken from the same branch as the host output registers and
+leaves through the same pad type as the data, so the pad delays cancel between
+clock and data at the pins.
+
+The crossings between ``adc_clk`` and ``ring_clk``, and the laser trigger, are
+constrained with ``set_max_delay -ignore_clock_latency`` of one core period
+(10 ns) and ``set_false_path -hold``. We do not use clock groups, because they
+would leave the crossings unchecked.
+
+The modes and their pin settings are listed in the Bhiwandi-EDM interface,
+section Modes. In ``test_mode`` a clock mux at the root of each domain selects
+``scan_clk`` and the reset synchronizers are bypassed, so ``rst_n`` and
+``ring_rst_n`` act directly. Each mode has an SDC file in ``constraints/``, and
+the sign-off configuration lists them in the order ``func``, ``shift``,
+``capture``, ``bist``. The port budgets are given in the Bhiwandi-EDM
+integration notes, section Signal timing.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Each is
+asserted asynchronously and released through a two-stage synchronizer in its
+own domain. The effect of each reset alone and together, and the minimum
+lengths, are given in the Bhiwandi-EDM interface, section Resets.
+
+A core reset alone stops capture and processing, empties the report stream
+and clears the tracker, while the ring keeps its state. The host output
+registers are cleared synchronously because ``host_clk`` keeps running, and an
+asynchronous clear could cut a word inside the host's sampling window. While
+the core is in reset no port behind it accepts a transfer.
+
+Ring crossing
+~~~~~~~~~~~~~
+
+A ring access crosses from ``ring_clk`` to ``adc_clk`` through a four-phase
+handshake:
+
+1. At a strobe the ring accepts a command only while the handshake is idle
+   (no access pending and synchronized acknowledge low), and refuses it
+   otherwise. On acceptance it loads the operation, address and data into
+   holding registers, which have no reset, and raises its request once it
+   sees the core out of reset.
+2. The core sees the request through a two-stage synchronizer, reads the
+   holding registers, carries out the access, stores status and read data and
+   raises its acknowledge.
+3. The ring sees the acknowledge, takes the result into the response and
+   lowers the request.
+4. The core sees the request low and lowers the acknowledge.
+
+Both ends return to low after each access, so no handshake state survives a
+reset and no access can be repeated after one.
+
+On a ring reset the request and response are cleared at once. The holding
+registers keep their contents, so a core that has already seen the request
+still reads a whole command. The synchronized ring reset discards an access
+that the core has not started. The ring accepts no new command until its
+synchronized acknowledge is low.
+
+On a core reset the core's acknowledge and its request synchronizer are
+cleared. The core reset reaches the ring through a synchronizer, and
+the ring then ends a raised request with status error and lowers it. After
+its reset the core takes a request only once it has seen the request low, so
+a request left high from before the reset is never carried out.
+
+The ring learns that a core reset has ended up to three ring cycles late. A
+command accepted while the ring still sees the core in reset therefore waits
+up to three ring cycles for the ring to see the core released, and the ring
+then raises its request. If the core is still in reset after that, the
+command ends with status error. The answers that the
+host sees are given in the Bhiwandi-EDM interface, section Resets.
+
+Scan
+----
+
+The chip has full scan with eight chains. While ``test_mode`` is high,
+``scan_in[7:0]`` uses the ``adc_meas[7:0]`` pads and ``scan_out[7:0]`` the
+``host_data[7:0]`` pads.
+
+Each register sits behind an ``edm_clock_gate`` whose ``GROUP`` parameter (0 to
+3) puts it in one of four shift-clock groups. In ``shift`` a two-bit slot
+counter on the root of ``scan_clk`` advances every cycle, and the gates of a
+group pass the clock only in the slot of that group. Each scan-clock edge thus
+clocks one group. The RTL assigns the groups so that each holds 22 to 28% of
+the scan registers, which keeps each edge below the 30% limit. In ``capture``
+the gates follow their functional enables and each register is pulsed once. The
+slot counter is held at 0 while ``scan_en`` is low and is not scanned.
+
+Each chain passes through the groups in the order 3, 2, 1, 0 from ``scan_in``
+to ``scan_out``. Group 0 is clocked first in each round of four edges, so each
+register takes its predecessor's value from the previous round and the chain
+shifts by one place per round.
+
+The chains are stitched by location within each group segment after the first
+global placement, and their lengths are balanced within 5%. Timing analysis
+treats every group as clocked on every edge, so it checks each crossing
+between group segments as a same-edge path, and the skew between gated
+branches appears as shift-mode hold at the fast corner. The flow repairs it
+with buffers, or with a lockup latch where buffers cannot.
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - pads
+     - count
+   * - west
+     - ``adc_clk``, ``adc_meas[11:0]``, ``adc_ref[11:0]``
+     - 25
+   * - east
+     - ``host_clk``, ``host_valid``, ``host_data[15:0]``, three IOVDD, three
+       IOVSS
+     - 24
+   * - north
+     - ``ring_clk``, ``ring_load``, ``ring_din``, ``ring_dout``,
+       ``ring_rst_n``, three VDD, three VSS, one IOVDD, one IOVSS
+     - 13
+   * - south
+     - ``laser_trig``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_clk``,
+       ``bist_mode``, three VDD, three VSS, one IOVDD, one IOVSS
+     - 14
+
+Inputs use ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut30mA``. The output
+pad drives the 10 pF board load in 4.1 ns at the slow corner. That load is
+above the pad's characterized ``max_capacitance`` (2.6 pF at the slow corner)
+but inside its tables (up to 30 pF), so each output pad's outside pin is listed
+in the sign-off configuration with that reason, and the SDC keeps the full
+load in all modes.
+
+Sizes
+~~~~~
+
+The core size follows from the macros and the 52% starting utilization:
+
+- The macros cover 1.51 mm2 (4 x 0.264 + 2 x 0.096 + 0.028 + 0.140 + 0.093).
+- The cells are estimated at 0.6 mm2 for about 32,000 cells.
+- At 52% the core needs (1.51 + 0.6) / 0.52 = 4.06 mm2.
+- A strip of two 1024x32 macros and one 256x32 macro is 2,074 um long, and
+  2,094 um with 10 um between neighbours. We make the core 2.2 mm wide, which
+  leaves 106 um.
+- The core height is then 4.06 / 2.2 = 1.85 mm.
+- The two strips take 2 x 385 um, so the channel between them is 1,074 um
+  high.
+- The west side carries 25 pads of 80 um between two 180 um corners, 2.36 mm
+  in all. The bond pads and seal ring take another 140 um outside the pads on
+  each side, so the die is at least 2.64 mm tall.
+- We keep at least 60 um between the pads and the core for the core power
+  ring. The die is then 2.2 + 2 x (0.06 + 0.18 + 0.14) = 2.96 mm wide. The
+  core needs 1.85 + 0.76 = 2.61 mm of height, so the west pad row sets the
+  height at 2.64 mm and leaves about 77 um for the ring on the north and
+  south.
+
+The outline is set from the first synthesis and frozen at RTL freeze.
+
+Placement
+~~~~~~~~~
+
+- The measurement and reference macros form two strips along the north and
+  south core edges. Buffer 0 is on the north with its pins facing south, and
+  buffer 1 is on the south with its pins facing north. Each strip holds the
+  ``lo`` and ``hi`` measurement macros at the west and the reference macro at
+  the east, 10 um apart. A strip touches its core edge and starts at the west
+  core edge.
+- The 106 um left at the east end of each strip lies between a macro and the
+  core edge and is kept free of cells.
+- The channel carries the data from west to east. Capture sits at the west
+  edge beside the ADC pads, the accumulator and peak search along the
+  measurement pins, and the correlator lanes around ``u_corr`` and
+  ``u_template`` in the east half. ``u_history`` stands against the east core
+  edge in the middle of the channel, and the tracker and report logic sit
+  beside it and the host pads.
+- Each macro has a halo of at least 30 um on its channel side. The gaps
+  between neighbours in a strip are placement blockages, and no cell is placed
+  between a macro and the core edge.
+- Signals route on Metal1 to Metal5 and TopMetal1. The macros block Metal1 to
+  Metal4, so wires from the pads beside a strip cross it on Metal5 or
+  TopMetal1.
+
+After the halos, about 1.85 mm2 of the channel is free for 0.6 mm2 of cells,
+so the channel is filled to about a third and the west to east crossing has
+room.
+
+Power
+-----
+
+Six VDD and six VSS pads supply the core, three of each on the north and south
+edges. The grid is built as follows:
+
+- The core ring is on TopMetal1 and TopMetal2 and is joined to the north and
+  south supply pads.
+- TopMetal1 straps (vertical) carry the current from the north and south
+  sides of the ring across the core. TopMetal2 straps (horizontal) tie them
+  together.
+- Metal1 rails along the standard-cell rows connect straight up to the
+  TopMetal1 straps.
+- Each macro brings its supplies up on Metal4 stripes. Metal5 straps over the
+  macro cross these stripes and connect them to the TopMetal1 straps.
+
+Static IR drop must stay at or below 2% of the supply per rail at 1.25 times
+the peak functional power. Because the drop scales with the current, we hold
+it to 1.6% at the peak itself. The peak is both channels accumulating while a
+fit runs. The sustained workload prints the start and end of an interval in
+which both windows are open during a fit, and the sign-off power window is set
+to that interval, so the drop is computed from the peak and not from an
+average. The same 1.6% applies at shift power with random fill, which a project
+script measures from a shift simulation of the final netlist. The chip is
+flat, so the whole budget belongs to this one level.
+
+Hold buffers
+------------
+
+Hold buffers must stay under 8% of the cell area, which is about 48,000 um2
+at 0.6 mm2 of cells. We budget it as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - where
+     - budget
+     - expected
+   * - SRAM inputs
+     - 3%
+     - about 1% at a 0.5 ns offset, none at 0.8 ns
+   * - scan group crossings
+     - 1%
+     - set by the skew between gated branches
+   * - ADC inputs and the rest
+     - 1%
+     - about 0.3% on the ADC inputs at 3.5 ns insertion
+   * - margin
+     - 3%
+     -
+
+The SRAM figure follows from the table in section SRAM timing. After the ties,
+304 data pins and 276 address pins (functional and BIST) are driven from
+logic. At a 0.5 ns offset each data pin needs one small delay cell (about
+14.5 um2) and each address pin at most one buffer (about 7.3 um2), about
+6,400 um2 in all. With the macros clocked 0.8 ns late instead, each data pin
+would need about 1.5 ns and each address pin 1.3 ns of delay, over 20,000 um2
+and more than the 3% budget.
+
+On the ADC inputs the pad and wire delay is about 0.2 ns, and the capture
+registers see their clock up to 3.5 ns after the pad. Each of the 24 data
+inputs then needs about 3.3 ns of delay cells at the slow corner, about
+2,000 um2 in all.
+
+Verification
+------------
+
+A reference model in SystemVerilog, written from this specification, predicts
+each report, correlation memory entry and history entry. The
+self-checking top-level testbench is written from the specification by someone
+other than the RTL's author and keeps to twelve runs within 40 seconds in all.
+Its runs cover the sustained workload (which prints ``FIGURE fit_cycles N``
+and ``FIGURE report_latency_cycles N`` and fails on any frame whose latency
+differs from R), a moving prism, each reset alone in mid-traffic and at its
+minimum length, ring accesses including one in the first cycle after each
+reset, overruns and window collisions, and BIST.
+
+Project scripts cover a scan flush of each chain, a four-state start-up
+simulation, the shift-mode IR drop, clock insertion, chain balance and group
+share, hold-buffer area and utilization. The Bhiwandi-EDM design review lists
+which run covers each fault found in review.
