@@ -13,11 +13,15 @@
     "rtl/edm_sram_corr.sv",
     "rtl/edm_sram_history.sv",
     "rtl/edm_clock_reset.sv",
+    "rtl/edm_window.sv",
     "rtl/edm_capture.sv",
     "rtl/edm_accum.sv",
     "rtl/edm_frac_div.sv",
     "rtl/edm_peak.sv",
+    "rtl/edm_corr_scale.sv",
+    "rtl/edm_corr_stream.sv",
     "rtl/edm_corr_lane.sv",
+    "rtl/edm_corr_pick.sv",
     "rtl/edm_corr.sv",
     "rtl/edm_tracker.sv",
     "rtl/edm_report.sv",
@@ -29,20 +33,47 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "adc_clk", "period_ns": 10, "target_ns": 10},
-    {"port": "ring_clk", "period_ns": 50, "target_ns": 50},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 40}
+    {
+      "port": "adc_clk",
+      "period_ns": 10,
+      "target_ns": 10
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 50,
+      "target_ns": 50
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 40
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "edm_tb",
-    "files": ["tb/edm_model.sv", "tb/edm_tb.sv"],
+    "files": [
+      "tb/edm_model.sv",
+      "tb/edm_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "tb/edm_model.sv",
@@ -54,7 +85,18 @@
     "RM_IHPSG13_1P_256x64_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_fit_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_fit_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

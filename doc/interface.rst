@@ -438,10 +438,11 @@ A report has 118 words of 16 bits, in this order.
      - bit 15 an overrun was dropped since the previous report; bits 11..8
        candidate count (0 to 8); bits 4..0 track count (0 to 16)
    * - 3
-     - fit start, cycles from *F* to the first fit cycle
+     - fit start, cycles from *F* to the cycle in which the correlator takes
+       the candidates
    * - 4
-     - fit cycles, from the first fit cycle to the last correlation value
-       written
+     - fit cycles, the length of the pass schedule, which starts 24 cycles
+       after the fit start
    * - 5
      - reference position, 1/64 bin, two's complement
    * - 6 to 53

@@ -139,7 +139,7 @@ timeline fits inside it as follows.
    * - fits
      - 1,088 to 9,280
      - 8,192
-     - 6,240
+     - 24 load, 6,240 passes, under 64 drain
    * - interpolation, tracker update, history write, report assembly
      - 9,280 to 10,240
      - 960
@@ -153,19 +153,19 @@ The fit time is *Nfit* = 24 x ceil(32 / ``LANES``) x 65 cycles.
    * - ``LANES``
      - passes per fit
      - *Nfit*
-     - fits end
+     - pass schedule ends
    * - 7
      - 5
      - 7,800
-     - *F* + 8,888
+     - *F* + 8,912
    * - 8 to 10
      - 4
      - 6,240
-     - *F* + 7,328
+     - *F* + 7,352
    * - 11, 12
      - 3
      - 4,680
-     - *F* + 5,768
+     - *F* + 5,792
 
 Each accepted lane count therefore meets the 8,192-cycle fit budget. With a
 delay line that is refilled at each pass, 7 lanes would take 70 cycles per

@@ -19,9 +19,14 @@ Every kept frame is processed on a fixed schedule counted from its end *F*.
    * - *F* + 16
      - peak search starts on the buffers of the frame just ended
    * - *F* + 1,088
-     - first fit cycle (report word 3 holds 1,088)
-   * - *F* + 1,088 + *Nfit*
-     - fits end, *Nfit* = 24 ceil(32 / ``LANES``) 65 (report word 4)
+     - fit start: the correlator takes the candidates and loads the first
+       pass's delay line (report word 3 holds 1,088)
+   * - *F* + 1,112
+     - first tap cycle of the pass schedule
+   * - *F* + 1,112 + *Nfit*
+     - pass schedule ends, *Nfit* = 24 ceil(32 / ``LANES``) 65 (report word 4)
+   * - *F* + 1,112 + *Nfit* + 64
+     - last correlation value written, fit results ready, at the latest
    * - before *F* + R
      - interpolation, tracker update, history write, report assembly
    * - *F* + R

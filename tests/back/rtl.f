@@ -1,0 +1,10 @@
+--timescale 1ns/1ps
++define+FUNCTIONAL
+../../rtl/edm_clock_gate.sv
+../../rtl/edm_sram_history.sv
+../../rtl/edm_tracker.sv
+../../rtl/edm_report.sv
+${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
