@@ -1,0 +1,88 @@
+# TOOLS
+# Synthesis is gatesyn, place and route laypnr (which runs the stock flow
+# scripts and the flow's own hooks), equivalence eqcheck.
+GATESYN := gatesyn
+LAYPNR := /usr/local/bin/laypnr
+EQCHECK := eqcheck
+
+# Thread counts are pinned so that runs repeat.
+TOOL_THREADS := 6
+
+# SYNTHESIS
+# $(call run_synthesis,OUT_DIR)
+define run_synthesis
+	mkdir -p $(1)
+	SYNTH_THREADS=$(TOOL_THREADS) SYNTH_TOP=$(DESIGN_TOP) SYNTH_OUT=$(1) \
+	SYNTH_SOURCES="$(DESIGN_FILES)" SYNTH_SDC=$(FLOW_SDC) SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_LIBS="$(SYNTH_LIB_FILES)" SYNTH_LEFS="$(SYNTH_LEF_FILES)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE_CELLS)" \
+	$(GATESYN) tools/synth.tcl > $(1)/synth.log 2>&1 \
+	  || { grep -E '^(ERROR|Warning)' $(1)/synth.log | head -20; exit 1; }
+	grep -E 'FLOW-040|SDC-00' $(1)/synth.log || true
+endef
+
+# LAYOUT
+# The stock flow's stages run on laypnr with the flow's configuration.
+LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=flow/config.mk WORK_HOME=build/orfs \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TOOL_THREADS)
+
+LAYOUT_RESULTS := build/orfs/results/ihp-sg13g2/edm_chip/base
+LAYOUT_LOGS := build/orfs/logs/ihp-sg13g2/edm_chip/base
+LAYOUT_REPORTS := build/orfs/reports/ihp-sg13g2/edm_chip/base
+
+# A script of plain OpenROAD commands, run by the layout tool.
+# $(call run_layout_script,SCRIPT,LOG)
+define run_layout_script
+	$(LAYPNR) -exit -no_splash -threads $(TOOL_THREADS) $(1) > $(2) 2>&1 \
+	  || { tail -20 $(2); exit 1; }
+endef
+
+# A constraint that names nothing is only a warning when the layout reads the
+# constraints, so the log of that step is searched for it.
+# $(call check_constraint_names,LOG)
+define check_constraint_names
+	! grep -E 'STA-[0-9]+\].*(not found|does nothing)' $(1)
+endef
+
+# EQUIVALENCE
+# The reference is the RTL as gatesyn reads it, the candidate the last netlist
+# of the layout. The check refuses links and inputs in its own folder, so it
+# runs in the real build folder with its inputs one level below. It takes pad
+# cells with pad attributes for boxes, which would stop the mode constants at
+# the pads, so both sides get plain models of the pads in their place.
+# $(call run_eqcheck,NETLIST,WORK_DIR)
+define run_eqcheck
+	rm -rf $(2) && mkdir -p $(2)/in
+	cp $(1) $(2)/in/net.v
+	printf '%s\n' \
+	  'module sg13g2_IOPadIn (input pad, output p2c, inout iovdd, iovss, vdd, vss); assign p2c = pad; endmodule' \
+	  'module sg13g2_IOPadOut30mA (input c2p, output pad, inout iovdd, iovss, vdd, vss); assign pad = c2p; endmodule' \
+	  $(foreach cell,Vdd Vss IOVdd IOVss,'module sg13g2_IOPad$(cell) (inout iovdd, iovss, vdd, vss); endmodule') \
+	  > $(2)/in/pads.v
+	$(GATESYN) ref --top $(DESIGN_TOP) $(foreach lib,$(SYNTH_LIB_FILES),--lib $(lib)) \
+	  --threads $(TOOL_THREADS) -o $(2)/in/ref.v --findings $(2)/in/ref.findings \
+	  $(DESIGN_FILES) > $(2)/ref.log 2>&1 || { tail -20 $(2)/ref.log; exit 1; }
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes', 'in/pads.v']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes', 'in/pads.v']"; \
+	  echo "verilog_design1_top: '$(DESIGN_TOP)'"; \
+	  echo "verilog_design2_top: '$(DESIGN_TOP)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQUIV_LIB_FILES),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [adc_clk, ring_clk, scan_clk]"; \
+	  echo "constants: {scan_en: 0, test_mode: 0}"; \
+	  echo "control_rule: off"; \
+	  echo "hints: ['$(realpath build/synth/stages)']"; \
+	  echo "threads: $(TOOL_THREADS)"; \
+	  echo "budget_wall_s: 1200"; \
+	  echo "report_json: report.json"; \
+	} > $(2)/job.yaml
+	cd $(2) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+	  grep -h 'Verdict' eqcheck.log; exit $$status
+endef
+
+space := $(subst ,, )
+comma := ,
