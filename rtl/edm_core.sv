@@ -1,6 +1,6 @@
 // Core of the range discriminator: clocks, datapath units, register ring and BIST.
 module edm_core #(
-  parameter int LANES = 8
+  parameter int LANES = 9
 ) (
   input  logic        adc_clk,
   input  logic        ring_clk,

@@ -52,3 +52,14 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 [[corner]]
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# PADS
+[[timing.macro_pin]]
+name = ["u_pad_host_clk.u_cell/pad", "u_pad_host_valid.u_cell/pad", "u_pad_host_data_*.u_cell/pad", "u_pad_ring_dout.u_cell/pad"]
+reason = "the 10 pF board load is above the output pad's characterized max_capacitance (2.6 pF at the slow corner) but inside its tables, which reach 30 pF"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "scan flops and chains are added in the layout; the RTL ties the scan outputs low, so both are compared in functional mode"
