@@ -72,7 +72,16 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=track",
+      "+test=edges",
+      "+test=phase",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=reset_sweep +ring_period_ns=50.13",
+      "+test=registers",
+      "+test=triggers",
+      "+test=bist"
     ]
   },
   "spec": "doc/plan.rst",
