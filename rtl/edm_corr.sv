@@ -81,6 +81,7 @@ module edm_corr #(
   logic [11:0] timer;
   logic [6:0]  slot;
   logic [9:0]  pass_count;
+  logic [15:0] fit_count;                 // pass schedule cycles of the frame in progress
   logic [3:0]  read_pass;
   logic [1:0]  read_template;
   logic        fit_start;
@@ -253,6 +254,7 @@ module edm_corr #(
       pass_count    <= '0;
       read_pass     <= '0;
       read_template <= '0;
+      fit_count     <= '0;
       fit_cycles    <= '0;
       fit_done      <= 1'b0;
     end else begin
@@ -270,11 +272,11 @@ module edm_corr #(
               pass_count    <= '0;
               read_pass     <= '0;
               read_template <= '0;
-              fit_cycles    <= '0;
+              fit_count     <= '0;
             end
           end
           RUN: begin
-            fit_cycles <= fit_cycles + 16'd1;
+            fit_count <= fit_count + 16'd1;
             if (slot == 7'd64) begin
               slot       <= '0;
               pass_count <= pass_count + 10'd1;
@@ -285,7 +287,8 @@ module edm_corr #(
                 read_pass <= read_pass + 4'd1;
               end
               if (pass_last) begin
-                state <= DRAIN;
+                state      <= DRAIN;
+                fit_cycles <= fit_count + 16'd1;
               end
             end else begin
               slot <= slot + 7'd1;

@@ -138,7 +138,7 @@ module edm_regs #(
     .gated_clk  (clk_ctrl)
   );
 
-  edm_clock_gate #(.GROUP(GROUP)) u_gate_response (
+  edm_clock_gate #(.GROUP(GROUP), .OPEN_IN_RESET(1'b0)) u_gate_response (
     .clk        (clk),
     .rst_n      (rst_n),
     .enable     (execute | memory_ack),
@@ -296,11 +296,10 @@ module edm_regs #(
   end
 
   // RESPONSE
-  always_ff @(posedge clk_response or negedge rst_n) begin
-    if (!rst_n) begin
-      rsp_error <= 1'b0;
-      rsp_rdata <= '0;
-    end else if (memory_ack) begin
+  // No reset here, so a core reset that drops the acknowledge while the ring
+  // side is still taking the answer leaves it the value that was read.
+  always_ff @(posedge clk_response) begin
+    if (memory_ack) begin
       rsp_error <= 1'b0;
       rsp_rdata <= memory_rdata;
     end else if (reg_window) begin
