@@ -20,8 +20,8 @@ beside this table.
    * - place-1
      - commit 29dce39, 8 lanes
      - global placement
-     - -0.94
-     - -7.45
+     - -1.21
+     - -7.87
      - -0.64 (no tree)
      - not routed
      - not routed
