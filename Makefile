@@ -5,6 +5,7 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 
 include flow/flow.mk
+include sim/sim.mk
 
 SIGNOFF_CONFIG := signoff/edm_chip.toml
 
@@ -14,6 +15,7 @@ help:
 	@echo "make ci          checks of every landing (sign-off groups, flow to placement, equivalence, early sign-off, floorplan)"
 	@echo "make bench       sign-off groups lock, design and bench"
 	@echo "make synth | floorplan | place | picture | eqcheck | early | check-floorplan"
+	@echo "make sim-checks  scan flush, start-up, BIST and 7-lane simulations on the placed netlist"
 
 tools-check:
 	@for tool in signoff python3 tclsh openroad verilator; do \
@@ -27,4 +29,4 @@ function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
 
 # CONTINUOUS INTEGRATION
-ci: function place eqcheck early check-floorplan check-floorplan-bad
+ci: function place eqcheck early check-floorplan check-floorplan-bad sim-checks sim-checks-bad
