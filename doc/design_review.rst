@@ -5,8 +5,10 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and who reported only faults they could show with a
 concrete case. Rows DR-1 to DR-11 come from the review of the first plan, and
 rows SR-1 to SR-5 from a second review of the revised plan. Each fault was
-fixed in the plan or in the specification. A covering run marked planned does
-not exist yet.
+fixed in the plan or in the specification. A bench run is a run of the
+top-level testbench, which the sign-off bench check runs on the RTL. Rows
+marked layout, open are checked on the first routed layout, which has not been
+run yet.
 
 .. list-table::
    :header-rows: 1
@@ -16,7 +18,7 @@ not exist yet.
      - failing case
      - severity
      - fix
-     - covered by
+     - test or run
    * - DR-1
      - At 7 lanes, refilling the delay line at each pass makes a pass 70
        cycles and the fits 8,400 cycles, over the 8,192 that the latency
@@ -25,8 +27,8 @@ not exist yet.
      - The next pass's leading samples are loaded into a second delay line
        during the current pass, so a pass is 65 cycles and 7 lanes take 7,800.
        The peak search is budgeted at 1,056 cycles.
-     - bench run workload, ``FIGURE fit_cycles`` against 8,192, and a
-       synthesis and simulation at ``LANES`` = 7 (planned)
+     - bench run ``+test=workload`` (``FIGURE fit_cycles``, 6,240 against
+       8,192) and ``make lanes7``
    * - DR-2
      - SRAM inputs driven straight from registers need 0.5 to 0.8 ns of delay
        on about 2,350 pins, 9 to 12% of the cell area against the 8% limit.
@@ -34,8 +36,7 @@ not exist yet.
      - Unused ``BM``, ``BIST_BM`` and ``DIN`` pins tied, ``BIST_DIN`` on one
        background net, macros on a separate clock branch, 3% of hold cells
        budgeted at SRAM inputs. The sign of the offset was corrected in SR-1.
-     - hold-buffer area script on every routed run, hold at both corners in
-       all modes (planned)
+     - layout, open
    * - DR-3
      - A template write waits in the core, the host resets the ring and reads
        register Y in the next cycle, and the late acknowledge of the write is
@@ -44,8 +45,9 @@ not exist yet.
      - The ring reset is synchronized into the core and discards a waiting
        access, the first request after it waits until the core side is idle,
        and a template access waits at most one pass.
-     - bench run ring, with a queued template write, a ring reset of minimum
-       length and a read in the first cycle after it (planned)
+     - bench run ``+test=ring_reset``, a template write queued behind a fit, a
+       ring reset of 4 ring cycles and a read strobed as soon as the ring
+       allows
    * - DR-4
      - A 10 pF load is above the ``max_capacitance`` of every output pad
        (0.66, 2.10 and 2.63 pF at the slow corner), so the capacitance and
@@ -54,30 +56,29 @@ not exist yet.
      - ``sg13g2_IOPadOut30mA`` on every output (4.1 ns into 10 pF, tables up
        to 30 pF), outside pins listed with the reason, 10 pF kept in all
        modes.
-     - sign-off electrical check and host port timing at the slow corner
-       (planned)
+     - layout, open (electrical check, host port timing)
    * - DR-5
      - No fixed 10-bit slice of a bin works at both 1 and 4,096 shots, and a
        frame-wide shift leaves a 1% foil echo beside a prism at about 5 LSB.
      - medium
      - Each candidate's window is scaled by the exponent of its peak,
        rounded and saturated, and the exponent is reported.
-     - bench run echoes at 1 and 4,096 shots and with a weak foil beside a
-       prism (planned)
+     - bench run ``+test=edges`` at 1, 4 and 25 shots, with exponents 1 and 8
+       for a foil of 1,000 beside a prism of 100,000. ``+test=long`` (4,096
+       shots) takes 155 s and runs outside sign-off.
    * - DR-6
      - With an asynchronous trigger and a reference pulse taken in whole
        bins, a one-shot frame's range jumps by up to 0.75 m.
      - medium
      - The reference pulse is interpolated to the same fraction as the
        candidates.
-     - bench run echoes with one-shot frames at random trigger phases
-       (planned)
+     - bench run ``+test=phase``, one-shot frames at random trigger phases
    * - DR-7
      - A prism near bin 25 makes the early lags address bins below zero,
        which wrap to the far end of the buffer.
      - medium
      - Bins outside 0 to 2,047 read as zero.
-     - bench run echoes with a close-range and a far-end prism (planned)
+     - bench run ``+test=edges``, prisms at bins 20.3 and 2,030.6
    * - DR-8
      - With a 3,000-cycle delay and triggers every 2,500 cycles, each trigger
        restarts the delay and no window opens. A trigger that is high when the
@@ -85,29 +86,29 @@ not exist yet.
      - medium
      - Capture is busy until its later window closes, triggers inside that
        time are ignored and counted, and the edge detector resets high.
-     - bench run triggers, with a trigger in the delay, one in a window and
-       one held high across a core reset (planned)
+     - bench run ``+test=triggers`` (delay, window, minimum period) and
+       ``+test=core_reset`` (trigger high across the reset)
    * - DR-9
      - An asynchronous clear of the host outputs during a core reset can cut
        a word inside the host's sampling window.
      - medium
      - The host output registers are cleared synchronously.
-     - bench run resets, with a core reset during a report and each sampled
-       word checked (planned)
+     - bench run ``+test=core_reset``, reset in the middle of a report, every
+       sampled word and edge checked
    * - DR-10
      - Both channels accumulate in at most 12.5% of cycles, so 1.6% of drop at
        the workload's average power can exceed 2% at 1.25 times the peak.
      - medium
      - The workload prints an interval with both windows open during a fit,
        and the sign-off power window is set to it.
-     - sign-off power and IR drop in that window (planned)
+     - layout, open (power and IR drop checks)
    * - DR-11
      - The stated 2.2 x 1.9 mm core gives 50.5% utilization and not 52%, and a
        strip with 30 um halos on every side needs 2,194 um.
      - medium
      - Macros 10 um apart with halos on the channel side, core 2.2 mm wide
        and 1.85 mm high from 52%, die at least 2.36 mm tall.
-     - floorplan check script in CI (planned)
+     - ``make check-floorplan``
    * - SR-1
      - With the macros clocked 0.8 ns after their registers, data must hold
        until 1.85 ns after the register edge instead of 1.05 ns, which breaks
@@ -116,8 +117,7 @@ not exist yet.
      - Fixed in the plan. The macros are clocked 0.5 to 0.8 ns before their
        registers, so the data hold need falls to 0.25 ns and the read slack
        rises to 2.3 ns.
-     - hold and setup at the SRAM pins at both corners, hold-buffer area
-       script (planned)
+     - layout, open (hold and setup at the SRAM pins, hold-buffer area)
    * - SR-2
      - A foil peak of 1,000 at bin 300 beside a prism of 100,000 at bin 310.
        The clipped prism scores higher at lag +10 than the foil at lag 0, so
@@ -127,7 +127,9 @@ not exist yet.
      - Fixed in the specification. The best lag is the local maximum nearest
        lag 0, in the RTL and the reference model. Echoes too close to give two
        correlation maxima still merge.
-     - bench run echoes with that pair (planned)
+     - bench run ``+test=edges``. The prism and foil fits stay at lags 0 and
+       +1, but the broad background template takes the class at lag +6 (305.55
+       bins), as the class rule allows, so this stays open.
    * - SR-3
      - Range taken from buffer positions alone. Moving the measurement delay
        from 700 to 800 moves a still prism from 280 to 180 bins, and the
@@ -135,8 +137,9 @@ not exist yet.
      - high
      - Fixed in the specification. Both delays are taken at the frame's first
        shot and added into the range used by the tracker, report and history.
-     - bench run tracking, with a still prism while the delay steps and with
-       unequal delays (planned)
+     - bench run ``+test=track``, a still prism while the measurement delay
+       steps from 700 to 800 with a reference delay of 0 (range 62,720 held,
+       slot 0 scored 2, 3, 4), and ``+test=phase`` with unequal delays
    * - SR-4
      - A ring reset while the core samples a write lets it take mixed command
        bits. After a core reset a toggle handshake leaves the two ends out of
@@ -147,9 +150,10 @@ not exist yet.
        no reset and are loaded only while idle, the four-phase handshake
        returns to idle after either reset, and an interrupted access is
        answered with error.
-     - bench runs ring and resets, with a ring reset during a write, a core
-       reset after an odd number of accesses and a random start state
-       (planned)
+     - bench run ``+test=ring_reset`` (ring resets 0.5 to 150 ns after a write
+       strobe, every register read back), ``+test=core_reset`` (core resets
+       after 3, 6 and 9 accesses), and the sign-off netlist simulation from
+       random start states, open
    * - SR-5
      - With a measurement delay of 0 and a reference delay of 1,000, the
        stated minimum trigger period of 1,256 cycles is too short because the
@@ -158,5 +162,5 @@ not exist yet.
      - medium
      - Fixed in the specification. The minimum period is max(*Dm* + 2,049,
        *Dr* + 257) cycles, one more for an asynchronous trigger.
-     - bench run triggers, with that setting at the minimum period and one
-       cycle below it (planned)
+     - bench run ``+test=triggers``, periods of 2,049 and 2,048 at a reference
+       delay of 1,000, and 2,257 and 2,256 at 2,000

@@ -303,6 +303,8 @@ module edm_tb;
   int          host_word;
   logic [15:0] host_words[REPORT_WORDS];
   int          reports_seen;
+  logic [15:0] pin_words[int];             // every report word the host sampled
+  logic [15:0] pin_report[REPORT_WORDS];
   bit          change_checks;
   int          bist_quiet;
 
@@ -375,6 +377,7 @@ module edm_tb;
     end
     if (host_valid === 1'b1) begin
       if (host_word < REPORT_WORDS) host_words[host_word] = host_data;
+      if (host_word < REPORT_WORDS) pin_words[reports_seen * REPORT_WORDS + host_word] = host_data;
       host_word++;
       if (host_word == REPORT_WORDS) begin
         reports_seen++;
@@ -739,6 +742,74 @@ module edm_tb;
     return -1;
   endfunction
 
+  // REPORTS AT THE PINS
+  // Checks on these words use the scene alone and not the model, so that a
+  // rule that the model shares with the RTL cannot hide a fault.
+  task automatic wait_pin_report(int index);
+    int w;
+    while (reports_seen <= index) @(posedge adc_clk);
+    for (w = 0; w < REPORT_WORDS; w++) pin_report[w] = pin_words[index * REPORT_WORDS + w];
+  endtask
+
+  function automatic bit pin_cand_valid(int c);
+    return pin_report[6 + 6 * c][15];
+  endfunction
+
+  function automatic int pin_cand_class(int c);
+    return int'(pin_report[6 + 6 * c][14:13]);
+  endfunction
+
+  function automatic int pin_cand_exponent(int c);
+    return int'(pin_report[6 + 6 * c][12:8]);
+  endfunction
+
+  function automatic int pin_cand_lag(int c);
+    return int'($signed(pin_report[6 + 6 * c][7:0]));
+  endfunction
+
+  function automatic int pin_cand_bin(int c);
+    return int'(pin_report[7 + 6 * c][10:0]);
+  endfunction
+
+  function automatic int pin_cand_range(int c);
+    return int'({pin_report[10 + 6 * c], pin_report[11 + 6 * c]});
+  endfunction
+
+  // Candidate position in bins, recovered from its range and the reference
+  function automatic real pin_cand_position(int c, int dm, int dr);
+    return real'(pin_cand_range(c) + int'($signed(pin_report[5]))) / 64.0 - real'(dm) + real'(dr);
+  endfunction
+
+  function automatic int pin_find_bin(int bin);
+    int c;
+    for (c = 0; c < CANDIDATES; c++)
+      if (pin_cand_valid(c) && pin_cand_bin(c) == bin) return c;
+    return -1;
+  endfunction
+
+  // Reads a list of addresses and keeps the answers in read_values
+  logic [31:0] read_values[$];
+
+  task automatic ring_read_values(int addrs[$]);
+    int ids[$];
+    int id;
+    int s;
+    int i;
+    logic [47:0] r;
+    foreach (addrs[j]) ids.push_back(ring_post(ring_command(OP_READ, addrs[j], 32'h0)));
+    id = ring_post(48'h0);
+    ids.push_back(id);
+    ring_wait_strobe(id, s);
+    ring_wait_response(s);
+    read_values.delete();
+    for (i = 0; i < addrs.size(); i++) begin
+      r = resp_of_strobe[strobe_of_id[ids[i + 1]]];
+      if (r[47:46] != ST_DONE || int'(r[45:32]) != addrs[i])
+        error($sformatf("read of 0x%04h answered %012h", addrs[i], r));
+      read_values.push_back(r[31:0]);
+    end
+  endtask
+
   // SCENE PRESETS
   function automatic void reference_pulse(int dr, real bin, real amp = 1500.0);
     add_echo(1'b1, real'(dr) + 3.0 + bin, amp, 1.0, 0.0);
@@ -887,6 +958,40 @@ module edm_tb;
       end
       if (f == 10 && fr.words[54] !== 16'h8002) error("track_clear did not restart the tracks");
     end
+
+    // Still prism at bin 300 behind a measurement delay of 700 and a zero
+    // reference delay, then the measurement window moves to 800 (bin 200).
+    // The tracks are cleared first, so the prism takes slot 0. The clear is
+    // written after the last report, since a clear that meets a tracker start
+    // may act on either frame.
+    wait_cycle(fr.f_end + LATENCY_R + 20);
+    ring_write_list('{REG_MEAS_DELAY, REG_REF_DELAY, REG_CTRL}, '{32'd700, 32'd0, 32'h3});
+    clear_scene();
+    reference_pulse(0, 20.0);
+    meas_echo(700, 300.0, 1200.0, 1.2);
+    e0 = cycle + 300;
+    add_shots(e0, 3, spacing);
+    wait_cycle(e0 + 2000);
+    ring_write(REG_MEAS_DELAY, 32'd800);
+    for (f = 0; f < 3; f++) begin
+      wait_report_built(fr);
+      wait_pin_report(12 + f);
+      dm = (f == 0) ? 700 : 800;
+      c = pin_find_bin(1000 - dm);
+      if (c < 0) c = pin_find_bin(999 - dm);
+      if (c < 0) c = pin_find_bin(1001 - dm);
+      if (c < 0) error($sformatf("still prism not found behind a delay of %0d", dm));
+      else begin
+        if (pin_cand_range(c) < 64 * 980 - 16 || pin_cand_range(c) > 64 * 980 + 16)
+          error($sformatf("still prism at range %0d with delay %0d, expected %0d", pin_cand_range(c), dm, 64 * 980));
+        if (f > 0 && (pin_cand_range(c) - last_range > 16 || last_range - pin_cand_range(c) > 16))
+          error($sformatf("range moved from %0d to %0d when the delay went to %0d", last_range, pin_cand_range(c), dm));
+        last_range = pin_cand_range(c);
+      end
+      if (pin_report[54] !== {1'b1, 11'b0, 4'(2 + f)} || pin_report[2][4:0] !== 5'd1)
+        error($sformatf("still prism: slot 0 holds %04h and %0d tracks after frame %0d", pin_report[54],
+                        pin_report[2][4:0], 12 + f));
+    end
     drain_reports();
   endtask
 
@@ -947,6 +1052,95 @@ module edm_tb;
     if (fr.cand_exp[0] < 4) error("large amplitude did not raise the exponent");
     wait_report_built(fr);
     if (fr.ncand != 8) error("lowest threshold did not give eight candidates");
+    drain_reports();
+
+    weak_beside_strong();
+  endtask
+
+  // Local maximum of 32 correlation values nearest lag 0
+  function automatic int nearest_maximum(int values[$]);
+    int d;
+    int best;
+    bit is_max[LAGS];
+    for (d = 0; d < LAGS; d++)
+      is_max[d] = (d == 0 || values[d] > values[d - 1]) && (d == LAGS - 1 || values[d] >= values[d + 1]);
+    best = 99;
+    for (d = 0; d <= 16 && best == 99; d++) begin
+      if (d <= 15 && is_max[16 + d]) best = d;
+      if (d > 0 && is_max[16 - d]) begin
+        if (best == 99 || values[16 - d] >= values[16 + d]) best = -d;
+      end
+    end
+    return best;
+  endfunction
+
+  // Foil echo of 1,000 at bin 300 beside a prism of 100,000 at bin 310, 25
+  // shots without noise. The offset is moved to -2,000 so that one shot can
+  // carry 4,000. The broad background template has no maximum near lag 0 on
+  // the weak echo, and its nearest one, on the clipped flank of the prism,
+  // outscores the foil fit, so the class rule reports the weak echo near bin
+  // 305. Its own bin is therefore checked on the prism and foil fits, and the
+  // report is only held away from the prism.
+  task automatic weak_beside_strong();
+    int foil;
+    int prism;
+    int t;
+    int l;
+    int lag_of[3];
+    int score_of[3];
+    int addrs[$];
+    int values[$];
+    int index;
+    real position;
+    edm_frame fr;
+    meas_base = -2000;
+    meas_noise = 0.0;
+    configure(25, 0, 0, 100);
+    clear_scene();
+    reference_pulse(0, 40.5);
+    meas_echo(0, 300.0, 40.0, 2.8);
+    meas_echo(0, 310.0, 4000.0, 1.2);
+    index = reports_seen;
+    add_shots(cycle + 300, 25, 2049);
+    wait_report_built(fr);
+    wait_pin_report(index);
+
+    foil = pin_find_bin(300);
+    prism = pin_find_bin(310);
+    if (foil < 0 || prism < 0) error("weak echo beside the prism: bins 300 and 310 are not both candidates");
+    else begin
+      if (pin_cand_class(prism) != 0 || pin_cand_lag(prism) < -1 || pin_cand_lag(prism) > 1)
+        error($sformatf("prism at bin 310 reported as class %0d lag %0d", pin_cand_class(prism), pin_cand_lag(prism)));
+      if (pin_cand_exponent(foil) != 1 || pin_cand_exponent(prism) != 8)
+        error($sformatf("exponents %0d and %0d for peaks of 1,000 and 100,000", pin_cand_exponent(foil),
+                        pin_cand_exponent(prism)));
+      position = pin_cand_position(foil, 0, 0);
+      $display("weak echo beside the prism: class %0d, lag %0d, position %0.2f bins", pin_cand_class(foil),
+               pin_cand_lag(foil), position);
+      if (magnitude(position - 310.0) <= 1.0) error("weak echo at bin 300 reported at the prism");
+
+      // Each template's own best lag, from the correlation memory
+      for (t = 0; t < 3; t++) begin
+        addrs.delete();
+        for (l = 0; l < LAGS; l++) addrs.push_back(CORR_BASE + 32 * (3 * foil + t) + l);
+        ring_read_values(addrs);
+        values.delete();
+        foreach (read_values[j]) values.push_back(int'(read_values[j]));
+        lag_of[t] = nearest_maximum(values);
+        score_of[t] = values[lag_of[t] + 16];
+        $display("weak echo, template %0d: best lag %0d, score %0d", t, lag_of[t], score_of[t]);
+      end
+      if (lag_of[0] < -1 || lag_of[0] > 1 || lag_of[1] < -1 || lag_of[1] > 1)
+        error($sformatf("weak echo: prism and foil fits at lags %0d and %0d, not at its own bin", lag_of[0], lag_of[1]));
+      t = 0;
+      if (score_of[1] > score_of[t]) t = 1;
+      if (score_of[2] > score_of[t]) t = 2;
+      if (pin_cand_class(foil) != t || pin_cand_lag(foil) != lag_of[t])
+        error("weak echo: reported class and lag are not the best template's");
+    end
+
+    meas_base = 37;
+    meas_noise = 3.0;
     drain_reports();
   endtask
 
@@ -1025,6 +1219,28 @@ module edm_tb;
     ring_flush();
   endtask
 
+  // Core reset after an odd and after an even number of finished accesses
+  // since both resets (the two reads of start-up count). A repeated write
+  // would put back the value that the reset cleared.
+  task automatic resets_after_accesses();
+    ring_write(REG_GATE, 32'h0123);
+    core_reset_pulse(200.0);
+    ring_read_values('{REG_GATE});
+    if (read_values[0] != 32'd640) error($sformatf("GATE reads %08h after a core reset that followed 3 accesses", read_values[0]));
+
+    ring_write_list('{REG_THRESHOLD, REG_GATE}, '{32'd77, 32'h0321});
+    core_reset_pulse(200.0);
+    ring_read_values('{REG_THRESHOLD, REG_GATE});
+    if (read_values[0] != 32'd1 || read_values[1] != 32'd640)
+      error($sformatf("THRESHOLD and GATE read %08h and %08h after a core reset that followed 6 accesses",
+                      read_values[0], read_values[1]));
+
+    ring_write(REG_GAINS, 32'h1111);
+    core_reset_pulse(200.0);
+    ring_read_values('{REG_GAINS});
+    if (read_values[0] != 32'h2080) error($sformatf("GAINS reads %08h after a core reset that followed 9 accesses", read_values[0]));
+  endtask
+
   task automatic test_core_reset();
     longint e;
     longint f_end;
@@ -1033,6 +1249,7 @@ module edm_tb;
     int dr;
     dm = 100;
     dr = 50;
+    resets_after_accesses();
     load_templates();
     reconfigure_after_reset(2, dm, dr);
     clear_scene();
@@ -1154,23 +1371,90 @@ module edm_tb;
     ring_read(TEMPLATE_BASE + 200, d, st);
     if (st != ST_DONE || d[15:0] == 16'h1234) error("template write survived the ring reset");
 
-    // Reset at every cycle of a ring transfer, through its strobe and the
-    // cycles in which the access is pending
+    // Reset at every cycle of a ring transfer up to its strobe
     drain_reports();
     set_enable(1'b0);
-    for (i = 0; i < 60; i++) begin
-      int policy;
+    for (i = 0; i < 48; i++) begin
       k = ring_cycle + 4;
       void'(ring_post(ring_command(OP_WRITE, REG_GATE, 32'(1000 + i)), 48, 0, k + 48));
       void'(ring_post(48'h0));
       while (ring_cycle < k + i) @(posedge ring_clk);
       @(negedge ring_clk);
       #(ring_period_ns * 0.5 * random_unit());
-      policy = (i < 48) ? 0 : 2;
-      ring_reset_pulse(policy, 4.0 * ring_period_ns);
+      ring_reset_pulse(0, 4.0 * ring_period_ns);
       void'(ring_post(ring_command(OP_READ, REG_GATE, 32'h0), 48, 3));
       ring_flush();
     end
+
+    ring_reset_during_write();
+  endtask
+
+  // Ring reset while the core carries out a write, in 0.75 ns steps over the
+  // first three core cycles after the strobe and in 15 ns steps up to three
+  // ring cycles after it. Writes go to GATE and MEAS_OFFSET in turn, each
+  // with the complement of the value held, and follow a read of the other
+  // address with ones in its data field. A command taken half from the old
+  // holding contents and half from the new then lands on another register or
+  // leaves bits of neither value.
+  task automatic ring_reset_during_write();
+    int addrs[$];
+    logic [31:0] first_values[$];
+    logic [31:0] held[2];
+    logic [31:0] mask[2];
+    logic [31:0] value;
+    int target[2];
+    int i;
+    int w;
+    int id;
+    int s;
+    longint k;
+    realtime hit;
+    realtime first_kept;
+    int kept;
+    logic [47:0] r;
+    kept = 0;
+    first_kept = 0;
+    target = '{REG_GATE, REG_MEAS_OFFSET};
+    mask = '{32'h0000_FFFF, 32'h0000_0FFF};
+    for (i = 0; i <= REG_FIT_CYCLES; i++) addrs.push_back(i);
+    ring_read_values(addrs);
+    first_values = read_values;
+    held[0] = first_values[REG_GATE];
+    held[1] = first_values[REG_MEAS_OFFSET];
+
+    for (i = 0; i < 48; i++) begin
+      w = i % 2;
+      void'(ring_post(ring_command(OP_READ, target[1 - w], 32'hFFFF_FFFF)));
+      ring_flush();
+      k = ring_cycle + 4;
+      void'(ring_post(ring_command(OP_WRITE, target[w], ~held[w] & mask[w]), 48, 0, k + 48));
+      hit = ring_edge_time(k + 48) + ((i < 40) ? 0.5 + 0.75 * real'(i) : 30.5 + 15.0 * real'(i - 39));
+      #(hit - $realtime);
+      ring_reset_pulse(2, 4.0 * ring_period_ns);
+      void'(ring_post(ring_command(OP_READ, target[w], 32'h0), 48, 3));
+      id = ring_post(48'h0);
+      ring_wait_strobe(id, s);
+      ring_wait_response(s);
+      r = resp_of_strobe[s];
+      value = r[31:0];
+      if (r[47:46] != ST_DONE || int'(r[45:32]) != target[w])
+        error($sformatf("read after a ring reset %0.3f ns after a write strobe answered %012h", hit - ring_edge_time(k + 48), r));
+      else if (value != held[w] && value != (~held[w] & mask[w]))
+        error($sformatf("ring reset %0.3f ns after a write strobe left 0x%04h at %08h, written %08h over %08h",
+                        hit - ring_edge_time(k + 48), target[w], value, ~held[w] & mask[w], held[w]));
+      if (value != held[w]) begin
+        kept++;
+        if (kept == 1) first_kept = hit - ring_edge_time(k + 48);
+      end
+      held[w] = value;
+    end
+    $display("ring reset during a write: %0d of 48 writes kept, the first at %0.3f ns after its strobe", kept, first_kept);
+
+    // No other register moved
+    ring_read_values(addrs);
+    foreach (addrs[a])
+      if (a != REG_GATE && a != REG_MEAS_OFFSET && read_values[a] != first_values[a])
+        error($sformatf("register 0x%04h went from %08h to %08h during the ring resets", a, first_values[a], read_values[a]));
   endtask
 
   // RESET SWEEP AND BOTH RESETS
@@ -1473,6 +1757,58 @@ module edm_tb;
     ring_read_list('{REG_STATUS, REG_SHOTS});
     set_enable(1'b0);
     ring_read_list('{REG_STATUS, REG_FRAMES, REG_TRIG_IGNORED, REG_OVERRUNS});
+
+    longer_reference_delay();
+  endtask
+
+  // With Dm = 0 the measurement window closes last even behind a reference
+  // delay of 1,000, so the shortest period is 2,049. At a reference delay of
+  // 2,000 it is 2,257. In each frame one trigger comes a cycle early.
+  task automatic longer_reference_delay();
+    longint e;
+    longint u;
+    logic [31:0] first_values[$];
+    edm_frame fr;
+    drain_reports();
+    configure(4, 0, 1000, 30);
+    ring_write(REG_TRIG_IGNORED, 32'h0);
+    set_enable(1'b1);
+    clear_scene();
+    reference_pulse(1000, 60.5);
+    meas_echo(0, 700.2, 900.0, 1.2);
+    ring_read_values('{REG_FRAMES, REG_OVERRUNS});
+    first_values = read_values;
+
+    e = cycle + 300;
+    add_shots(e, 3, 2049);
+    add_trigger(e + 2 * 2049 + 2048);
+    add_trigger(e + 3 * 2049 + 2048);
+    wait_cycle(e + 2500);
+    ring_write_list('{REG_SHOTS, REG_REF_DELAY}, '{32'd4, 32'd2000});
+    wait_cycle(e + 10600);
+    ring_read_values('{REG_TRIG_IGNORED});
+    if (read_values[0] != 32'd1)
+      error($sformatf("reference delay 1,000: %0d triggers ignored at a 2,049-cycle period, expected 1", read_values[0]));
+
+    u = e + 12000;
+    clear_scene();
+    reference_pulse(2000, 60.5);
+    meas_echo(0, 700.2, 900.0, 1.2);
+    add_shots(u, 3, 2257);
+    add_trigger(u + 2 * 2257 + 2256);
+    add_trigger(u + 3 * 2257 + 2256);
+    wait_cycle(u + 11400);
+    ring_read_values('{REG_TRIG_IGNORED});
+    if (read_values[0] != 32'd2)
+      error($sformatf("reference delay 2,000: %0d triggers ignored in all, expected 2", read_values[0]));
+    wait_report_built(fr);
+    wait_report_built(fr);
+    drain_reports();
+    ring_read_values('{REG_FRAMES, REG_OVERRUNS, REG_STATUS});
+    if (read_values[0] != first_values[0] + 2 || read_values[1] != first_values[1] || read_values[2][1:0] != 2'b00)
+      error($sformatf("longer reference delay: FRAMES %0d, OVERRUNS %0d and STATUS %08h after two frames",
+                      read_values[0], read_values[1], read_values[2]));
+    set_enable(1'b0);
   endtask
 
   // MEMORY BIST
