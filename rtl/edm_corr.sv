@@ -360,11 +360,18 @@ module edm_corr #(
   end
 
   // The exponent of each candidate is reported as soon as its fits begin.
+  // Result fields are written at constant offsets, one candidate per branch. A
+  // variable offset on the left side is elaborated into a select with a negative
+  // start, which the simulator reads as if it started at bit 0.
   always_ff @(posedge clk_result or negedge rst_n) begin
     if (!rst_n) begin
       res_exp <= '0;
     end else if (fit_start || (iter_advance && iter_next_candidate && (iter_candidate != 3'd7))) begin
-      res_exp[next_candidate*5 +: 5] <= next_exponent;
+      for (int c = 0; c < 8; c++) begin
+        if (next_candidate == 3'(c)) begin
+          res_exp[c*5 +: 5] <= next_exponent;
+        end
+      end
     end
   end
 
@@ -702,11 +709,15 @@ module edm_corr #(
       res_frac  <= '0;
       res_score <= '0;
     end else if (result_write) begin
-      res_valid[pick_candidate]           <= cand_valid[pick_candidate];
-      res_class[pick_candidate*2 +: 2]    <= cand_valid[pick_candidate] ? pick_class : 2'd0;
-      res_lag[pick_candidate*6 +: 6]      <= cand_valid[pick_candidate] ? pick_lag : 6'sd0;
-      res_frac[pick_candidate*7 +: 7]     <= cand_valid[pick_candidate] ? frac : 7'd0;
-      res_score[pick_candidate*32 +: 32]  <= cand_valid[pick_candidate] ? pick_score : 32'sd0;
+      for (int c = 0; c < 8; c++) begin
+        if (pick_candidate == 3'(c)) begin
+          res_valid[c]          <= cand_valid[c];
+          res_class[c*2 +: 2]   <= cand_valid[c] ? pick_class : 2'd0;
+          res_lag[c*6 +: 6]     <= cand_valid[c] ? pick_lag : 6'sd0;
+          res_frac[c*7 +: 7]    <= cand_valid[c] ? frac : 7'd0;
+          res_score[c*32 +: 32] <= cand_valid[c] ? pick_score : 32'sd0;
+        end
+      end
     end
   end
 
