@@ -125,11 +125,13 @@ run yet.
        lost.
      - high
      - Fixed in the specification. The best lag is the local maximum nearest
-       lag 0, in the RTL and the reference model. Echoes too close to give two
-       correlation maxima still merge.
-     - bench run ``+test=edges``. The prism and foil fits stay at lags 0 and
-       +1, but the broad background template takes the class at lag +6 (305.55
-       bins), as the class rule allows, so this stays open.
+       lag 0, and only templates whose best lag lies within two bins of the
+       candidate compete for the class, so a broad background template that
+       peaks in the strong echo no longer moves the weak one. Echoes too close
+       to give two correlation maxima still merge.
+     - bench run ``+test=edges`` (weak echo reported as foil at 300.72 bins,
+       the background's best lag is +6), correlator unit test frame
+       ``class``.
    * - SR-3
      - Range taken from buffer positions alone. Moving the measurement delay
        from 700 to 800 moves a still prism from 280 to 180 bins, and the

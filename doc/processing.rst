@@ -104,8 +104,14 @@ negative lag. Choosing the nearest maximum, and not the largest, keeps a weak
 echo beside a strong one at its own bin. The score of template *t* is
 *C*\ (*b*\ :sub:`t`).
 
-The candidate's class is the template with the highest score, the lower *t* on
-a tie. Its best lag *b* and score are those of that template.
+A template is eligible when its best lag lies within two bins of the
+candidate, -2 <= *b*\ :sub:`t` <= 2. The candidate's class is the eligible
+template with the highest score, the lower *t* on a tie. When no template is
+eligible, every template competes in the same way. Its best lag *b* and score
+are those of that template. Scores of templates whose maxima lie at different
+places are not compared, because a broad template beside a strong echo scores
+highest where it reaches into that echo and would move a weak candidate
+there.
 
 Interpolation
 ~~~~~~~~~~~~~

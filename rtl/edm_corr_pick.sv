@@ -64,6 +64,8 @@ module edm_corr_pick #(
   logic [1:0]         class_template;
   logic [4:0]         class_index;
   logic signed [31:0] class_value;
+  logic               class_eligible;
+  logic               template_eligible;
 
   // CLOCK GATES
   edm_clock_gate #(.GROUP(GROUP)) u_gate_ctrl (
@@ -208,17 +210,24 @@ module edm_corr_pick #(
   end
 
   // CLASS
-  assign class_take = (template_count == 2'd0) | (template_value > class_value);
+  // A template whose best lag is within two bins of the candidate beats one
+  // whose maximum lies further out, whatever their scores.
+  assign template_eligible = (template_index >= 5'd14) & (template_index <= 5'd18);
+  assign class_take = (template_count == 2'd0)
+                    | (template_eligible & ~class_eligible)
+                    | ((template_eligible == class_eligible) & (template_value > class_value));
 
   always_ff @(posedge clk_class or negedge rst_n) begin
     if (!rst_n) begin
       class_template <= '0;
       class_index    <= '0;
       class_value    <= '0;
+      class_eligible <= 1'b0;
     end else if (class_take) begin
       class_template <= template_count;
       class_index    <= template_index;
       class_value    <= template_value;
+      class_eligible <= template_eligible;
     end
   end
 

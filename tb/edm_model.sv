@@ -175,6 +175,8 @@ package edm_model_pkg;
       int best_t;
       int lag_of[3];
       int score_of[3];
+      bit eligible[3];
+      bit any_eligible;
       longint acc;
       bit left_ok;
       bit right_ok;
@@ -220,9 +222,16 @@ package edm_model_pkg;
           score_of[t] = corr[32 * (3 * c + t) + best + 16];
         end
 
-        best_t = 0;
-        for (t = 1; t < 3; t++)
-          if (score_of[t] > score_of[best_t]) best_t = t;
+        // Class among eligible templates
+        any_eligible = 0;
+        for (t = 0; t < 3; t++) begin
+          eligible[t] = (lag_of[t] >= -2) && (lag_of[t] <= 2);
+          any_eligible |= eligible[t];
+        end
+        best_t = -1;
+        for (t = 0; t < 3; t++)
+          if (eligible[t] || !any_eligible)
+            if (best_t < 0 || score_of[t] > score_of[best_t]) best_t = t;
         cand_class[c] = best_t;
         cand_lag[c] = lag_of[best_t];
         cand_score[c] = score_of[best_t];

@@ -1074,13 +1074,26 @@ module edm_tb;
     return best;
   endfunction
 
+  // Class rule on one candidate's fits
+  function automatic int pick_class(int lag_of[3], int score_of[3]);
+    int t;
+    int best_t;
+    bit any_eligible;
+    any_eligible = 0;
+    for (t = 0; t < 3; t++) any_eligible |= (lag_of[t] >= -2 && lag_of[t] <= 2);
+    best_t = -1;
+    for (t = 0; t < 3; t++)
+      if (!any_eligible || (lag_of[t] >= -2 && lag_of[t] <= 2))
+        if (best_t < 0 || score_of[t] > score_of[best_t]) best_t = t;
+    return best_t;
+  endfunction
+
   // Foil echo of 1,000 at bin 300 beside a prism of 100,000 at bin 310, 25
   // shots without noise. The offset is moved to -2,000 so that one shot can
-  // carry 4,000. The broad background template has no maximum near lag 0 on
-  // the weak echo, and its nearest one, on the clipped flank of the prism,
-  // outscores the foil fit, so the class rule reports the weak echo near bin
-  // 305. Its own bin is therefore checked on the prism and foil fits, and the
-  // report is only held away from the prism.
+  // carry 4,000. On the weak echo the broad background template has its
+  // nearest maximum several bins out, on the flank of the prism, with the
+  // highest score of the three. The class must still come from the prism or
+  // foil fit, which peak at the echo's own bin.
   task automatic weak_beside_strong();
     int foil;
     int prism;
@@ -1117,7 +1130,10 @@ module edm_tb;
       position = pin_cand_position(foil, 0, 0);
       $display("weak echo beside the prism: class %0d, lag %0d, position %0.2f bins", pin_cand_class(foil),
                pin_cand_lag(foil), position);
-      if (magnitude(position - 310.0) <= 1.0) error("weak echo at bin 300 reported at the prism");
+      if (magnitude(position - 300.0) > 1.0)
+        error($sformatf("weak echo at bin 300 reported at %0.2f bins", position));
+      if (pin_cand_class(foil) > 1)
+        error($sformatf("weak echo at bin 300 reported as class %0d, not prism or foil", pin_cand_class(foil)));
 
       // Each template's own best lag, from the correlation memory
       for (t = 0; t < 3; t++) begin
@@ -1132,11 +1148,17 @@ module edm_tb;
       end
       if (lag_of[0] < -1 || lag_of[0] > 1 || lag_of[1] < -1 || lag_of[1] > 1)
         error($sformatf("weak echo: prism and foil fits at lags %0d and %0d, not at its own bin", lag_of[0], lag_of[1]));
-      t = 0;
-      if (score_of[1] > score_of[t]) t = 1;
-      if (score_of[2] > score_of[t]) t = 2;
+
+      // The scene is only a test of the class rule while the background
+      // maximum lies out of reach and outscores both near fits.
+      if ((lag_of[2] >= -2 && lag_of[2] <= 2) || score_of[2] <= score_of[0] || score_of[2] <= score_of[1])
+        error($sformatf("weak echo: background fit at lag %0d with score %0d no longer tests the class rule",
+                        lag_of[2], score_of[2]));
+
+      t = pick_class(lag_of, score_of);
       if (pin_cand_class(foil) != t || pin_cand_lag(foil) != lag_of[t])
-        error("weak echo: reported class and lag are not the best template's");
+        error($sformatf("weak echo: reported class %0d lag %0d, expected class %0d lag %0d", pin_cand_class(foil),
+                        pin_cand_lag(foil), t, lag_of[t]));
     end
 
     meas_base = 37;

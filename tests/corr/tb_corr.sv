@@ -88,6 +88,9 @@ module tb_corr;
   int                 cand_p [8];
   logic signed [31:0] cand_v [8];
   logic               cand_ok [8];
+  logic               directed = 1'b0;     // frame has expected classes
+  int                 directed_class [8];
+  int                 directed_lag [8];
 
   int errors = 0;
   int checks = 0;
@@ -199,6 +202,23 @@ module tb_corr;
       end
     end
     return best;
+  endfunction
+
+  // Class among eligible templates
+  function automatic int class_of(input int c, input int b [3]);
+    logic any_eligible;
+    int   pick;
+    any_eligible = 1'b0;
+    for (int t = 0; t < 3; t++) begin
+      if (b[t] >= -2 && b[t] <= 2) any_eligible = 1'b1;
+    end
+    pick = -1;
+    for (int t = 0; t < 3; t++) begin
+      if (!any_eligible || (b[t] >= -2 && b[t] <= 2)) begin
+        if (pick < 0 || expect_value[c][t][b[t]+16] > expect_value[c][pick][b[pick]+16]) pick = t;
+      end
+    end
+    return pick;
   endfunction
 
   function automatic int fraction(input longint y_minus, input longint y_zero, input longint y_plus);
@@ -350,10 +370,7 @@ module tb_corr;
       int frac;
       longint score;
       for (int t = 0; t < 3; t++) b[t] = best_lag(c, t);
-      class_t = 0;
-      for (int t = 1; t < 3; t++) begin
-        if (expect_value[c][t][b[t]+16] > expect_value[c][class_t][b[class_t]+16]) class_t = t;
-      end
+      class_t = class_of(c, b);
       lag   = b[class_t];
       score = expect_value[c][class_t][lag+16];
       if (lag == -16 || lag == 15) frac = 0;
@@ -367,6 +384,14 @@ module tb_corr;
       if ($test$plusargs("verbose")) begin
         $display("%s: candidate %0d bin %0d class %0d lags %0d %0d %0d frac %0d score %0d", name, c,
                  cand_p[c], class_t, b[0], b[1], b[2], frac, score);
+      end
+      if (directed && cand_ok[c]) begin
+        checks++;
+        if (class_t != directed_class[c] || lag != directed_lag[c]) begin
+          $error("%s: candidate %0d reference gives class %0d lag %0d, the case expects class %0d lag %0d",
+                 name, c, class_t, lag, directed_class[c], directed_lag[c]);
+          errors++;
+        end
       end
       checks++;
       if (res_valid[c] !== cand_ok[c]
@@ -465,6 +490,60 @@ module tb_corr;
     cand_ok = '{1, 1, 1, 1, 1, 1, 1, 1};
   endtask
 
+  // Delta templates put each template's maximum at a fixed offset from an
+  // echo: prism at the echo, foil one bin later and background six bins
+  // later, with scores of 2, 3 and 5 times the echo. Each candidate places
+  // its echo so that the eligible set differs.
+  task automatic class_frame();
+    clear_bins();
+    for (int a = 0; a < 192; a++) taps[a] = 0;
+    taps[31]       = 2;
+    taps[64 + 30]  = 3;
+    taps[128 + 25] = 5;
+    cand_p  = '{300, 500, 700, 900, 1100, 1300, 1500, 1700};
+    cand_v  = '{400, 300, 400, 400, 400, 400, 400, 0};
+    cand_ok = '{1, 1, 1, 1, 1, 1, 1, 0};
+
+    // Echo on the candidate: background at +6 outscores foil at +1
+    for (int k = -3; k <= 3; k++) bin_value[300 + k] = 400 - 100 * (k < 0 ? -k : k);
+    directed_class[0] = 1;
+    directed_lag[0]   = 1;
+
+    // Prism at +1 and foil at -1 tie at 600, background at +4 is out of reach
+    bin_value[501] = 300;
+    bin_value[498] = 200;
+    directed_class[1] = 0;
+    directed_lag[1]   = 1;
+
+    // Echo three bins early: only the foil, at -2, is eligible
+    bin_value[697] = 400;
+    directed_class[2] = 1;
+    directed_lag[2]   = -2;
+
+    // Echo two bins late: only the prism, at +2, is eligible
+    bin_value[902] = 400;
+    directed_class[3] = 0;
+    directed_lag[3]   = 2;
+
+    // Echo three bins late: none is eligible and the background wins at +9
+    bin_value[1103] = 400;
+    directed_class[4] = 2;
+    directed_lag[4]   = 9;
+
+    // None eligible: foil at +4 outscores prism at +3 and background at -3
+    bin_value[1303] = 400;
+    bin_value[1291] = 100;
+    directed_class[5] = 1;
+    directed_lag[5]   = 4;
+
+    // Echo twelve bins early: none is eligible and the background wins at -6
+    bin_value[1488] = 400;
+    directed_class[6] = 2;
+    directed_lag[6]   = -6;
+
+    directed = 1'b1;
+  endtask
+
   task automatic scale_frame();
     for (int a = 0; a < 192; a++) taps[a] = ($urandom_range(1, 0) != 0) ? 16'sh7fff : -16'sh8000;
     for (int k = 0; k < 2048; k++) bin_value[k] = $urandom;
@@ -493,6 +572,11 @@ module tb_corr;
     shaped_frame();
     load_templates();
     run_frame("shaped", 1'b0);
+
+    class_frame();
+    load_templates();
+    run_frame("class", 1'b0);
+    directed = 1'b0;
 
     scale_frame();
     load_templates();
