@@ -45,7 +45,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 40,
       "target_ns": 40
     }
   ],

@@ -504,7 +504,9 @@ contents, templates included.
 - ``CTRL.bist_start`` starts a run when capture and processing are idle, and
   is ignored otherwise. ``STATUS`` and ``BIST_RESULT`` show busy, done and the
   fail flags.
-- A rising edge of ``bist_mode`` starts a run too. While ``bist_mode`` is
+- A rising edge of ``bist_mode`` starts a run too, and so does ``bist_mode``
+  held high when a core reset ends, so a tester can hold the pin and pulse
+  ``rst_n`` to run BIST again. While ``bist_mode`` is
   high the host pins show BIST: ``host_valid`` is the done flag,
   ``host_data[8:0]`` the fail flags and ``host_data[15]`` busy, the other bits
   0.

@@ -14,6 +14,7 @@ package edm_model_pkg;
   localparam int LAGS         = 32;
   localparam int TAPS         = 64;
   localparam int BIST_CYCLES_MIN = 10000;   // certainly running up to here
+  localparam int BIST_CYCLES_MAX = 10600;   // done by here
 
   // REGISTER MAP
   localparam int REG_ID           = 'h0000;
@@ -367,6 +368,7 @@ package edm_model_pkg;
     longint bist_t0;
     longint bist_t1;
     bit bist_done;
+    bit bist_pin;              // level of the bist_mode pin
 
     // Host stream, driven after the last edge
     bit exp_valid;
@@ -462,6 +464,7 @@ package edm_model_pkg;
       exp_data = 0;
       exp_data_care = 0;
       rst_low = 1;
+      bist_pin = 0;
       reset_core_state();
     endfunction
 
@@ -557,6 +560,7 @@ package edm_model_pkg;
       // A command strobed shortly before the release may reach the core
       // after it, where it is carried out.
       if (pend_valid && pend_reset_hit && (t - pend_time) < 200.0) pend_reset_hit = 0;
+      if (bist_pin) start_bist(now + 1, now + 12);
     endfunction
 
     // REGISTER READ VALUES AT ONE EDGE
@@ -969,7 +973,19 @@ package edm_model_pkg;
       capture_busy_at(n, c_cert, c_poss);
       processing_at(n, p_cert, p_poss);
       if (c_poss || p_poss || frame_open) race("bist_mode raised while capture or processing was busy");
+      bist_pin = 1;
       start_bist(n + 1, n + 6);
+    endfunction
+
+    function void bist_pin_fall();
+      bist_pin = 0;
+    endfunction
+
+    // Shift mode leaves every register and memory word unknown, so the model
+    // starts again from a core reset.
+    function void scan_session();
+      core_reset_assert();
+      forget_memories();
     endfunction
 
     // RING: STROBE

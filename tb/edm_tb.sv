@@ -307,6 +307,7 @@ module edm_tb;
   logic [15:0] pin_report[REPORT_WORDS];
   bit          change_checks;
   int          bist_quiet;
+  bit          scan_drive;               // adc_meas[7:0] carry scan_in
 
   always @(posedge adc_clk) begin
     cycle = cycle + 1;
@@ -341,7 +342,7 @@ module edm_tb;
     drive_meas = adc_value(1'b0, n);
     drive_ref = adc_value(1'b1, n);
     laser_trig = drive_trig;
-    adc_meas = drive_meas;
+    if (!scan_drive) adc_meas = drive_meas;
     adc_ref = drive_ref;
   endtask
 
@@ -845,8 +846,21 @@ module edm_tb;
     configure(shots, dm, dr, 240);
     set_enable(1'b1);
 
+    // Each trigger takes the scene as it stands when the trigger is added
     start = cycle + 300;
-    for (f = 0; f < frames; f++) add_shots(start + longint'(f) * shots * spacing, shots, spacing);
+    for (f = 0; f < frames; f++) begin
+      clear_scene();
+      reference_pulse(dr, 100.3);
+      meas_echo(dm, 60.8, 500.0, 1.2);
+      meas_echo(dm, 300.4, 250.0, 2.8);
+      meas_echo(dm, 500.0, 120.0, 8.0);
+      meas_echo(dm, 700.0 + 0.25 * f, 900.0, 1.2);
+      meas_echo(dm, 1200.6, 400.0, 2.8);
+      meas_echo(dm, 1500.0, 150.0, 8.0);
+      meas_echo(dm, 1800.2, 200.0, 1.2);
+      meas_echo(dm, 1950.5, 300.0, 2.8);
+      add_shots(start + longint'(f) * shots * spacing, shots, spacing);
+    end
 
     // Both windows of frame 2's first shot lie inside the fits of frame 1
     e2 = start + 2 * shots * spacing;
@@ -868,19 +882,6 @@ module edm_tb;
       end
     join_none
 
-    for (f = 0; f < frames; f++) begin
-      wait_cycle(start + longint'(f) * shots * spacing - 20);
-      clear_scene();
-      reference_pulse(dr, 100.3);
-      meas_echo(dm, 60.8, 500.0, 1.2);
-      meas_echo(dm, 300.4, 250.0, 2.8);
-      meas_echo(dm, 500.0, 120.0, 8.0);
-      meas_echo(dm, 700.0 + 0.25 * f, 900.0, 1.2);
-      meas_echo(dm, 1200.6, 400.0, 2.8);
-      meas_echo(dm, 1500.0, 150.0, 8.0);
-      meas_echo(dm, 1800.2, 200.0, 1.2);
-      meas_echo(dm, 1950.5, 300.0, 2.8);
-    end
     drain_reports();
     reading = 0;
     ring_flush();
@@ -1055,6 +1056,7 @@ module edm_tb;
     drain_reports();
 
     weak_beside_strong();
+    strong_echoes();
   endtask
 
   // Local maximum of 32 correlation values nearest lag 0
@@ -1163,6 +1165,45 @@ module edm_tb;
 
     meas_base = 37;
     meas_noise = 3.0;
+    drain_reports();
+  endtask
+
+  // Eight echoes of 3,420 to 4,050 per shot, first over 12 shots and then
+  // over 20, so that every candidate has exponent 7 in the first frame and 8
+  // in the second. The offset sits near the bottom of the ADC range so that
+  // one shot can carry 4,050.
+  task automatic strong_echoes();
+    int shots[2];
+    int expected[2];
+    int peak_bins[8];
+    real peak_amps[8];
+    int f;
+    int c;
+    int i;
+    int index;
+    edm_frame fr;
+    shots = '{12, 20};
+    expected = '{7, 8};
+    peak_bins = '{130, 370, 610, 850, 1090, 1330, 1570, 1810};
+    peak_amps = '{3690.0, 4050.0, 3420.0, 3870.0, 3510.0, 3960.0, 3600.0, 3780.0};
+    meas_base = -2040;
+    for (f = 0; f < 2; f++) begin
+      configure(shots[f], 0, 0, 5000);
+      clear_scene();
+      reference_pulse(0, 40.5);
+      for (i = 0; i < 8; i++) meas_echo(0, real'(peak_bins[i]), peak_amps[i], (i % 2 == 0) ? 1.2 : 2.8);
+      index = reports_seen;
+      add_shots(cycle + 300, shots[f], 2049);
+      wait_report_built(fr);
+      wait_pin_report(index);
+      for (c = 0; c < CANDIDATES; c++)
+        if (!pin_cand_valid(c) || pin_cand_exponent(c) != expected[f])
+          error($sformatf("%0d shots of strong echoes: candidate %0d valid %b exponent %0d, expected exponent %0d",
+                          shots[f], c, pin_cand_valid(c), pin_cand_exponent(c), expected[f]));
+      for (i = 0; i < 8; i++)
+        if (pin_find_bin(peak_bins[i]) < 0) error($sformatf("%0d shots of strong echoes: no candidate at bin %0d", shots[f], peak_bins[i]));
+    end
+    meas_base = 37;
     drain_reports();
   endtask
 
@@ -1834,13 +1875,40 @@ module edm_tb;
   endtask
 
   // MEMORY BIST
+  // Follows the BIST view of the host pins from edge `from` until done rises,
+  // or until edge `stop` when it is not 0. Gives the cycles to done, or 0.
+  task automatic watch_bist_pins(longint from, longint stop, string what, output int took);
+    bit seen_busy;
+    seen_busy = 0;
+    took = 0;
+    while (1) begin
+      @(negedge adc_clk);
+      if (host_data[14:0] !== 15'h0) error($sformatf("%s: BIST pins show data %04h", what, host_data));
+      if (host_data[15] === 1'b1) seen_busy = 1;
+      if (cycle > from + 12 && host_valid !== 1'b1 && host_data[15] !== 1'b1)
+        error($sformatf("%s: BIST pins show neither busy nor done", what));
+      if (host_valid === 1'b1) break;
+      if (stop > 0 && cycle >= stop) break;
+      if (cycle > from + BIST_CYCLES_MAX) begin
+        error($sformatf("%s did not finish", what));
+        break;
+      end
+    end
+    if (!seen_busy) error($sformatf("%s: BIST pins never showed busy", what));
+    if (host_valid !== 1'b1) return;
+    if (host_data[15] !== 1'b0) error($sformatf("%s: BIST done and busy together", what));
+    took = int'(cycle - from);
+    if (took < BIST_CYCLES_MIN) error($sformatf("%s: done after only %0d cycles", what, took));
+    $display("%s took %0d cycles", what, took);
+  endtask
+
   task automatic test_bist();
     longint t0;
     longint e;
+    int took;
     int polls;
     logic [31:0] d;
     logic [1:0] st;
-    bit seen_busy;
     edm_frame fr;
 
     // From the pin: host pins show busy, then done without fail flags
@@ -1849,7 +1917,6 @@ module edm_tb;
     bist_mode = 1'b1;
     t0 = cycle;
     model.bist_pin_start(cycle);
-    seen_busy = 0;
     add_trigger(t0 + 3000);
     add_trigger(t0 + 6000);
     fork
@@ -1858,26 +1925,36 @@ module edm_tb;
         ring_read_list('{REG_STATUS, TEMPLATE_BASE + 3, REG_BIST_RESULT});
       end
     join_none
-    while (1) begin
-      @(negedge adc_clk);
-      if (host_data[14:9] !== 6'h0 || host_data[8:0] !== 9'h0)
-        error($sformatf("BIST pins show data %04h", host_data));
-      if (host_data[15] === 1'b1) seen_busy = 1;
-      if (cycle > t0 + 8 && host_valid !== 1'b1 && host_data[15] !== 1'b1)
-        error("BIST pins show neither busy nor done");
-      if (host_valid === 1'b1) break;
-      if (cycle > t0 + 20000) begin
-        error("BIST from the pin did not finish");
-        break;
+    watch_bist_pins(t0, 0, "BIST from the pin", took);
+    model.bist_finished(cycle);
+
+    // With bist_mode held high every core reset starts a run as it ends. The
+    // first reset comes after done, the second in the middle of the run that
+    // the first one started. Triggers stay ignored in the new run.
+    wait_cycles(20);
+    random_phase();
+    core_reset_pulse(200.0);
+    t0 = cycle;
+    fork
+      begin
+        wait_cycles(50);
+        set_enable(1'b1);
+        add_trigger(cycle + 300);
+        wait_cycle(t0 + 1500);
+        ring_read_list('{REG_STATUS, REG_BIST_RESULT, REG_TRIG_IGNORED, TEMPLATE_BASE + 3});
       end
-    end
-    if (!seen_busy) error("BIST pins never showed busy");
-    if (host_data[15] !== 1'b0) error("BIST done and busy together");
-    $display("BIST from the pin took %0d cycles", cycle - t0);
+    join_none
+    watch_bist_pins(t0, t0 + 4000 + random_below(2000), "BIST after a core reset", took);
+    if (took != 0) error("BIST after a core reset finished before the second reset");
+    random_phase();
+    core_reset_pulse(200.0);
+    t0 = cycle;
+    watch_bist_pins(t0, 0, "BIST after a core reset in the middle of a run", took);
     model.bist_finished(cycle);
     wait_cycles(20);
     @(negedge adc_clk);
     bist_mode = 1'b0;
+    model.bist_pin_fall();
     bist_quiet = 8;
     wait_cycles(20);
     ring_read_list('{REG_STATUS, REG_BIST_RESULT, REG_TRIG_IGNORED});
@@ -1897,7 +1974,8 @@ module edm_tb;
     model.bist_finished(cycle);
     ring_read_list('{REG_STATUS, REG_BIST_RESULT, REG_CTRL});
 
-    // The chip works again once the templates are back
+    // The chip works again once the templates are back. The second frame is
+    // still on its way when the scan flush starts.
     load_templates();
     configure(1, 0, 0, 30);
     set_enable(1'b1);
@@ -1906,8 +1984,63 @@ module edm_tb;
     meas_echo(0, 777.7, 1000.0, 1.2);
     e = cycle + 300;
     add_trigger(e);
+    add_trigger(e + LATENCY_R + 100);
     wait_report_built(fr);
-    drain_reports();
+    scan_flush(shot_end(e + LATENCY_R + 100, 0, 0));
+  endtask
+
+  // SCAN
+  // Zeros are shifted in for long enough to fill chains of up to
+  // SCAN_CHAIN_MAX registers, after which host_data[7:0] must read 0. Shift
+  // starts 1,500 cycles before a report is due. The RTL has no chains and its
+  // core logic keeps running in shift, so that report then falls inside the
+  // checked interval, where a report bit passed by a scan output mux shows.
+  localparam int  SCAN_CHAIN_MAX = 1200;
+  localparam real SCAN_PERIOD_NS = 40.0;
+
+  task automatic scan_flush(longint f_end);
+    int i;
+    int flush;
+    int checked;
+    flush = 4 * SCAN_CHAIN_MAX;
+    checked = 2000;
+    ring_flush();
+    wait_cycle(f_end + LATENCY_R - 1500);
+    @(negedge adc_clk);
+    host_checks = 0;
+    change_checks = 0;
+    scan_drive = 1;
+    adc_meas = 12'h0;
+    model.scan_session();
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    for (i = 0; i < flush + checked; i++) begin
+      #(SCAN_PERIOD_NS / 2.0);
+      if (i >= flush && host_data[7:0] !== 8'h00)
+        error($sformatf("scan_out reads %02h after %0d rounds of zeros", host_data[7:0], i / 4));
+      scan_clk = 1'b1;
+      #(SCAN_PERIOD_NS / 2.0);
+      scan_clk = 1'b0;
+    end
+    scan_en = 1'b0;
+    #(SCAN_PERIOD_NS / 2.0);
+    test_mode = 1'b0;
+    scan_drive = 0;
+
+    // Both resets bring the chip back
+    fork
+      core_reset_pulse(250.0);
+      ring_reset_pulse(0, 250.0);
+    join
+    wait_cycles(10);
+    @(negedge adc_clk);
+    host_clk_from = cycle - host_clk_edges;
+    host_checks = 1;
+    change_checks = 1;
+    void'(ring_post(ring_command(OP_READ, REG_ID, 32'h0), 48, 3));
+    ring_flush();
+    ring_read_list('{REG_CTRL, REG_STATUS, REG_SHOTS, REG_THRESHOLD, REG_GATE, REG_GAINS, REG_FRAMES, REG_BIST_RESULT,
+                     REG_FIT_CYCLES});
   endtask
 
   // FULL FRAME OF 4,096 SHOTS
@@ -1965,6 +2098,7 @@ module edm_tb;
     host_word = 0;
     reports_seen = 0;
     bist_quiet = 0;
+    scan_drive = 0;
     host_clk_edges = 0;
     host_clk_from = 0;
     ring_next_id = 0;
