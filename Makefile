@@ -26,7 +26,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 
 # CONTINUOUS INTEGRATION
 ci: function place eqcheck early check-floorplan check-floorplan-bad sim-checks sim-checks-bad
