@@ -31,6 +31,39 @@ LAYOUT_RESULTS := build/orfs/results/ihp-sg13g2/edm_chip/base
 LAYOUT_LOGS := build/orfs/logs/ihp-sg13g2/edm_chip/base
 LAYOUT_REPORTS := build/orfs/reports/ihp-sg13g2/edm_chip/base
 
+# CLOCK TREE
+# The tree builder turns a latency asked of a clock pin into skew
+# (-latency_as_skew), which clocks the macros ahead of their registers.
+# Leaves drive eight pins at most, the kit's fanout limit.
+export CTS_ARGS := -sink_clustering_size 8 -latency_as_skew
+
+# GLOBAL ROUTE
+# The router reports overflow after each global route (GRT-9010); the last
+# report holds. No report means no overflow.
+# $(call global_route_overflow,LOG) prints "overflow N".
+define global_route_overflow
+	awk '/GRT-9010/ && match($$0, /by [0-9]+ tracks/) { tracks = substr($$0, RSTART + 3, RLENGTH - 10) } \
+	  END { print "overflow", tracks + 0 }' $(1)
+endef
+
+# DETAILED ROUTE
+# Detailed routing is the longest step and gets the most threads.
+ROUTE_THREADS := 8
+
+# $(call detailed_route_markers,REPORT) prints "drc_markers N" from the
+# router's marker report.
+define detailed_route_markers
+	echo "drc_markers $$(grep -c '^violation type' $(1) 2>/dev/null || true)"
+endef
+
+# EXTRACTION
+# The extractor refuses a layout with opens, and counts the nets between
+# pads and bond pads as open because they have only abutting pins. For
+# timing it is told to warn (-for_timing), and for the hand-off SPEF to keep
+# its result (-allow_connection_faults).
+export EXTRACT_ARGS := -for_timing
+export SPEF_EXTRACT_ARGS := -allow_connection_faults
+
 # A script of plain OpenROAD commands, run by the layout tool.
 # $(call run_layout_script,SCRIPT,LOG)
 define run_layout_script
