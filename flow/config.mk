@@ -38,3 +38,12 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = flow/flow_checks.tcl
 export SKIP_REPORT_METRICS = 1
+
+# TIMING REPAIR
+# Read by the floorplan's repair too, so kept with the stages up to placement.
+# Hold into the macros needs a margin to hold up after extraction.
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.1
+
+# LATER STAGES
+include flow/backend.mk

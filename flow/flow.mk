@@ -1,12 +1,17 @@
 include tools/tools.mk
 include flow/sram.mk
+include flow/backend.mk
 
 # DESIGN
 DESIGN_TOP := edm_chip
 DESIGN_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 FLOW_SDC := constraints/func.sdc
 CONSTRAINT_FILES := $(wildcard constraints/*.sdc constraints/*.tcl)
-FLOW_SETTINGS := flow/config.mk flow/sram.mk $(wildcard flow/*.tcl)
+# Settings of the stages after placement are kept apart, so that a change to
+# them restarts the flow from the clock tree and not from the floorplan.
+BACKEND_SCRIPTS := $(addprefix flow/,modes.tcl figures.tcl cts_offset.tcl cts_repair.tcl grt_setup.tcl \
+  grt_check.tcl report_stage.tcl eco.tcl handoff_views.tcl handoff_liberty.tcl)
+FLOW_SETTINGS := flow/config.mk flow/sram.mk $(filter-out $(BACKEND_SCRIPTS),$(wildcard flow/*.tcl))
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SYNTH_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -32,7 +37,17 @@ define content_stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
+# A later stage is also redone when one of its settings in flow/backend.mk
+# changes, so the values of those variables go into its stamp.
+# $(call stage_stamp,STAMP_FILE,INPUT_FILES,VARIABLES)
+define stage_stamp
+	@mkdir -p $(dir $(1))
+	@{ echo $(2); cat $(2); $(foreach v,$(3),echo '$(v)=$($(v))';) } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
 .PHONY: synth floorplan place early eqcheck check-floorplan check-floorplan-bad picture flow-stamps
+.PHONY: cts grt route eco final gds handoff
 flow-stamps:
 
 # SYNTHESIS
@@ -78,6 +93,145 @@ build/place/placed.def: build/place/inputs.sha
 
 place: build/place/placed.def
 
+# CLOCK TREE
+CTS_VARIABLES := FLOW_MODES SRAM_CLOCK_ADVANCE PRE_CTS_TCL SKIP_CTS_REPAIR_TIMING POST_CTS_TCL CTS_ARGS
+TIMING_SCRIPTS := flow/modes.tcl flow/figures.tcl $(CONSTRAINT_FILES)
+
+build/cts/inputs.sha: flow-stamps build/place/placed.def
+	$(call stage_stamp,$@,$(LAYOUT_RESULTS)/3_place.odb $(TIMING_SCRIPTS) flow/cts_offset.tcl flow/cts_repair.tcl,$(CTS_VARIABLES))
+
+build/cts/figures.txt: build/cts/inputs.sha
+	$(LAYOUT_MAKE) do-cts
+	cp $(LAYOUT_REPORTS)/figures_cts_paths.txt build/cts/paths.txt
+	cp $(LAYOUT_RESULTS)/4_cts.odb build/cts/edm_chip.odb
+	cp $(LAYOUT_REPORTS)/figures_cts.txt $@
+	cat $@
+
+cts: build/cts/figures.txt
+
+# GLOBAL ROUTE
+GRT_VARIABLES := FLOW_MODES PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL GLOBAL_ROUTE_ARGS MAX_REPAIR_ANTENNAS_ITER_GRT
+
+build/grt/inputs.sha: flow-stamps build/cts/figures.txt
+	$(call stage_stamp,$@,$(LAYOUT_RESULTS)/4_cts.odb $(TIMING_SCRIPTS) flow/grt_setup.tcl flow/grt_check.tcl,$(GRT_VARIABLES))
+
+build/grt/figures.txt: build/grt/inputs.sha
+	$(LAYOUT_MAKE) do-grt
+	cp $(LAYOUT_REPORTS)/figures_grt_paths.txt build/grt/paths.txt
+	cp $(LAYOUT_RESULTS)/5_1_grt.odb build/grt/edm_chip.odb
+	{ cat $(LAYOUT_REPORTS)/figures_grt.txt; $(call global_route_overflow,$(LAYOUT_LOGS)/5_1_grt.log); } > $@
+	cat $@
+
+grt: build/grt/figures.txt
+
+# DETAILED ROUTE
+# Detailed routing starts only from a global route without overflow and
+# with setup nearly met. Fillers go in after it.
+ROUTE_VARIABLES := DETAILED_ROUTE_END_ITERATION MAX_REPAIR_ANTENNAS_ITER_DRT FILL_CELLS
+STAGE_REPORT_ENV = SLOW_LIB_FILES="$(SYNTH_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" PLATFORM_DIR=$(PLATFORM_DIR)
+
+build/route/inputs.sha: flow-stamps build/grt/figures.txt
+	$(call stage_stamp,$@,$(LAYOUT_RESULTS)/5_1_grt.odb flow/report_stage.tcl $(TIMING_SCRIPTS),$(ROUTE_VARIABLES))
+
+build/route/figures.txt: build/route/inputs.sha
+	awk -v floor=$(GRT_SETUP_FLOOR) '$$1 == "overflow" && $$2 > 0 { bad = 1; print "Global route overflows." } \
+	  $$1 == "setup_wns_ns" && $$2 < floor { bad = 1; print "Setup misses by more than", -floor, "ns at global route." } \
+	  END { exit bad }' build/grt/figures.txt
+	$(LAYOUT_MAKE) NUM_CORES=$(ROUTE_THREADS) do-5_2_route do-5_3_fillcell
+	cp $(LAYOUT_RESULTS)/5_3_fillcell.odb build/route/edm_chip.odb
+	$(STAGE_REPORT_ENV) DB_IN=build/route/edm_chip.odb PARASITICS=extracted FIGURES_OUT=build/route/figures.new \
+	  $(call run_layout_script,flow/report_stage.tcl,build/route/report_stage.log)
+	mv build/route/figures_paths.txt build/route/paths.txt
+	{ cat build/route/figures.new; $(call detailed_route_markers,$(LAYOUT_REPORTS)/5_route_drc.rpt); } > $@
+	rm build/route/figures.new
+	cat $@
+
+route: build/route/figures.txt
+
+# ECO
+# The last violations are repaired on the routed database, with extracted
+# wires. With nothing to repair the database passes through unchanged.
+ECO_VARIABLES := FLOW_MODES ECO_SETUP_MARGIN ECO_HOLD_MARGIN FILL_CELLS
+
+build/eco/inputs.sha: flow-stamps build/route/figures.txt
+	$(call stage_stamp,$@,$(LAYOUT_RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/report_stage.tcl $(TIMING_SCRIPTS),$(ECO_VARIABLES))
+
+build/eco/figures.txt: build/eco/inputs.sha
+	rm -f build/eco/markers.rpt
+	$(STAGE_REPORT_ENV) DB_IN=$(LAYOUT_RESULTS)/5_3_fillcell.odb DB_OUT=$(LAYOUT_RESULTS)/5_route.odb PARASITICS=extracted \
+	  FIGURES_OUT=build/eco/before.txt ECO_AFTER=build/eco/after.txt ECO_MARKERS=build/eco/markers.rpt \
+	  $(call run_layout_script,flow/eco.tcl,build/eco/eco.log)
+	cp $(LAYOUT_RESULTS)/5_1_grt.sdc $(LAYOUT_RESULTS)/5_route.sdc
+	cp $(LAYOUT_RESULTS)/5_route.odb build/eco/edm_chip.odb
+	grep FLW-0970 build/eco/eco.log
+	{ cat build/eco/after.txt; if [ -f build/eco/markers.rpt ]; then $(call detailed_route_markers,build/eco/markers.rpt); \
+	  else grep drc_markers build/route/figures.txt; fi; } > $@
+	cat $@
+
+eco: build/eco/figures.txt
+
+# FINAL
+# The database, DEF and netlist that sign-off reads. The final report is
+# given no extraction rules, because it would extract the nets between pads
+# and bond pads, which the extractor refuses as open. The figures on
+# extracted wires come from the ECO stage.
+build/final/inputs.sha: flow-stamps build/eco/figures.txt
+	$(call stage_stamp,$@,$(LAYOUT_RESULTS)/5_route.odb,PWR_NETS_VOLTAGES GND_NETS_VOLTAGES)
+
+build/final/edm_chip.def: build/final/inputs.sha
+	$(LAYOUT_MAKE) RCX_RULES= do-finish
+	cp $(LAYOUT_RESULTS)/6_final.odb build/final/edm_chip.odb
+	cp $(LAYOUT_RESULTS)/6_final.v build/final/edm_chip.v
+	cp $(LAYOUT_RESULTS)/6_final.def $@
+
+final: build/final/edm_chip.def
+
+# GDS
+# Streamed from the final DEF with the cells', pads' and macros' layouts and
+# the kit's seal ring around the die, then filled to the density rules.
+KLAYOUT_PDK := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+FILL_THREADS := 8
+
+# The seal ring cell takes its width along y and its height along x, so the
+# die's outline is handed over crosswise.
+build/gds/sealring.gds: build/synth/outline.mk
+	mkdir -p build/gds
+	$(KLAYOUT_PDK) klayout -n sg13g2 -zz -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py \
+	  $$(awk '/DIE_AREA/ { print "-rd width=" $$7, "-rd height=" $$6 }' $<) -rd output=$@ > build/gds/sealring.log 2>&1
+
+build/gds/merged.gds: build/final/edm_chip.def build/gds/sealring.gds
+	$(LAYOUT_MAKE) SEAL_GDS=$(abspath build/gds/sealring.gds) do-gds
+	cp $(LAYOUT_RESULTS)/6_final.gds $@
+
+build/final/edm_chip.gds: build/gds/merged.gds flow/fill.drc
+	klayout -b -r flow/fill.drc -rd input=$< -rd output=$@ -rd threads=$(FILL_THREADS) > build/gds/fill.log 2>&1 \
+	  || { tail -20 build/gds/fill.log; exit 1; }
+
+gds: build/final/edm_chip.gds
+
+# HAND-OFF VIEWS
+# GDS, abstract, netlist, parasitics, constraints by mode and a timing model
+# for each corner, from the final database.
+TYP_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib $(SRAM_TYP_LIBS)
+HANDOFF_ENV = SLOW_LIB_FILES="$(SYNTH_LIB_FILES)" PLATFORM_DIR=$(PLATFORM_DIR) \
+  DB_IN=build/final/edm_chip.odb HANDOFF_DIR=build/handoff
+
+build/handoff/edm_chip.gds: build/final/edm_chip.gds flow/handoff_views.tcl flow/handoff_liberty.tcl
+	rm -rf build/handoff && mkdir -p build/handoff
+	$(HANDOFF_ENV) $(call run_layout_script,flow/handoff_views.tcl,build/handoff/views.log)
+	$(HANDOFF_ENV) CORNER=slow CORNER_LIB_FILES="$(SYNTH_LIB_FILES)" \
+	  $(call run_layout_script,flow/handoff_liberty.tcl,build/handoff/liberty_slow.log)
+	$(HANDOFF_ENV) CORNER=typ CORNER_LIB_FILES="$(TYP_LIB_FILES)" \
+	  $(call run_layout_script,flow/handoff_liberty.tcl,build/handoff/liberty_typ.log)
+	$(HANDOFF_ENV) CORNER=fast CORNER_LIB_FILES="$(FAST_LIB_FILES)" \
+	  $(call run_layout_script,flow/handoff_liberty.tcl,build/handoff/liberty_fast.log)
+	cp build/final/edm_chip.v build/handoff/edm_chip.v
+	cp build/final/edm_chip.gds $@
+	ls -l build/handoff
+
+handoff: build/handoff/edm_chip.gds
+
 # PICTURE
 PICTURE_LEF_FILES := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef $(CHECK_LEF_FILES)
 
@@ -85,7 +239,11 @@ build/place/placed.png: build/place/placed.def
 	PICTURE_LEFS="$(PICTURE_LEF_FILES)" PICTURE_DEF=$< PICTURE_OUT=$@ PICTURE_RESOLUTION=3 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > build/place/picture.log 2>&1
 
-picture: build/place/placed.png
+build/final/edm_chip.png: build/final/edm_chip.def
+	PICTURE_LEFS="$(PICTURE_LEF_FILES)" PICTURE_DEF=$< PICTURE_OUT=$@ PICTURE_RESOLUTION=6 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > build/final/picture.log 2>&1
+
+picture: build/place/placed.png build/final/edm_chip.png
 
 # SIGNOFF AND CHECKS
 early: build/place/placed.def

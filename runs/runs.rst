@@ -35,3 +35,48 @@ beside this table.
      - not routed
      - not routed
      - 603,909 (synthesis)
+   * - cts-1
+     - commit 29dce39 and the back-end flow, 8 lanes, macros asked 0.7 ns early
+     - global route
+     - -2.52 (forwarded clock pin)
+     - -2.52
+     - +0.10 (all modes)
+     - 16 tracks
+     - not routed
+     - 783,565 (placed, with tree)
+   * - route-1
+     - as cts-1, global route cut 0.45 / 0.3 / 0.05, macros 0.65 ns early
+     - ECO, extracted
+     - -5.80 (bond pad charge)
+     - -5.80
+     - -0.13 (shift)
+     - 0
+     - 0 router markers
+     - 783,616
+   * - route-2
+     - as route-1, pad nets uncharged, forwarded clock pin left out
+     - final
+     - +1.35
+     - 0
+     - +0.08 (fast)
+     - 0
+     - 0 router markers
+     - 780,676
+   * - route-3
+     - as route-2, macros 0.6 ns early
+     - GDS with fill
+     - +1.48 (sign-off +1.48)
+     - 0
+     - +0.05 (fast, sign-off +0.05)
+     - 0
+     - 0 router markers
+     - 780,386
+   * - route-4
+     - commit 9ad9763 (9 lanes) and the back-end flow
+     - hand-off
+     - +1.31
+     - 0
+     - +0.05 (fast)
+     - 0
+     - 0 router markers
+     - 783,507

@@ -1,0 +1,89 @@
+Sign-off of the routed design
+=============================
+
+Sign-off was run on the final DEF and GDS of route-3 and route-4, one group
+at a time. A run on the final DEF reads only the kit's core views, so the
+pads' and bond pads' LEF views have to be named in the sign-off
+configuration; without them the layout export stops::
+
+  [WARNING ODB-0092] error: unknown library cell referenced (bondpad_70x70) for instance (IO_BOND_u_pad_adc_clk.u_cell)
+
+Timing and clocks
+-----------------
+
+``signoff run signoff/edm_chip.toml --only slack,electrical,clocks`` on
+route-4::
+
+  PASS  electrical   37 of 37 items passed, 52 s
+          note: 19 listed pad pins face the board: their load is held to their delay tables' range, and their slew is not judged
+  PASS  slack        84 of 84 items passed, 52 s
+  PASS  clocks       26 of 26 items passed, 107 s
+  figures: period_ns=10 setup_slack_ns=1.3493 hold_slack_ns=0.052472
+
+The worst setup path is a correlator lane's accumulator::
+
+  setup/func/slow_1p08V_125C 1.3493 ns (at least 0), u_core.u_corr.group_first[1]$_DFF_PP0_/Q to u_core.u_corr.gen_lane[7].u_lane.sum[31]$_DFF_PP0_/D
+
+and the worst hold is into the correlation macro at the fast corner, in
+every mode::
+
+  hold/func/fast_1p32V_m40C 0.052473 ns (at least 0), u_core.u_corr.u_corr.wdata_q[3]$_DFF_PP0_/Q to u_core.u_corr.u_corr.u_macro/A_DIN[3]
+ The core clock arrives at the port
+registers 2.23 ns after its pad at the slow corner, the registers on port
+paths lie within 0.13 ns of their mean, and the clock slew is at most 110 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup slack (ns)
+     - hold slack (ns)
+     - clock latency (ns)
+   * - route-2 (macros 0.65 ns early)
+     - 1.021
+     - 0.089
+     - 2.89 (scan clock)
+   * - route-3 (macros 0.6 ns early)
+     - 1.475
+     - 0.048
+     -
+   * - route-4 (9 lanes)
+     - 1.349
+     - 0.052
+     - 2.55 (scan clock)
+
+Layout
+------
+
+``signoff run signoff/edm_chip.toml --only layout`` on route-3::
+
+  PASS  placement    3 of 3 items passed, 20 s
+  PASS  grid         11 of 11 items passed, 40 s
+  PASS  antenna      1 of 1 items passed, 40 s
+  FAIL  routing      4 of 6 items passed, 43 s
+          error rules: openroad exited with 1: [ERROR DRT-0302] Unsupported multiple pins on bterm adc_clk
+          fail top_layer: 54 nets above TopMetal1: adc_clk on TopMetal2 at 105.000 1320.000 um, ...
+  PASS  macros       23 of 23 items passed, 47 s
+  ERROR power        0 of 1 items passed, 174 s
+          error run: the workload test=workload fails on the final netlist: BENCH FAIL, after: ERROR 744438.7 ns:
+          ring response 401000000526 (top 48 bits), expected read of 0x0010 done with 00001860 (bits ffffffff checked)
+  ERROR ir           0 of 1 items passed, 174 s
+
+Both routing failures come from the pad ring. Each port gets two pins, one
+on the pad cell's pad pin and one on its bond pad, both on TopMetal2, which
+is above the top signal layer. The router's checker refuses a port with two
+pins, so the router's own rules were not checked by sign-off. The ports
+should get one pin each, on the bond pad alone, on a layer that the limits
+allow or with a reason.
+
+The power and IR checks could not run, because the workload fails on the
+routed netlist: reads of ``FIT_CYCLES`` return a count that keeps moving
+instead of 6,240. The routed netlist of route-3 is proved equal to the RTL
+with scan off (eqcheck: EQUIVALENT, exit 0), so the layout did not change
+the logic.
+
+Not run
+-------
+
+The drc and lvs decks on the GDS are listed in the runs table once they
+have run. No other group was run on these layouts.
