@@ -82,8 +82,30 @@ instead of 6,240. The routed netlist of route-3 is proved equal to the RTL
 with scan off (eqcheck: EQUIVALENT, exit 0), so the layout did not change
 the logic.
 
+DRC
+---
+
+``signoff run signoff/edm_chip.toml --only drc`` on the GDS of route-4, with
+seal ring and fill, took 38 minutes::
+
+  FAIL  drc          3 of 8 items passed, 2299 s
+          fail rule/M1Fil.h: 2 of '5.18. M1Fil.h: Min. Metal1 and Metal1:filler coverage ratio for any 800.0 x 800.0 um2 chip area [%]: 25.00' at (800.00, 1200.00) ...
+          fail rule/M2Fil.h: 5 of ... at (1200.00, 1200.00) ...
+          fail rule/M3Fil.h: 3 of ...
+          fail rule/M4Fil.h: 3 of ...
+          fail rule/M5Fil.h: 3 of ...
+          note: not counted: 997 markers inside black boxes, where a bond pad meets its I/O cell
+
+Only the local density of Metal1 to Metal5 fails, in 800 um windows that lie
+mostly over the SRAM strips and the correlation macro, whose inside the deck
+takes as empty. Every spacing, width and enclosure rule passes. The fill has
+to reach further into the channel beside the macros.
+
 Not run
 -------
 
-The drc and lvs decks on the GDS are listed in the runs table once they
-have run. No other group was run on these layouts.
+LVS has not run. The other groups (function on the netlist, logic, power,
+IR, corners, parasitics, sdc, project) were not run on these layouts, so the
+whole sign-off in one piece is still open. These runs named the pad and bond
+pad LEF views in a ``[platform]`` table of a scratch copy of the
+configuration; the committed configuration does not have it yet.
