@@ -7,8 +7,8 @@ concrete case. Rows DR-1 to DR-11 come from the review of the first plan, and
 rows SR-1 to SR-5 from a second review of the revised plan. Each fault was
 fixed in the plan or in the specification. A bench run is a run of the
 top-level testbench, which the sign-off bench check runs on the RTL. Rows
-marked layout, open are checked on the first routed layout, which has not been
-run yet.
+marked layout name the routed layout run that checked them (records in runs/);
+the whole sign-off in one piece has not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +36,8 @@ run yet.
      - Unused ``BM``, ``BIST_BM`` and ``DIN`` pins tied, ``BIST_DIN`` on one
        background net, macros on a separate clock branch, 3% of hold cells
        budgeted at SRAM inputs. The sign of the offset was corrected in SR-1.
-     - layout, open
+     - layout route-4: sign-off hold +0.05 ns in every mode at the fast
+       corner, hold buffers 1.33% of cell area
    * - DR-3
      - A template write waits in the core, the host resets the ring and reads
        register Y in the next cycle, and the late acknowledge of the write is
@@ -56,7 +57,8 @@ run yet.
      - ``sg13g2_IOPadOut30mA`` on every output (4.1 ns into 10 pF, tables up
        to 30 pF), outside pins listed with the reason, 10 pF kept in all
        modes.
-     - layout, open (electrical check, host port timing)
+     - layout route-4: sign-off electrical and slack pass, host ports
+       included
    * - DR-5
      - No fixed 10-bit slice of a bin works at both 1 and 4,096 shots, and a
        frame-wide shift leaves a 1% foil echo beside a prism at about 5 LSB.
@@ -101,7 +103,7 @@ run yet.
      - medium
      - The workload prints an interval with both windows open during a fit,
        and the sign-off power window is set to it.
-     - layout, open (power and IR drop checks)
+     - open: power and IR drop checks not yet run on the current netlist
    * - DR-11
      - The stated 2.2 x 1.9 mm core gives 50.5% utilization and not 52%, and a
        strip with 30 um halos on every side needs 2,194 um.
@@ -117,7 +119,8 @@ run yet.
      - Fixed in the plan. The macros are clocked 0.5 to 0.8 ns before their
        registers, so the data hold need falls to 0.25 ns and the read slack
        rises to 2.3 ns.
-     - layout, open (hold and setup at the SRAM pins, hold-buffer area)
+     - layout route-4: macros clocked 0.58 to 0.74 ns early, sign-off hold
+       and setup pass at the SRAM pins, hold buffers 1.33%
    * - SR-2
      - A foil peak of 1,000 at bin 300 beside a prism of 100,000 at bin 310.
        The clipped prism scores higher at lag +10 than the foil at lag 0, so
