@@ -94,7 +94,8 @@ equivalence check of the placed netlist against the RTL, the early sign-off on
 the placed design, the floorplan and scan check, and the project's own
 simulations on the placed netlist. Each own check is also run on a bad case
 that it must refuse.
-It took 5.5 minutes on a clean clone on this machine (15 cores).
+It took 7.3 minutes on a clean clone of commit 944d283 on this machine (15
+cores).
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make picture`,
 `make eqcheck`, `make early`, `make check-floorplan`, `make bench`, and after
