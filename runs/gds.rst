@@ -30,7 +30,9 @@ and leave Metal1 and Activ short, so we fill in our own script. Active
 squares and poly bars share one pattern, so that neither is laid over the
 other. Metal1 to Metal5 get 4 um squares and then 2 um squares in what is
 left, and TopMetal1 and TopMetal2 get 8 um squares. The keep-outs are the
-kit's fill rules with 0.1 um to spare.
+kit's fill rules with 0.1 um to spare. The fill keeps clear of the macros'
+own shapes but not of their outlines, so a little Metal4 fill lies inside
+the correlation macro (949 um2), where its view blocks the layer.
 
 The first version ran hierarchically and was stopped after 30 minutes, still
 sizing the active keep-outs over 14 million shapes. Cut into tiles of
@@ -82,5 +84,61 @@ runs in 8 minutes on 8 threads.
      - 42.5
 
 These are areas over the die, drawn and fill shapes merged, measured on
-route-3 before fill and route-4 after it. The windows of 800 um and the
-rest of the kit's rules are judged by sign-off's drc check.
+route-3 before fill and route-4 after it.
+
+Windows of 800 um
+-----------------
+
+The fill meets every global density, but sign-off's drc check (route-4,
+38 minutes) found 16 windows of 800 um in the routed channel under the 25%
+that Metal1 to Metal5 need there. Every other rule passed::
+
+  FAIL  drc          3 of 8 items passed, 2299 s
+          fail rule/M2Fil.h: 5 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' at (1200.00, 1200.00) ...
+          note: not counted: 997 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+
+The worst was Metal2 at 17.3% in the window from (800, 800) to
+(1600, 1600) um. Between the routed wires only narrow gaps are free, which
+squares of 2 um on a fixed grid rarely fit.
+
+A second fill went 0.43 um from wires and added 1 um squares, the smallest
+allowed, each gap with a grid origin of its own (``auto_origin``). By our
+own measurement over the same windows it lifted every window over 25%, but
+sign-off's drc check then failed the fill's own rules by the thousand::
+
+  FAIL  drc          3 of 27 items passed, 2460 s
+          fail rule/M1Fil.a1: 3970 of 'Min. Metal1:filler width = 1.00' ...
+          fail rule/M2Fil.a2: 179 of '5.18. M2Fil.a2 : Max. Metal2:filler width is 5.0 um' ...
+          fail rule/M2Fil.b: 931 of 'Min. Metal2:filler space = 0.42' ...
+          fail rule/M2Fil.c: 4264 of '5.18. M2Fil.c : Min. Metal2:filler space to Metal2 is 0.42 um' ...
+
+With the origin chosen per gap, a gap cut by a tile boundary gets a
+different grid on each side, so squares overlap and merge across the
+boundary. That fill was taken back, and the GDS is again the first fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - worst window, first fill (%)
+     - worst window, second fill (%)
+   * - Metal1
+     - 20.2
+     - 30.5
+   * - Metal2
+     - 17.3
+     - 25.8
+   * - Metal3
+     - 19.2
+     - 27.3
+   * - Metal4
+     - 17.4
+     - 26.2
+   * - Metal5
+     - 19.8
+     - 29.2
+
+The windows stay open. The small squares are worth keeping on a grid that is
+the same in every tile (a pass of 1 um squares on a fixed grid lifted Metal2
+to 22.4%, not yet checked by the deck), and the rest has to come from more
+free room between the channel's wires.

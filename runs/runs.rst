@@ -74,9 +74,18 @@ beside this table.
    * - route-4
      - commit 9ad9763 (9 lanes) and the back-end flow
      - hand-off
+     - +1.31 (sign-off +1.35)
+     - 0
+     - +0.05 (fast, sign-off +0.05)
+     - 0
+     - 0 router markers; deck: 16 density windows
+     - 783,507
+   * - route-4, second fill
+     - as route-4, 1 um fill squares with an origin per gap (taken back)
+     - GDS with fill
      - +1.31
      - 0
      - +0.05 (fast)
      - 0
-     - 0 router markers
+     - deck: 24 of 27 rules fail (fill width and spacing)
      - 783,507

@@ -96,10 +96,12 @@ seal ring and fill, took 38 minutes::
           fail rule/M5Fil.h: 3 of ...
           note: not counted: 997 markers inside black boxes, where a bond pad meets its I/O cell
 
-Only the local density of Metal1 to Metal5 fails, in 800 um windows that lie
-mostly over the SRAM strips and the correlation macro, whose inside the deck
-takes as empty. Every spacing, width and enclosure rule passes. The fill has
-to reach further into the channel beside the macros.
+Only the local density of Metal1 to Metal5 fails, in 800 um windows over
+the routed channel between the strips, down to 17.3% on Metal2 against the
+25% that every window needs. Every spacing, width and enclosure rule passes.
+A denser second fill met the windows but broke the fill's own width and
+spacing rules at tile boundaries (2,460 s, 3 of 27 items passed) and was
+taken back, as the record "GDS, seal ring and fill" describes.
 
 Not run
 -------

@@ -46,7 +46,7 @@ runs/).
 | routing with no overflow and no router markers | 0 and 0 | route-4 (runs/route.rst) |
 | placement, grid, antenna, macros | pass | sign-off layout group on route-3 |
 | routing check | fails: each pad port has two pins on TopMetal2, above the top signal layer | sign-off layout group on route-3, open |
-| DRC clean, seal ring and fill | five metal density windows over the SRAMs fail (M1 to M5 filler coverage) | sign-off drc on route-4, open |
+| DRC clean, seal ring and fill | 16 metal density windows over the routed channel fail (M1 to M5 filler coverage, worst Metal2 at 17.3%) | sign-off drc on route-4, open |
 | static IR drop at most 2% per rail, power | not judged: the workload ran on a netlist older than the FIT_CYCLES fix | open |
 | LVS | not run yet | open |
 
@@ -71,7 +71,7 @@ runs/).
 ### Open
 - The whole sign-off in every mode in one run, and RTL freeze after it.
 - Pad ports: one pin each on a layer the limits allow (routing check).
-- Metal density over the SRAM strips (five DRC windows).
+- Metal density in the routed channel (16 DRC windows on Metal1 to Metal5).
 - Power and IR drop on the current netlist, LVS, gate-level simulation,
   equivalence and crossings of the final netlist.
 - The mutant bar over all modules: 25 of 30 caught against 26 needed. The
