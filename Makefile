@@ -45,7 +45,7 @@ final-sims: build/final/edm_chip.def
 	$(MAKE) --no-print-directory $(FINAL_SIM) scan-sim startup-sim bist-sim
 
 final-sims-bad: build/final/edm_chip.def
-	$(MAKE) --no-print-directory $(FINAL_SIM) scan-sim-bad startup-sim-bad bist-sim-bad
+	$(MAKE) --no-print-directory $(FINAL_SIM) scan-sim-bad scan-edges-bad startup-sim-bad bist-sim-bad
 
 signoff: handoff picture bench-models
 	status=0; \

@@ -26,6 +26,18 @@ def instance_name(reference, positions):
     return positions[key]
 
 
+def matching_instances(text, reference):
+    # "~REGEX" is every instance whose name, without its escape, matches REGEX.
+    pattern = re.compile(reference[1:])
+    names = []
+    for match in re.finditer(r"\n\s*\w+\s+\\?([^\s(]+)\s*\(", text):
+        if pattern.fullmatch(match.group(1)):
+            names.append(match.group(1))
+    if not names:
+        sys.exit(f"no instance matches {reference[1:]}")
+    return names
+
+
 def find_instance(text, name):
     # A name ending in "$*" is a register by its RTL name, whatever cell
     # suffix synthesis gave it. Escaped names end with a space, plain ones
@@ -71,20 +83,24 @@ def main():
             if not line.strip() or line.startswith("#") or line.startswith("instance\t"):
                 continue
             reference, pin, source = line.split()
-            name = instance_name(reference, positions)
             if re.fullmatch(r"1'b[01]", source):
                 net = source
             else:
                 source_reference, source_pin = source.rsplit("/", 1)
                 source_span = find_instance(text, instance_name(source_reference, positions))
                 net = pin_net(text, source_span, source_pin).group(1)
-            span = find_instance(text, name)
-            match = pin_net(text, span, pin)
-            start = span[0] + match.start(1)
-            end = span[0] + match.end(1)
-            print(f"{name} {pin}: {match.group(1).strip()} -> {net.strip()}")
-            text = text[:start] + net + text[end:]
-            count += 1
+            if reference.startswith("~"):
+                names = matching_instances(text, reference)
+            else:
+                names = [instance_name(reference, positions)]
+            for name in names:
+                span = find_instance(text, name)
+                match = pin_net(text, span, pin)
+                start = span[0] + match.start(1)
+                end = span[0] + match.end(1)
+                print(f"{name} {pin}: {match.group(1).strip()} -> {net.strip()}")
+                text = text[:start] + net + text[end:]
+                count += 1
 
     if count == 0:
         sys.exit("no edits")

@@ -3,6 +3,8 @@ module scan_tb;
   timeprecision 1ps;
 
   localparam int CHAINS = 8;
+  localparam int GROUPS = 4;
+  localparam int LIMIT_PERCENT = 30;  // registers clocked on one shift edge
   localparam real SCAN_PERIOD_NS = 40.0;
 
   // PINS
@@ -48,20 +50,27 @@ module scan_tb;
   int chain_length [CHAINS];
   int longest;
 
+  int flop_group [$];
+  string flop_name [$];
+
   task automatic read_chains(string path);
     int file;
     int chain;
     int position;
     int group;
+    string name;
     string line;
     file = $fopen(path, "r");
     if (file == 0) $fatal(1, "cannot open chain table %s", path);
     foreach (chain_length[i]) chain_length[i] = 0;
     while ($fgets(line, file) > 0) begin
-      if ($sscanf(line, "%d %d %d", chain, position, group) != 3) continue;
+      if ($sscanf(line, "%d %d %d %s", chain, position, group, name) != 4) continue;
       if (chain < 0 || chain >= CHAINS) $fatal(1, "chain %0d in the table", chain);
       if (position != chain_length[chain]) $fatal(1, "chain %0d skips position %0d", chain, position);
+      if (group < 0 || group >= GROUPS) $fatal(1, "group %0d in the table", group);
       chain_length[chain]++;
+      flop_group.push_back(group);
+      flop_name.push_back(name);
     end
     $fclose(file);
     longest = 0;
@@ -96,6 +105,109 @@ module scan_tb;
     @(negedge scan_clk);
   endtask
 
+  // CLOCKS PER SHIFT EDGE
+  // The slot counter opens one group per scan_clk cycle, so the window of a
+  // shift edge runs from a rising edge of scan_clk at T up to T + 40 ns. A
+  // register clock counts in the window that holds the time of its rise,
+  // whatever the order of the delta cycles at that time.
+  scan_clock_taps taps ();
+
+  bit shifting;
+  int last_edge [];  // edge of each register's latest rise, -1 before the first
+  int edge_index;
+  int edge_flops [GROUPS];
+  int largest [GROUPS];
+  int largest_total;
+  int shift_edges;
+  int counted_edges;
+  int crowded_edges;
+  int mixed_edges;
+  int repeated_rises;
+  int unknown_clocks;
+
+  always @(posedge scan_clk) if (shifting) shift_edges++;
+
+  function automatic void close_edge();
+    int total;
+    int groups_clocked;
+    if (edge_index < 0) return;
+    total = 0;
+    groups_clocked = 0;
+    for (int g = 0; g < GROUPS; g++) begin
+      total += edge_flops[g];
+      if (edge_flops[g] > 0) groups_clocked++;
+      if (edge_flops[g] > largest[g]) largest[g] = edge_flops[g];
+    end
+    if (total > largest_total) largest_total = total;
+    if (100 * total > LIMIT_PERCENT * flop_name.size()) begin
+      crowded_edges++;
+      if (crowded_edges <= 5)
+        $display("edge at %0.1f ns clocks %0d of %0d registers", SCAN_PERIOD_NS * (edge_index + 0.5), total,
+                 flop_name.size());
+    end
+    if (groups_clocked > 1) begin
+      mixed_edges++;
+      if (mixed_edges <= 5)
+        $display("edge at %0.1f ns clocks groups 0 to 3 with %0d %0d %0d %0d registers",
+                 SCAN_PERIOD_NS * (edge_index + 0.5), edge_flops[0], edge_flops[1], edge_flops[2], edge_flops[3]);
+    end
+    counted_edges++;
+    foreach (edge_flops[g]) edge_flops[g] = 0;
+  endfunction
+
+  function automatic void clock_change(int index, logic value);
+    int edge_now;
+    if (!shifting) return;
+    if (value !== 1'b0 && value !== 1'b1) begin
+      unknown_clocks++;
+      if (unknown_clocks <= 5) $display("clock of %s is %b at %0.3f ns", flop_name[index], value, $realtime);
+      return;
+    end
+    if (value == 1'b0) return;
+
+    edge_now = int'($floor(($realtime - SCAN_PERIOD_NS / 2.0) / SCAN_PERIOD_NS));
+    if (edge_now != edge_index) begin
+      close_edge();
+      edge_index = edge_now;
+    end
+    if (last_edge[index] == edge_now) begin
+      repeated_rises++;
+      if (repeated_rises <= 5) $display("clock of %s rises twice at the edge of %0.1f ns", flop_name[index],
+                                        SCAN_PERIOD_NS * (edge_now + 0.5));
+      return;
+    end
+    last_edge[index] = edge_now;
+    edge_flops[flop_group[index]]++;
+  endfunction
+
+  function automatic bit check_edges();
+    int never_clocked;
+    bit pass;
+    close_edge();
+    never_clocked = 0;
+    foreach (last_edge[i]) begin
+      if (last_edge[i] >= 0) continue;
+      never_clocked++;
+      if (never_clocked <= 5) $display("clock of %s never rises in shift", flop_name[i]);
+    end
+
+    for (int g = 0; g < GROUPS; g++)
+      $display("EDGE group %0d largest %0d of %0d (%0.1f%%)", g, largest[g], flop_name.size(),
+               100.0 * largest[g] / flop_name.size());
+    $display("EDGE all groups largest %0d of %0d (%0.1f%%), limit %0d%%", largest_total, flop_name.size(),
+             100.0 * largest_total / flop_name.size(), LIMIT_PERCENT);
+    $display("EDGE %0d shift edges, %0d with clocks, %0d registers watched of %0d in the table",
+             shift_edges, counted_edges, taps.WATCHED, flop_name.size());
+    $display("EDGE %0d over the limit, %0d with two groups, %0d never clocked, %0d clocked twice, %0d unknown",
+             crowded_edges, mixed_edges, never_clocked, repeated_rises, unknown_clocks);
+
+    pass = taps.WATCHED == flop_name.size() && shift_edges > 0 && crowded_edges == 0 && mixed_edges == 0
+           && never_clocked == 0 && repeated_rises == 0 && unknown_clocks == 0;
+    if (pass) $display("EDGE PASS");
+    else $display("EDGE FAIL");
+    return pass;
+  endfunction
+
   // SHIFT
   string chain_path;
   int rounds;
@@ -129,9 +241,14 @@ module scan_tb;
       for (int r = 0; r < rounds; r++) pattern[i][r] = next_bit();
     end
 
+    last_edge = new[flop_name.size()];
+    foreach (last_edge[i]) last_edge[i] = -1;
+    edge_index = -1;
+
     // Two cycles with scan_en low clear the slot counter.
     repeat (2) scan_cycle();
     scan_en = 1'b1;
+    shifting = 1'b1;
 
     // Round r covers scan edges 4r to 4r+3, which clock groups 0 to 3. The
     // input is held for the whole round and taken by group 3 at its last
@@ -161,7 +278,7 @@ module scan_tb;
     end
 
     $display("%0d scan cycles, %0d bits compared, %0d mismatches", 4 * rounds + 2, compared, errors);
-    if (errors == 0 && compared >= CHAINS * longest) begin
+    if (check_edges() && errors == 0 && compared >= CHAINS * longest) begin
       $display("SCAN PASS");
     end else begin
       $display("SCAN FAIL");

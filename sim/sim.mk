@@ -19,18 +19,23 @@ SRAM_CORE_MODELS := $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v 
 SRAM_MODELS := $(SRAM_CORE_MODELS) $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/verilog/$(macro).v)
 KIT_MODELS := $(CELL_MODELS) $(SRAM_MODELS)
 
-.PHONY: sim-checks sim-checks-bad scan-sim scan-sim-bad startup-sim startup-sim-bad bist-sim bist-sim-bad \
+.PHONY: sim-checks sim-checks-bad scan-sim scan-sim-bad scan-edges-bad startup-sim startup-sim-bad bist-sim bist-sim-bad \
   bench-models lanes7 lanes7-bad
 
 sim-checks: scan-sim startup-sim bist-sim lanes7
-sim-checks-bad: scan-sim-bad startup-sim-bad bist-sim-bad lanes7-bad
+sim-checks-bad: scan-sim-bad scan-edges-bad startup-sim-bad bist-sim-bad lanes7-bad
 
 # SCAN SHIFT
+# The testbench watches the clock pin of every register in the chain table
+# through a module generated from that table.
+SCAN_RESULTS := -E '^[0-9]+ scan cycles|^EDGE |^SCAN (PASS|FAIL)$$'
+
 scan-sim: $(SIM_NETLIST) $(SIM_CHAINS)
 	mkdir -p $(SIM_BUILD)/scan
-	$(call simulate,scan_tb,$(KIT_MODELS) $(SIM_NETLIST) sim/scan_tb.sv,+chains=$(SIM_CHAINS),$(SIM_BUILD)/scan/scan.log) \
+	python3 sim/scan_clock_taps.py --chains $(SIM_CHAINS) --out $(SIM_BUILD)/scan/clock_taps.sv
+	$(call simulate,scan_tb,$(KIT_MODELS) $(SIM_NETLIST) $(SIM_BUILD)/scan/clock_taps.sv sim/scan_tb.sv,+chains=$(SIM_CHAINS),$(SIM_BUILD)/scan/scan.log) \
 	  || { tail -20 $(SIM_BUILD)/scan/scan.log; exit 1; }
-	grep -B1 -Ex 'SCAN (PASS|FAIL)' $(SIM_BUILD)/scan/scan.log
+	grep $(SCAN_RESULTS) $(SIM_BUILD)/scan/scan.log
 	grep -qx 'SCAN PASS' $(SIM_BUILD)/scan/scan.log
 
 # A register of chain 5 is bypassed, so that chain is one place short.
@@ -38,10 +43,24 @@ scan-sim-bad: $(SIM_NETLIST) $(SIM_CHAINS)
 	mkdir -p $(SIM_BUILD)/scan_bad
 	python3 sim/edit_netlist.py --netlist $(SIM_NETLIST) --chains $(SIM_CHAINS) \
 	  --edits tests/cases/scan_skipped_flop/edits.tsv --out $(SIM_BUILD)/scan_bad/netlist.v
-	@$(call simulate,scan_tb,$(KIT_MODELS) $(SIM_BUILD)/scan_bad/netlist.v sim/scan_tb.sv,+chains=$(SIM_CHAINS),$(SIM_BUILD)/scan_bad/scan.log); \
-	  grep -B1 -Ex 'SCAN (PASS|FAIL)' $(SIM_BUILD)/scan_bad/scan.log; \
+	python3 sim/scan_clock_taps.py --chains $(SIM_CHAINS) --out $(SIM_BUILD)/scan_bad/clock_taps.sv
+	@$(call simulate,scan_tb,$(KIT_MODELS) $(SIM_BUILD)/scan_bad/netlist.v $(SIM_BUILD)/scan_bad/clock_taps.sv sim/scan_tb.sv,+chains=$(SIM_CHAINS),$(SIM_BUILD)/scan_bad/scan.log); \
+	  grep $(SCAN_RESULTS) $(SIM_BUILD)/scan_bad/scan.log; \
 	  if grep -qx 'SCAN FAIL' $(SIM_BUILD)/scan_bad/scan.log; then echo "The scan check refused the broken chain, as it must."; \
 	  else echo "The scan check did not refuse the broken chain."; exit 1; fi
+
+# Every group clock gate is held open, so each shift edge clocks all four
+# groups. The clock count itself must refuse it, not only the flush.
+scan-edges-bad: $(SIM_NETLIST) $(SIM_CHAINS)
+	mkdir -p $(SIM_BUILD)/scan_edges_bad
+	python3 sim/edit_netlist.py --netlist $(SIM_NETLIST) --chains $(SIM_CHAINS) \
+	  --edits tests/cases/scan_gates_open/edits.tsv --out $(SIM_BUILD)/scan_edges_bad/netlist.v
+	python3 sim/scan_clock_taps.py --chains $(SIM_CHAINS) --out $(SIM_BUILD)/scan_edges_bad/clock_taps.sv
+	@$(call simulate,scan_tb,$(KIT_MODELS) $(SIM_BUILD)/scan_edges_bad/netlist.v $(SIM_BUILD)/scan_edges_bad/clock_taps.sv sim/scan_tb.sv,+chains=$(SIM_CHAINS),$(SIM_BUILD)/scan_edges_bad/scan.log); \
+	  grep $(SCAN_RESULTS) $(SIM_BUILD)/scan_edges_bad/scan.log; \
+	  if grep -qx 'EDGE FAIL' $(SIM_BUILD)/scan_edges_bad/scan.log && grep -qx 'SCAN FAIL' $(SIM_BUILD)/scan_edges_bad/scan.log; \
+	  then echo "The edge count refused the open group gates, as it must."; \
+	  else echo "The edge count did not refuse the open group gates."; exit 1; fi
 
 # START-UP FROM UNKNOWN
 startup-sim: $(SIM_NETLIST)
