@@ -29,8 +29,10 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # ECO
 # Margins aimed at when the routed design is repaired on extracted wires.
+# Sign-off asks hold of at least 0.10 ns at the fast corner, and its
+# extraction read 7 ps less than the ECO's on route-7.
 export ECO_SETUP_MARGIN = 0.0
-export ECO_HOLD_MARGIN = 0.05
+export ECO_HOLD_MARGIN = 0.15
 
 # GDS
 # The macros' layouts join the cells' and pads' in the merge.

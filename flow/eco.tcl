@@ -1,9 +1,11 @@
 # ROUTED DESIGN AS IT STANDS
 source flow/report_stage.tcl
 
-# VIOLATIONS
-# Slack is read in every mode and at both corners on extracted wires. Only
-# misses that a repair can reach start a round of edits.
+# SHORTFALLS
+# Slack is read in every mode and at both corners on extracted wires. A
+# round of edits starts where setup or hold is short of its ECO margin. The
+# hold margin covers coupling, which sign-off timing does not analyse, and
+# the few picoseconds by which sign-off's extraction differs from this one.
 set block [ord::get_db_block]
 proc logic_cells {block} {
   llength [lsearch -all -inline -not -exact [lmap inst [$block getInsts] { [$inst getMaster] getType }] CORE_SPACER]
@@ -14,8 +16,8 @@ set hold_miss 0
 foreach mode $::flow_modes {
   foreach corner {slow fast} {
     set scene [scene_name $mode $corner]
-    if {[worst_slack -max -scene $scene] < 0} { set setup_miss 1 }
-    if {[worst_slack -min -scene $scene] < 0} { set hold_miss 1 }
+    if {[worst_slack -max -scene $scene] < $::env(ECO_SETUP_MARGIN)} { set setup_miss 1 }
+    if {[worst_slack -min -scene $scene] < $::env(ECO_HOLD_MARGIN)} { set hold_miss 1 }
   }
 }
 

@@ -10,7 +10,7 @@ CONSTRAINT_FILES := $(wildcard constraints/*.sdc constraints/*.tcl)
 # Settings of the stages after placement are kept apart, so that a change to
 # them restarts the flow from the clock tree and not from the floorplan.
 BACKEND_SCRIPTS := $(addprefix flow/,modes.tcl figures.tcl cts_offset.tcl cts_repair.tcl grt_setup.tcl \
-  grt_check.tcl report_stage.tcl eco.tcl handoff_views.tcl handoff_liberty.tcl)
+  grt_check.tcl report_stage.tcl eco.tcl hold_paths.tcl write_sdf.tcl handoff_views.tcl handoff_liberty.tcl)
 FLOW_SETTINGS := flow/config.mk flow/sram.mk $(filter-out $(BACKEND_SCRIPTS),$(wildcard flow/*.tcl))
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -47,7 +47,7 @@ define stage_stamp
 endef
 
 .PHONY: synth floorplan place early equivalence check-floorplan check-floorplan-bad picture flow-stamps
-.PHONY: cts grt route eco final gds handoff
+.PHONY: cts grt route eco final gds handoff hold-paths
 flow-stamps:
 
 # SYNTHESIS
@@ -189,6 +189,17 @@ build/final/edm_chip.def: build/final/inputs.sha
 build/final/edm_chip.v build/final/edm_chip.odb: build/final/edm_chip.def ;
 
 final: build/final/edm_chip.def
+
+# HOLD PATHS
+# The ten worst hold paths of the final layout at the fast corner in the
+# functional and shift modes, one endpoint a line, for the run records.
+build/final/hold_paths_fast.tsv: build/final/edm_chip.def build/place/scan_chains.tsv flow/hold_paths.tcl $(CONSTRAINT_FILES)
+	PLATFORM_DIR=$(PLATFORM_DIR) CORNER=fast CORNER_LIB_FILES="$(FAST_LIB_FILES)" DB_IN=build/final/edm_chip.odb \
+	  HOLD_MODES="func shift" HOLD_PATH_COUNT=10 CHAIN_TABLE=build/place/scan_chains.tsv REPORT_OUT=$@ \
+	  $(call run_layout_script,flow/hold_paths.tcl,build/final/hold_paths.log)
+	column -t -s $$'\t' $@ | cut -c 1-160
+
+hold-paths: build/final/hold_paths_fast.tsv
 
 # GDS
 # Streamed from the final DEF with the cells', pads' and macros' layouts and
