@@ -103,3 +103,8 @@ max = 0
 [[goal]]
 figure = "bench_fit_cycles"
 max = 8192
+
+# Outline frozen with the RTL: 52% starting utilization, die 2,961 x 2,640 um
+[[goal]]
+figure = "die_area_um2"
+max = 7817040
