@@ -55,4 +55,4 @@ signoff: handoff picture bench-models
 	exit $$status
 
 # CONTINUOUS INTEGRATION
-ci: function place equivalence early check-floorplan check-floorplan-bad sim-checks sim-checks-bad
+ci: function place equivalence early check-floorplan check-floorplan-bad outline-bad sim-checks sim-checks-bad

@@ -6,6 +6,7 @@ include flow/backend.mk
 DESIGN_TOP := edm_chip
 DESIGN_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 FLOW_SDC := constraints/func.sdc
+OUTLINE_LIMITS := signoff/edm_chip.limits.toml
 CONSTRAINT_FILES := $(wildcard constraints/*.sdc constraints/*.tcl)
 # Settings of the stages after placement are kept apart, so that a change to
 # them restarts the flow from the clock tree and not from the floorplan.
@@ -46,18 +47,18 @@ define stage_stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: synth floorplan place early equivalence check-floorplan check-floorplan-bad picture flow-stamps
+.PHONY: synth floorplan place early equivalence check-floorplan check-floorplan-bad outline-bad picture flow-stamps
 .PHONY: cts grt route eco final gds handoff hold-paths
 flow-stamps:
 
 # SYNTHESIS
 build/synth/inputs.sha: flow-stamps
-	$(call content_stamp,$@,$(DESIGN_FILES) $(CONSTRAINT_FILES) tools/synth.tcl flow/outline.tcl)
+	$(call content_stamp,$@,$(DESIGN_FILES) $(CONSTRAINT_FILES) tools/synth.tcl flow/outline.tcl $(OUTLINE_LIMITS))
 
 build/synth/edm_chip.v: build/synth/inputs.sha
 	@test -n "$(DESIGN_FILES)" || { echo "No design files: design.json is missing or empty."; exit 1; }
 	$(call run_synthesis,build/synth)
-	tclsh flow/outline.tcl build/synth/cell_count.txt > build/synth/outline.mk
+	tclsh flow/outline.tcl build/synth/cell_count.txt $(OUTLINE_LIMITS) > build/synth/outline.mk
 	cat build/synth/cell_count.txt build/synth/outline.mk
 
 synth: build/synth/edm_chip.v
@@ -271,6 +272,12 @@ check-floorplan: build/place/placed.def
 	python3 scripts/check_floorplan.py --def build/place/placed.def --chains build/place/scan_chains.tsv \
 	  --config flow/config.mk --outline build/synth/outline.mk --cells build/synth/cell_count.txt \
 	  --lef $(CHECK_LEF_FILES)
+
+# The outline script must refuse a die over the frozen outline's goal.
+outline-bad: build/synth/edm_chip.v
+	@if tclsh flow/outline.tcl build/synth/cell_count.txt tests/cases/outline_over_goal/limits.toml > /dev/null; then \
+	  echo "The outline script passed a die over its goal."; exit 1; \
+	else echo "The outline script refused the die over its goal, as it must."; fi
 
 # The bad case must be refused, so this target fails if the check passes it.
 BAD_CASE := tests/cases/floorplan_bad

@@ -37,6 +37,21 @@ set die_height [expr {max(ceil($core_height + 2 * $ring_depth), $pad_side)}]
 set core_x [expr {round(($die_width - $core_width) / 2 / $site_width) * $site_width}]
 set core_y [expr {round(($die_height - $core_height) / 2 / $row_height) * $row_height}]
 
+# The outline is frozen with the RTL, so the die may not outgrow the
+# limits' die area goal.
+set limits [open [lindex $argv 1]]
+set goal [regexp -inline {figure\s*=\s*"die_area_um2"\s*\nmax\s*=\s*([0-9.]+)} [read $limits]]
+close $limits
+if {[llength $goal] != 2} {
+  puts stderr "No die area goal in [lindex $argv 1]."
+  exit 1
+}
+set die_area [expr {$die_width * $die_height}]
+if {$die_area > [lindex $goal 1]} {
+  puts stderr [format "Die of %.0f um2 exceeds the frozen outline's %.0f um2." $die_area [lindex $goal 1]]
+  exit 1
+}
+
 puts [format "export DIE_AREA = 0 0 %.2f %.2f" $die_width $die_height]
 puts [format "export CORE_AREA = %.2f %.2f %.2f %.2f" $core_x $core_y \
   [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
