@@ -6,6 +6,7 @@ export TMPDIR := /tmp
 
 include flow/flow.mk
 include sim/sim.mk
+include sim/timed.mk
 include scripts/checks.mk
 
 SIGNOFF_CONFIG := signoff/edm_chip.toml
