@@ -226,27 +226,7 @@ build/final/edm_chip.gds: build/gds/merged.gds flow/fill.drc
 gds: build/final/edm_chip.gds
 
 # HAND-OFF VIEWS
-# GDS, abstract, netlist, parasitics, constraints by mode and a timing model
-# for each corner, from the final database.
-TYP_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-  $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib $(SRAM_TYP_LIBS)
-HANDOFF_ENV = SLOW_LIB_FILES="$(SYNTH_LIB_FILES)" PLATFORM_DIR=$(PLATFORM_DIR) \
-  DB_IN=build/final/edm_chip.odb HANDOFF_DIR=build/handoff
-
-build/handoff/edm_chip.gds: build/final/edm_chip.gds flow/handoff_views.tcl flow/handoff_liberty.tcl
-	rm -rf build/handoff && mkdir -p build/handoff
-	$(HANDOFF_ENV) $(call run_layout_script,flow/handoff_views.tcl,build/handoff/views.log)
-	$(HANDOFF_ENV) CORNER=slow CORNER_LIB_FILES="$(SYNTH_LIB_FILES)" \
-	  $(call run_layout_script,flow/handoff_liberty.tcl,build/handoff/liberty_slow.log)
-	$(HANDOFF_ENV) CORNER=typ CORNER_LIB_FILES="$(TYP_LIB_FILES)" \
-	  $(call run_layout_script,flow/handoff_liberty.tcl,build/handoff/liberty_typ.log)
-	$(HANDOFF_ENV) CORNER=fast CORNER_LIB_FILES="$(FAST_LIB_FILES)" \
-	  $(call run_layout_script,flow/handoff_liberty.tcl,build/handoff/liberty_fast.log)
-	cp build/final/edm_chip.v build/handoff/edm_chip.v
-	cp build/final/edm_chip.gds $@
-	ls -l build/handoff
-
-handoff: build/handoff/edm_chip.gds
+include flow/handoff.mk
 
 # PICTURE
 PICTURE_LEF_FILES := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef $(CHECK_LEF_FILES)
