@@ -85,3 +85,36 @@ check-targets-bad:
 	  grep -Eq "^$$target .* FAIL " $(CHECKS_BUILD)/targets_bad.txt \
 	    || { echo "The target check did not refuse $$target."; exit 1; }; done
 	@echo "The target check refused every target of the bad case, as it must."
+
+# IR DROP MAPS
+# Pictures of the sign-off's functional drop and of the shift-mode drop, from
+# the pin voltages that each analysis writes. Both rails are read at the
+# typical corner's 1.2 V.
+IR_SIGNOFF_DIR ?= build/signoff/edm_chip/ir
+IR_SHIFT_DIR ?= build/checks/ir_shift
+IR_MAPS_BUILD ?= build/ir_maps
+IR_SUPPLY_V := 1.2
+IR_MAP_BAD := tests/cases/ir_map_bad
+
+.PHONY: ir-maps ir-maps-bad
+
+ir-maps:
+	mkdir -p $(IR_MAPS_BUILD)
+	python3 scripts/ir_map.py --title "Functional static IR drop, sign-off, $(IR_SUPPLY_V) V" \
+	  --rail VDD $(IR_SUPPLY_V) $(IR_SIGNOFF_DIR)/VDD.voltage.csv --rail VSS 0 $(IR_SIGNOFF_DIR)/VSS.voltage.csv \
+	  --out $(IR_MAPS_BUILD)/ir_func.png
+	python3 scripts/ir_map.py --title "Shift-mode static IR drop, random fill, $(IR_SUPPLY_V) V" \
+	  --rail VDD $(IR_SUPPLY_V) $(IR_SHIFT_DIR)/VDD.voltage.csv --rail VSS 0 $(IR_SHIFT_DIR)/VSS.voltage.csv \
+	  --out $(IR_MAPS_BUILD)/ir_shift.png
+
+# A file cut off inside a row, and an empty one. Each must be refused.
+ir-maps-bad:
+	mkdir -p $(IR_MAPS_BUILD)
+	@for csv in $(IR_MAP_BAD)/truncated.csv $(IR_MAP_BAD)/empty.csv; do \
+	  if python3 scripts/ir_map.py --rail VDD $(IR_SUPPLY_V) $$csv --out $(IR_MAPS_BUILD)/bad.png \
+	      2> $(IR_MAPS_BUILD)/bad.txt; then \
+	    echo "The IR map took $$csv."; exit 1; fi; \
+	  cat $(IR_MAPS_BUILD)/bad.txt; \
+	  grep -q '^IR MAP FAIL: ' $(IR_MAPS_BUILD)/bad.txt || { echo "The IR map failed on $$csv without refusing it."; exit 1; }; \
+	done
+	@echo "The IR map refused the cut and the empty file, as it must."
