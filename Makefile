@@ -21,6 +21,8 @@ help:
 	@echo "make equivalence | early | check-floorplan"
 	@echo "make sim-checks  scan flush, start-up, BIST and 7-lane simulations on the placed netlist"
 	@echo "make final-sims  scan flush, start-up and BIST simulations on the final netlist"
+	@echo "make timed-sims  scan and BIST simulations on the final netlist with the layout's delays, slow and fast"
+	@echo "make hold-paths  the ten worst hold paths of func and shift at the fast corner"
 	@echo "make own-checks  shift-mode IR drop, insertion, hold-buffer area, utilization and scan on the final layout"
 
 tools-check:
@@ -50,9 +52,11 @@ final-sims-bad: build/final/edm_chip.def
 
 signoff: handoff picture bench-models
 	status=0; \
-	for target in final-sims final-sims-bad own-checks own-checks-bad; do \
+	for target in final-sims final-sims-bad timed-sims timed-sims-bad handoff-manifest-bad own-checks own-checks-bad \
+	  hold-paths ir-maps-bad; do \
 	  $(MAKE) --no-print-directory $$target || status=1; done; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) --out build/signoff/edm_chip || status=1; \
+	$(MAKE) --no-print-directory ir-maps || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
