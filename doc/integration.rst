@@ -5,9 +5,10 @@ Bhiwandi-EDM takes the two channels of the instrument's ADC on the ADC's
 data clock, and sends one report per frame to the host on a forwarded clock.
 The host configures the chip and reads back results through a register ring
 on a slower, separate clock. The chip replaces the previous part pin for pin,
-so the board keeps its pinout. These notes give what the board and the host
-software must provide. Pins, registers and the report format are specified in
-the Bhiwandi-EDM interface, and the processing in the Bhiwandi-EDM
+so the board keeps its pinout. These notes give what the board, the host
+software and the tester must provide, and what is handed over with the
+layout. Pins, registers and the report format are specified in the
+Bhiwandi-EDM interface, and the processing in the Bhiwandi-EDM
 specification.
 
 Supplies and pads
@@ -37,9 +38,120 @@ Signal pads work at the IOVDD level. Both supplies must be within range before
 the resets are released. The core supply pads sit on the north and south edges
 only, so the board should feed them from both sides.
 
+Pinout
+~~~~~~
+
 The ADC bus is on the west edge and the host stream on the east edge. The ring,
-reset, trigger and test pins are on the north and south edges. The pads of
-each side are listed in the Bhiwandi-EDM specification, section Floorplan.
+reset, trigger and test pins are on the north and south edges. The die is
+2,961 x 2,640 um with its origin at the south-west corner. Each pad cell has
+a 70 x 70 um bond pad on its outer side, and the bond pad centres lie 105 um
+inside the die edge. The tables list the pads of each side in order, from
+south to north on the west and east edges and from west to east on the north
+and south edges. The bond pad centres are taken from the route-7 layout.
+
+West edge:
+
+=====  ================  ==================  =============  ==============
+order  pad               cell                bond pad (um)  in test mode
+=====  ================  ==================  =============  ==============
+1      ``adc_ref[0]``    ``sg13g2_IOPadIn``  105, 360
+2      ``adc_ref[1]``    ``sg13g2_IOPadIn``  105, 440
+3      ``adc_ref[2]``    ``sg13g2_IOPadIn``  105, 520
+4      ``adc_ref[3]``    ``sg13g2_IOPadIn``  105, 600
+5      ``adc_ref[4]``    ``sg13g2_IOPadIn``  105, 680
+6      ``adc_ref[5]``    ``sg13g2_IOPadIn``  105, 760
+7      ``adc_ref[6]``    ``sg13g2_IOPadIn``  105, 840
+8      ``adc_ref[7]``    ``sg13g2_IOPadIn``  105, 920
+9      ``adc_ref[8]``    ``sg13g2_IOPadIn``  105, 1000
+10     ``adc_ref[9]``    ``sg13g2_IOPadIn``  105, 1080
+11     ``adc_ref[10]``   ``sg13g2_IOPadIn``  105, 1160
+12     ``adc_ref[11]``   ``sg13g2_IOPadIn``  105, 1240
+13     ``adc_clk``       ``sg13g2_IOPadIn``  105, 1320
+14     ``adc_meas[0]``   ``sg13g2_IOPadIn``  105, 1400      ``scan_in[0]``
+15     ``adc_meas[1]``   ``sg13g2_IOPadIn``  105, 1480      ``scan_in[1]``
+16     ``adc_meas[2]``   ``sg13g2_IOPadIn``  105, 1560      ``scan_in[2]``
+17     ``adc_meas[3]``   ``sg13g2_IOPadIn``  105, 1640      ``scan_in[3]``
+18     ``adc_meas[4]``   ``sg13g2_IOPadIn``  105, 1720      ``scan_in[4]``
+19     ``adc_meas[5]``   ``sg13g2_IOPadIn``  105, 1800      ``scan_in[5]``
+20     ``adc_meas[6]``   ``sg13g2_IOPadIn``  105, 1880      ``scan_in[6]``
+21     ``adc_meas[7]``   ``sg13g2_IOPadIn``  105, 1960      ``scan_in[7]``
+22     ``adc_meas[8]``   ``sg13g2_IOPadIn``  105, 2040
+23     ``adc_meas[9]``   ``sg13g2_IOPadIn``  105, 2120
+24     ``adc_meas[10]``  ``sg13g2_IOPadIn``  105, 2200
+25     ``adc_meas[11]``  ``sg13g2_IOPadIn``  105, 2280
+=====  ================  ==================  =============  ==============
+
+East edge:
+
+=====  ====================  =======================  =============  ===============
+order  pad                   cell                     bond pad (um)  in test mode
+=====  ====================  =======================  =============  ===============
+1      IOVDD (``iovdd_e0``)  ``sg13g2_IOPadIOVdd``    2856, 363
+2      IOVSS (``iovss_e0``)  ``sg13g2_IOPadIOVss``    2856, 446
+3      ``host_data[0]``      ``sg13g2_IOPadOut30mA``  2856, 529      ``scan_out[0]``
+4      ``host_data[1]``      ``sg13g2_IOPadOut30mA``  2856, 612      ``scan_out[1]``
+5      ``host_data[2]``      ``sg13g2_IOPadOut30mA``  2856, 695      ``scan_out[2]``
+6      ``host_data[3]``      ``sg13g2_IOPadOut30mA``  2856, 778      ``scan_out[3]``
+7      ``host_data[4]``      ``sg13g2_IOPadOut30mA``  2856, 861      ``scan_out[4]``
+8      ``host_data[5]``      ``sg13g2_IOPadOut30mA``  2856, 944      ``scan_out[5]``
+9      ``host_data[6]``      ``sg13g2_IOPadOut30mA``  2856, 1027     ``scan_out[6]``
+10     ``host_data[7]``      ``sg13g2_IOPadOut30mA``  2856, 1110     ``scan_out[7]``
+11     ``host_clk``          ``sg13g2_IOPadOut30mA``  2856, 1193     copy of ``scan_clk``
+12     IOVDD (``iovdd_e1``)  ``sg13g2_IOPadIOVdd``    2856, 1276
+13     IOVSS (``iovss_e1``)  ``sg13g2_IOPadIOVss``    2856, 1359
+14     ``host_valid``        ``sg13g2_IOPadOut30mA``  2856, 1442
+15     ``host_data[8]``      ``sg13g2_IOPadOut30mA``  2856, 1525
+16     ``host_data[9]``      ``sg13g2_IOPadOut30mA``  2856, 1608
+17     ``host_data[10]``     ``sg13g2_IOPadOut30mA``  2856, 1691
+18     ``host_data[11]``     ``sg13g2_IOPadOut30mA``  2856, 1774
+19     ``host_data[12]``     ``sg13g2_IOPadOut30mA``  2856, 1857
+20     ``host_data[13]``     ``sg13g2_IOPadOut30mA``  2856, 1940
+21     ``host_data[14]``     ``sg13g2_IOPadOut30mA``  2856, 2023
+22     ``host_data[15]``     ``sg13g2_IOPadOut30mA``  2856, 2106
+23     IOVDD (``iovdd_e2``)  ``sg13g2_IOPadIOVdd``    2856, 2189
+24     IOVSS (``iovss_e2``)  ``sg13g2_IOPadIOVss``    2856, 2272
+=====  ====================  =======================  =============  ===============
+
+North edge:
+
+=====  ====================  =======================  =============
+order  pad                   cell                     bond pad (um)
+=====  ====================  =======================  =============
+1      VDD (``vdd_n0``)      ``sg13g2_IOPadVdd``      451, 2535
+2      VSS (``vss_n0``)      ``sg13g2_IOPadVss``      622, 2535
+3      ``ring_clk``          ``sg13g2_IOPadIn``       793, 2535
+4      ``ring_load``         ``sg13g2_IOPadIn``       964, 2535
+5      VDD (``vdd_n1``)      ``sg13g2_IOPadVdd``      1135, 2535
+6      VSS (``vss_n1``)      ``sg13g2_IOPadVss``      1306, 2535
+7      IOVDD (``iovdd_n0``)  ``sg13g2_IOPadIOVdd``    1477, 2535
+8      IOVSS (``iovss_n0``)  ``sg13g2_IOPadIOVss``    1648, 2535
+9      ``ring_din``          ``sg13g2_IOPadIn``       1819, 2535
+10     ``ring_dout``         ``sg13g2_IOPadOut30mA``  1990, 2535
+11     ``ring_rst_n``        ``sg13g2_IOPadIn``       2161, 2535
+12     VDD (``vdd_n2``)      ``sg13g2_IOPadVdd``      2332, 2535
+13     VSS (``vss_n2``)      ``sg13g2_IOPadVss``      2503, 2535
+=====  ====================  =======================  =============
+
+South edge:
+
+=====  ====================  =====================  =============
+order  pad                   cell                   bond pad (um)
+=====  ====================  =====================  =============
+1      VDD (``vdd_s0``)      ``sg13g2_IOPadVdd``    440, 105
+2      VSS (``vss_s0``)      ``sg13g2_IOPadVss``    600, 105
+3      ``laser_trig``        ``sg13g2_IOPadIn``     760, 105
+4      ``rst_n``             ``sg13g2_IOPadIn``     920, 105
+5      ``test_mode``         ``sg13g2_IOPadIn``     1080, 105
+6      VDD (``vdd_s1``)      ``sg13g2_IOPadVdd``    1240, 105
+7      VSS (``vss_s1``)      ``sg13g2_IOPadVss``    1400, 105
+8      IOVDD (``iovdd_s0``)  ``sg13g2_IOPadIOVdd``  1560, 105
+9      IOVSS (``iovss_s0``)  ``sg13g2_IOPadIOVss``  1720, 105
+10     ``scan_en``           ``sg13g2_IOPadIn``     1880, 105
+11     ``scan_clk``          ``sg13g2_IOPadIn``     2040, 105
+12     ``bist_mode``         ``sg13g2_IOPadIn``     2200, 105
+13     VDD (``vdd_s2``)      ``sg13g2_IOPadVdd``    2360, 105
+14     VSS (``vss_s2``)      ``sg13g2_IOPadVss``    2520, 105
+=====  ====================  =====================  =============
 
 Clocks
 ------
@@ -69,6 +181,48 @@ Clocks
      - a tester
      - up to 25 MHz
      - used only with ``test_mode`` high. Tie it low on the board.
+
+Modes
+~~~~~
+
+The chip has four modes, selected by ``test_mode``, ``scan_en`` and
+``bist_mode`` as given in the Bhiwandi-EDM interface, section Modes. A clock
+mux at the root of the core domain and another at the root of the ring
+domain select ``scan_clk`` whenever ``test_mode`` is high. In shift and
+capture every register therefore runs on ``scan_clk``, and ``adc_clk`` and
+``ring_clk`` reach no register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks that run
+     - period in the constraints
+     - the host pins carry
+   * - ``func``
+     - ``adc_clk``, ``ring_clk``, and ``host_clk`` out
+     - 10 ns, 50 ns, 10 ns
+     - the report stream
+   * - ``bist``
+     - as ``func``. ``adc_clk`` must run.
+     - as ``func``
+     - the BIST status while ``bist_mode`` is high
+   * - ``shift``
+     - ``scan_clk`` only
+     - 40 ns
+     - ``scan_out[7:0]`` on ``host_data[7:0]``, and a copy of ``scan_clk``
+       on ``host_clk``
+   * - ``capture``
+     - ``scan_clk`` only
+     - 40 ns
+     - as ``shift``
+
+The constraints hold the three mode pins constant within each mode, so no
+timing is checked for a change of mode. The clock muxes are plain kit mux
+cells, not glitch-free ones, so ``test_mode`` should change only while the
+clocks on both inputs are low or stopped. ``scan_en`` changes while
+``scan_clk`` is low, as in the scan procedure below. ``bist_mode`` is taken
+through a synchronizer and can change at any time.
 
 Signal timing
 -------------
@@ -154,8 +308,10 @@ We recommend this start-up sequence:
 
 1. Power both supplies with ``rst_n`` and ``ring_rst_n`` low, and with
    ``test_mode``, ``scan_en``, ``bist_mode`` and ``laser_trig`` low.
-2. Start ``adc_clk`` and ``ring_clk``, and hold both resets low for at least
-   their minimum lengths after the clocks run.
+2. Start ``adc_clk`` and ``ring_clk``. Once both run, hold ``rst_n`` low for
+   at least 20 ``adc_clk`` cycles and ``ring_rst_n`` for at least 4
+   ``ring_clk`` cycles (200 ns each at 100 and 20 MHz). When both resets are
+   released together, the longer of the two applies.
 3. Release the resets. The core takes ring accesses from the third ``adc_clk``
    edge after ``rst_n`` rises.
 4. Read ``ID`` (``LANES`` in bits 7..0) and ``LATENCY``.
@@ -170,7 +326,16 @@ We recommend this start-up sequence:
 
 A ring reset alone can be used to recover the ring link without disturbing
 measurement. A core reset alone restarts measurement and tracking while the
-ring keeps its state.
+ring keeps its state. The testbench applies both resets at their minimum
+lengths, alone, together and in mid-traffic, and passes on the RTL and on
+the synthesized and final netlists (signoff-2).
+
+In test mode the two reset synchronizers are bypassed by kit mux cells
+(``edm_reset_mux``). ``rst_n`` and ``ring_rst_n`` then clear and release
+their domains directly, without the two-stage delay. The tester holds them
+high except when it means to reset, and changes them, like ``laser_trig``,
+only while ``scan_clk`` is stopped. The specification gives no minimum
+length for a reset in test mode.
 
 Report latency for the servo
 ----------------------------
@@ -213,48 +378,233 @@ The host must keep to these rules:
   after a core reset needs a rising edge seen after the reset.
 - ``test_mode``, ``scan_en`` and ``bist_mode`` stay low in normal use.
 
-Tester use
-----------
+Memory BIST
+-----------
 
-BIST
-~~~~
+BIST tests all nine macros at once through their BIST ports, with the March
+C- algorithm of the Bhiwandi-EDM interface, section Memory BIST. A run can
+be started from the ``bist_mode`` pin or through the ring, always with
+``adc_clk`` running, the core out of reset, and ``test_mode`` and ``scan_en``
+low.
 
-With ``adc_clk`` running and the core out of reset, a rising edge of
-``bist_mode`` starts a run of all nine macros, which takes about 10,300
-cycles. While ``bist_mode`` is high the host pins show the result.
-``host_valid`` is the done flag, ``host_data[8:0]`` the fail flags of the
-macros and ``host_data[15]`` busy. The bit order of the fail flags is given in
-the Bhiwandi-EDM interface, section Register map.
+From the pin:
 
-Scan
-~~~~
+1. Start up as in section Resets and start-up, steps 1 to 3, with
+   ``bist_mode`` low.
+2. Raise ``bist_mode``. The chip takes the pin through a two-stage
+   synchronizer, and its rising edge starts the run.
+3. Wait until ``host_data[15]`` (busy) is high, which takes a few
+   ``adc_clk`` cycles, and then for ``host_valid`` to rise. In the first of
+   those cycles the pins can still show the result of an earlier run.
+4. Read the fail flags on ``host_data[8:0]``. They stay on the pins while
+   ``bist_mode`` is high.
+5. To run again, lower ``bist_mode`` and raise it, or hold it high and pulse
+   ``rst_n``, since a core reset that ends with the pin high starts a run too.
 
-With ``test_mode`` high all registers are clocked from ``scan_clk`` and the
-reset synchronizers are bypassed, so the tester must hold ``rst_n`` and
-``ring_rst_n`` high except when it means to reset. ``scan_en`` high selects
-shift and low selects capture.
+Through the ring, write ``CTRL`` with bit 2 (``bist_start``) set while
+``STATUS`` bits 0 to 3 read 0. A request at any other time is ignored.
+Clearing ``CTRL.enable`` first keeps a frame from opening in between. Then
+poll ``STATUS`` until the done bit is set and read ``BIST_RESULT``.
 
 .. list-table::
    :header-rows: 1
 
-   * - item
-     - value
-   * - chains
-     - 8, ``scan_in[i]`` on ``adc_meas[i]``, ``scan_out[i]`` on
-       ``host_data[i]``
-   * - shift clock
-     - ``scan_clk``, up to 25 MHz
-   * - input bit rate
-     - one bit per chain every four ``scan_clk`` cycles
-   * - load of a chain of *n* registers
-     - 4 *n* cycles
-   * - tester timing
-     - inputs change within 10 ns after a rising edge and hold until the next
-       one, outputs are stable from 10 ns before the next edge (25% of the
-       40 ns period each)
+   * - where
+     - bits
+     - meaning
+   * - host pins, while ``bist_mode`` is high
+     - ``host_data[15]``, ``host_valid``, ``host_data[8:0]``
+     - busy, done, one fail flag per macro. The other data bits are 0.
+   * - ``STATUS`` (0x0002)
+     - 3, 4, 5
+     - busy, done, any fail flag set
+   * - ``BIST_RESULT`` (0x000E)
+     - 8..0, 16
+     - one fail flag per macro, done
 
-The shift slot counter is held at 0 while ``scan_en`` is low. Counting from the
-first ``scan_clk`` edge with ``scan_en`` high, the chain inputs are taken at
-edges 4, 8, 12 and so on, and the chain outputs change after edges 1, 5, 9 and
-so on. In capture each register whose functional clock enable is high takes
-one pulse per ``scan_clk`` edge.
+The flag order is given in the Bhiwandi-EDM interface, section Register map.
+A start clears done and every flag, and a flag, once set, stays set until the
+next start or a core reset. A clean run ends with all nine flags at 0.
+
+The march makes ten accesses at each of 1,024 addresses, so it takes 10,240
+``adc_clk`` cycles. With the synchronizer, the entry and the last compares,
+the BIST simulation of the route-7 final netlist sees ``host_valid`` rise
+10,257 cycles after ``bist_mode`` rises, which is 102.6 us at 100 MHz. The
+same simulation with one stuck cell in each macro in turn raised that
+macro's flag alone.
+
+While BIST runs, triggers are ignored and every ring access to a memory is
+answered with status error. BIST destroys the memory contents, templates
+included.
+
+Scan
+----
+
+The chip has full scan in eight chains. Every register is on a chain except
+the two bits of the shift-slot counter, which run the group clocks. Route-7
+has 7,137 scan registers. While ``test_mode`` is high, chain *i* runs from
+``scan_in[i]`` on the ``adc_meas[i]`` pad to ``scan_out[i]`` on the
+``host_data[i]`` pad.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - scan input pad
+     - scan output pad
+     - registers in route-7
+   * - 0
+     - ``adc_meas[0]``
+     - ``host_data[0]``
+     - 893
+   * - 1 to 7
+     - ``adc_meas[1]`` to ``adc_meas[7]``
+     - ``host_data[1]`` to ``host_data[7]``
+     - 892 each
+
+Each register sits behind a clock gate of one of four shift-clock groups.
+Route-7 has 1,705, 1,780, 1,969 and 1,683 registers in groups 0 to 3, so the
+largest group holds 27.6% of the scan registers. Each chain passes through
+groups 3, 2, 1 and 0 in that order from ``scan_in`` to ``scan_out``.
+
+The flow stitches the chains by location after the first global placement
+and writes the chain table ``build/place/scan_chains.tsv``, which ``make
+handoff`` builds on the way. It has one line per register with the chain,
+the position counted from ``scan_in`` (0 first), the group and the instance
+name. Chain lengths and order can change with every layout, so the tester
+program must be generated from the table of the layout that is handed over.
+
+Shift
+~~~~~
+
+1. With ``scan_clk``, ``adc_clk`` and ``ring_clk`` low or stopped, set
+   ``test_mode`` high and ``bist_mode`` low, and hold ``rst_n`` and
+   ``ring_rst_n`` high.
+2. With ``scan_clk`` low, raise ``scan_en``. The shift-slot counter was held
+   at 0 while ``scan_en`` was low, so the first rising edge that follows
+   clocks group 0. The scan testbench changes ``scan_en`` at a falling edge
+   of ``scan_clk``, half a period before the next rising edge.
+3. Count the rising edges of ``scan_clk`` from that first one as edge 1.
+   Edge *k* clocks group (*k* - 1) mod 4 and no other, so each round of four
+   edges clocks groups 0, 1, 2 and 3 in that order, and every chain moves
+   one place per round.
+4. Present one bit per chain on ``adc_meas[7:0]`` for each round. Group 3
+   takes it at edges 4, 8, 12 and so on.
+5. Read ``host_data[7:0]``. The last register of each chain is in group 0,
+   so the outputs change after edges 1, 5, 9 and so on.
+
+The tester must change the inputs within 10 ns after a rising edge and hold
+them until the next one, and the outputs are stable from 10 ns before the
+next edge (25% of the 40 ns period each). A chain of *n* registers loads
+in *n* rounds, that is 4 *n* ``scan_clk`` cycles. With the longest chain of
+route-7 a load takes 893 rounds, 3,572 cycles or 142.9 us at 25 MHz, and
+the previous pattern is unloaded in the same rounds. The bit presented in the
+first round of a load ends in the last register of a chain of 893, so chains
+1 to 7 take a filler bit in that round.
+
+A group's clock gate is latch-based and opens only in its own slot, so the
+group's clock is a copy of the high phase of ``scan_clk`` in one period of
+four. At 25 MHz with an even duty cycle a group is clocked for 20 ns every
+160 ns, and successive groups follow one ``scan_clk`` period apart. No edge
+clocks more than one group, so at most 27.6% of the scan registers switch on
+any one edge, against the limit of 30%.
+
+Capture
+~~~~~~~
+
+With ``scan_clk`` low, lower ``scan_en``. The slot counter returns to 0 and
+every clock gate follows its functional enable, so each register whose
+enable is high takes one pulse at each ``scan_clk`` edge. The tester inputs
+(``adc_meas``, ``adc_ref``, ``ring_din`` and ``ring_load``) and every output
+keep the budgets of shift. Raise ``scan_en`` again, with ``scan_clk`` low, to
+shift the result out.
+
+The scan flush simulation of the route-7 final netlist shifts a random
+pattern through all eight chains this way and compares every bit that
+leaves them.
+
+Hand-off
+--------
+
+``make handoff`` writes the views below into ``build/handoff`` from the
+final layout, and ``MANIFEST.tsv`` beside them lists each file with its
+kind, its corner or mode, its checksum and the commit it was built from.
+``make signoff`` builds the same views on its way to the whole sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files
+     - contents
+   * - layout
+     - ``edm_chip.gds``
+     - the final layout, 2,961 x 2,640 um, with the layouts of the cells,
+       pads, bond pads and macros, the kit's seal ring and metal fill
+   * - netlist
+     - ``edm_chip_lvs.v``, ``edm_chip_sim.v``
+     - the final netlist with every instance and its supply pins, and a copy
+       without the physical-only cells (fillers, antenna diodes, pad
+       fillers, corners and bond pads) for simulation
+   * - abstract
+     - ``edm_chip.lef``
+     - outline, pins, and blockages over every layer in use
+   * - timing models
+     - ``edm_chip_slow.lib``, ``edm_chip_typ.lib``, ``edm_chip_fast.lib``
+     - functional mode at 1.08 V and 125 C, 1.2 V and 25 C, and 1.32 V and
+       -40 C
+   * - parasitics
+     - ``edm_chip.spef``
+     - the final layout's wires
+   * - delays
+     - ``edm_chip_slow.sdf``, ``edm_chip_fast.sdf``
+     - cell and wire delays at the slow and fast corners, with the mode pins
+       left free so that every arc has a delay
+   * - constraints
+     - ``edm_chip_func.sdc``, ``edm_chip_shift.sdc``,
+       ``edm_chip_capture.sdc``, ``edm_chip_bist.sdc``
+     - each mode's constraints as read with the clock tree in place, one flat
+       file per mode
+
+The sign-off and the project's own checks ran on the final layout, GDS and
+netlist from which these views are written. On route-7 the whole sign-off
+(signoff-2) passed, and so did the own checks:
+
+- DRC of the GDS with the kit's rule deck, density rules included, found no
+  violation. LVS passed all 28 items. The macros, pad cells and bond pads are
+  black boxes to both, and the deck's markers inside them, where a bond pad
+  meets its pad cell, are not counted.
+- Setup and hold were met in all four modes at the slow, typical and fast
+  corners, on the sign-off's own extraction of the final layout with 5% OCV.
+  The worst setup slack is +1.42 ns (``func``, slow, at the ``host_data``
+  outputs) and the worst hold slack +0.044 ns (fast, in every mode).
+- Equivalence checking proved the final netlist equal to the synthesized one
+  with ``scan_en`` and ``test_mode`` at 0, all 7,139 registers included. The
+  synthesized netlist was compared with the RTL in the same way, with 202 of
+  its 23,891 compare points checked over 20,000 random cycles rather than
+  proved.
+- Every testbench run passed on the final netlist from four start states. The
+  project's scan flush of every chain, its four-state start-up simulation and
+  its BIST of all nine macros, clean and with one stuck cell in each macro,
+  passed on the final netlist. These simulations run without delays.
+- The static IR drop is 0.16% of the supply at the workload's peak power
+  (limit 1.6%) and at most 0.19% at 1.25 times the shift power (limit 2%).
+  The run record "Static IR drop, functional and shift" has the maps.
+
+The sign-off reads none of the abstract, the timing models, the SPEF and
+the SDF. They are written from the same database, but the sign-off does not
+compare them with the layout.
+
+The views leave out the following:
+
+- The SPEF, the timing models and the SDF rest on one extraction with the
+  kit's rules, which are nominal only. The sign-off scales that capacitance
+  by 1.12 at the slow and by 0.88 at the fast corner, and the views do not.
+- The net between each signal pad and its bond pad has no wire, so it has no
+  parasitics in the SPEF, and the timing models and the SDF take its wire at
+  zero capacitance.
+- The timing models cover functional mode only. The other modes are timed
+  from their constraints on the netlist and the SPEF.
+- Both IR analyses take the pad cells as ideal connections between their
+  supply pins and leave out the pads' own current, so the pad ring's rails
+  are not counted.
