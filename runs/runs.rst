@@ -121,3 +121,21 @@ beside this table.
      - 0
      - 0 router markers; deck: 0
      - 784,100
+   * - route-8 trial
+     - as route-8, with the clock tree stage's hold margin raised from 0.10 to 0.15 ns as well (not kept)
+     - final
+     - +1.43
+     - 0
+     - +0.17 (fast; 3.74% hold buffers against 2.68%)
+     - 0
+     - 0 router markers
+     - 805,211
+   * - route-8
+     - commit 9aa1c6b: ECO repairs hold to 0.15 ns on extracted wires
+     - hand-off, whole sign-off signoff-3 and release run release-1 (make signoff on a clean clone): SIGNOFF PASS
+     - +1.44 (sign-off +1.40)
+     - 0
+     - +0.16 (fast; sign-off +0.131 in every mode)
+     - 0
+     - 0 router markers; deck: 0
+     - 794,983

@@ -3,17 +3,17 @@ edm_chip,bench_fit_cycles,6240
 edm_chip,bench_peak_end_ns,733415
 edm_chip,bench_peak_start_ns,730865
 edm_chip,bench_report_latency_cycles,10240
-edm_chip,cell_area_um2,784100
+edm_chip,cell_area_um2,794983
 edm_chip,core_area_um2,4.06712e+06
 edm_chip,die_area_um2,7.81704e+06
 edm_chip,excepted_endpoints,30012
 edm_chip,exceptions,20
-edm_chip,hold_slack_ns,0.043771
+edm_chip,hold_slack_ns,0.131158
 edm_chip,max_delays_ns,10
 edm_chip,period_ns,10
-edm_chip,power_mw,31.8442
+edm_chip,power_mw,31.8875
 edm_chip,report_latency_spread,0
-edm_chip,setup_slack_ns,1.4248
+edm_chip,setup_slack_ns,1.39624
 edm_chip,synth_cells,33893
 edm_chip,timed_endpoints,89837
-edm_chip,wire_length_um,3.03014e+06
+edm_chip,wire_length_um,3.04171e+06

@@ -5,7 +5,9 @@ The whole sign-off, ``signoff run signoff/edm_chip.toml``, runs every check
 in all four modes at the three corners on the final DEF, netlist and GDS.
 The first whole run (signoff-1) was made on route-5, and its misses were
 mended in route-6 and route-7. The second (signoff-2) on route-7 gave
-SIGNOFF PASS.
+SIGNOFF PASS. The third (signoff-3) on route-8, whose ECO widens hold at the
+fast corner, gave SIGNOFF PASS too, and so did the release run release-1 on
+the same build.
 
 Whole run signoff-1 (route-5)
 -----------------------------
@@ -170,6 +172,119 @@ sign-off command does not run, was not run on the GDS; the pad cells are
 taken as ideal connections between their supply pins by both IR analyses,
 so the resistance of the pad ring's own rails is not counted; the macros,
 pads and bond pads are black boxes to DRC and LVS.
+
+Whole run signoff-3 and release run release-1 (route-8)
+-------------------------------------------------------
+
+Route-8 is commit 9aa1c6b. It differs from route-7 in the ECO stage alone,
+which now repairs hold to 0.15 ns on extracted wires (record "Hold at the
+fast corner, route-7 to route-8"), and in what ``make signoff`` runs: the
+per-edge clock count in the shift simulation, the timed scan and BIST
+simulations at slow and fast, the hand-off manifest, the hold path record
+and the IR maps. ``make signoff SIGNOFF_ARGS=--record`` on a clean clone
+took 54 minutes, the first 17 of them to build the layout, the GDS and the
+hand-off views and to run the own checks::
+
+  PASS  slack        78 of 78 items passed, 297 s
+  PASS  crossings    13 of 13 items passed, 346 s
+  PASS  lvs          28 of 28 items passed, 1115 s
+  PASS  mutants      2 of 2 items passed, 1272 s
+  PASS  drc          3 of 3 items passed, 2811 s
+  PASS  goals        4 of 4 items passed, 0 s
+  SIGNOFF PASS edm_chip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The goals now include the limits' die area of 7,817,040 um2, which the die
+of 2,961 x 2,640 um meets exactly. Then, on the same build, the release
+run::
+
+  signoff run signoff/edm_chip.toml -j 8 --release --out build/signoff/release
+  PASS  drc          3 of 3 items passed, 1698 s
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS edm_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The release run took 28 minutes. The command refuses ``--record`` and
+``--release`` in one run, so the record was written by signoff-3 and the
+release run, which holds its figures to that record, came second.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signoff-2 (route-7)
+     - signoff-3 (route-8)
+   * - setup slack, worst mode and corner (ns)
+     - +1.425
+     - +1.396 (bist and func, slow)
+   * - hold slack, slow / fast, every mode (ns)
+     - +0.159 / +0.044
+     - +0.390 / +0.131
+   * - core clock arrival at port registers, slow (ns)
+     - 2.11
+     - 2.11
+   * - clock skew at port registers (ns)
+     - 0.10
+     - 0.10
+   * - power in the workload's peak window (mW)
+     - 31.8
+     - 31.9 (16.4 of it in the pads)
+   * - static IR drop, functional (% of the supply)
+     - 0.16
+     - 0.16
+   * - cell area (um2)
+     - 784,100
+     - 794,983
+   * - DRC violations
+     - 0
+     - 0
+   * - mutants, all / control
+     - 86.7% / 85%
+     - 86.7% / 85%
+   * - coverage, lines / branches
+     - 99.4% / 99.1%
+     - 99.4% / 99.1%
+
+The worst hold at the fast corner is now from
+``u_corr.u_pick.template_value[18]`` to ``u_corr.value_minus[27]``
+(+0.131 ns, every mode). The reference buffer's write data, which set
+route-7's figure, is no longer among the worst.
+
+The own checks of ``make signoff`` on route-8, each with its bad case
+refused::
+
+  EDGE group 0 largest 1705 of 7137 (23.9%)
+  EDGE group 1 largest 1780 of 7137 (24.9%)
+  EDGE group 2 largest 1969 of 7137 (27.6%)
+  EDGE group 3 largest 1683 of 7137 (23.6%)
+  EDGE all groups largest 1969 of 7137 (27.6%), limit 30%
+  EDGE 7152 shift edges, 7152 with clocks, 7137 registers watched of 7137 in the table
+  EDGE 0 over the limit, 0 with two groups, 0 never clocked, 0 clocked twice, 0 unknown
+  SCAN PASS       (every chain flushed, clocks counted on every shift edge)
+  STARTUP PASS    (RTL and final netlist)
+  BIST PASS       (clean, and one stuck cell in each of the nine macros)
+  SDF cells 42173 of 42173 (0 not found, 0 of another type), arcs 167181 of 167181, ... macros 9 of 9
+  FLUSH 7154 scan cycles, 7175 bits compared, 0 mismatches      (slow and fast)
+  UNLOAD 0 bits differ from build/sim_timed/scan/reference.txt  (slow and fast)
+  BIST done after 10257 cycles: ... fail flags 000000000        (slow and fast)
+  0 timing violations from 200 ns on
+  MANIFEST PASS
+  VDD_drop_pct_at_1p25       0.187
+  VSS_drop_pct_at_1p25       0.174
+  IR SHIFT PASS
+  hold_area          2.68%                 < 8%          PASS
+  sram_hold_area     0.89% (609 cells)     3% budget     within
+  group_share        27.6% in group 2 of 7137 flops  <= 30%  PASS
+  TARGETS PASS
+
+The bad cases refused were the broken chain, the open group gates, the held
+``host_valid``, the stuck cell in the history macro, a chain crossing
+stretched past three scan periods and a template macro slower than the
+core period in copies of the SDF (at both corners), a hand-off with a
+missing, an empty and a short view, the shift drop fed at one pad, the
+target check's bad layout figures, and a cut and an empty voltage file.
+
+Not covered by these runs: the kit's stricter antenna deck, crosstalk in
+the timing, and the pad ring's own rail resistance in the IR analyses.
 
 Partial runs on route-3 and route-4
 -----------------------------------
