@@ -4,11 +4,12 @@ Bhiwandi-EDM design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and who reported only faults they could show with a
 concrete case. Rows DR-1 to DR-11 come from the review of the first plan, and
-rows SR-1 to SR-5 from a second review of the revised plan. Each fault was
-fixed in the plan or in the specification. A bench run is a run of the
+rows SR-1 to SR-5 from a second review of the revised plan. Rows LR-1 and
+LR-2 come from a review of the signed-off layout route-7. Each fault was
+fixed in the plan, the specification or the flow. A bench run is a run of the
 top-level testbench, which the sign-off bench check runs on the RTL. Rows
 marked layout name the routed layout run that checked them (records in runs/);
-route-7 passed the whole sign-off (signoff-2).
+route-8 passed the whole sign-off signoff-3 and the release run release-1.
 
 .. list-table::
    :header-rows: 1
@@ -36,8 +37,9 @@ route-7 passed the whole sign-off (signoff-2).
      - Unused ``BM``, ``BIST_BM`` and ``DIN`` pins tied, ``BIST_DIN`` on one
        background net, macros on a separate clock branch, 3% of hold cells
        budgeted at SRAM inputs. The sign of the offset was corrected in SR-1.
-     - layout route-7: sign-off hold +0.044 ns in every mode at the fast
-       corner, hold buffers 1.35% of cell area (0.73% at SRAM inputs)
+     - layout route-8: sign-off hold +0.131 ns in every mode at the fast
+       corner (signoff-3), hold buffers 2.68% of cell area (0.89% at SRAM
+       inputs), own ``check-targets``
    * - DR-3
      - A template write waits in the core, the host resets the ring and reads
        register Y in the next cycle, and the late acknowledge of the write is
@@ -57,8 +59,8 @@ route-7 passed the whole sign-off (signoff-2).
      - ``sg13g2_IOPadOut30mA`` on every output (4.1 ns into 10 pF, tables up
        to 30 pF), outside pins listed with the reason, 10 pF kept in all
        modes.
-     - layout route-7: sign-off electrical and slack pass, host ports
-       included
+     - layout route-8: sign-off electrical and slack pass, host ports
+       included (signoff-3)
    * - DR-5
      - No fixed 10-bit slice of a bin works at both 1 and 4,096 shots, and a
        frame-wide shift leaves a 1% foil echo beside a prism at about 5 LSB.
@@ -103,14 +105,16 @@ route-7 passed the whole sign-off (signoff-2).
      - medium
      - The workload prints an interval with both windows open during a fit,
        and the sign-off power window is set to it.
-     - open: power and IR drop checks not yet run on the current netlist
+     - sign-off power and ir on route-8 (signoff-3): 0.16% of drop at the
+       peak window's 31.9 mW, against 1.6%
    * - DR-11
      - The stated 2.2 x 1.9 mm core gives 50.5% utilization and not 52%, and a
        strip with 30 um halos on every side needs 2,194 um.
      - medium
      - Macros 10 um apart with halos on the channel side, core 2.2 mm wide
        and 1.85 mm high from 52%, die at least 2.36 mm tall.
-     - ``make check-floorplan``
+     - ``make check-floorplan``; the outline script holds the die to the
+       limits' die area goal (``make outline-bad``)
    * - SR-1
      - With the macros clocked 0.8 ns after their registers, data must hold
        until 1.85 ns after the register edge instead of 1.05 ns, which breaks
@@ -119,8 +123,9 @@ route-7 passed the whole sign-off (signoff-2).
      - Fixed in the plan. The macros are clocked 0.5 to 0.8 ns before their
        registers, so the data hold need falls to 0.25 ns and the read slack
        rises to 2.3 ns.
-     - layout route-7: macros clocked 0.55 to 0.65 ns early, sign-off hold
-       and setup pass at the SRAM pins, hold buffers 1.35%
+     - layout route-8: macros clocked 0.55 to 0.65 ns early at the slow
+       corner, sign-off hold and setup pass at the SRAM pins (signoff-3),
+       hold buffers 2.68%
    * - SR-2
      - A foil peak of 1,000 at bin 300 beside a prism of 100,000 at bin 310.
        The clipped prism scores higher at lag +10 than the foil at lag 0, so
@@ -157,8 +162,8 @@ route-7 passed the whole sign-off (signoff-2).
        answered with error.
      - bench run ``+test=ring_reset`` (ring resets 0.5 to 150 ns after a write
        strobe, every register read back), ``+test=core_reset`` (core resets
-       after 3, 6 and 9 accesses), and the sign-off netlist simulation from
-       random start states, open
+       after 3, 6 and 9 accesses), and the sign-off gatesim check of the
+       final netlist from random start states (signoff-3)
    * - SR-5
      - With a measurement delay of 0 and a reference delay of 1,000, the
        stated minimum trigger period of 1,256 cycles is too short because the
@@ -169,3 +174,27 @@ route-7 passed the whole sign-off (signoff-2).
        *Dr* + 257) cycles, one more for an asynchronous trigger.
      - bench run ``+test=triggers``, periods of 2,049 and 2,048 at a reference
        delay of 1,000, and 2,257 and 2,256 at 2,000
+   * - LR-1
+     - Hold at the fast corner was +0.044 ns in every mode on route-7, no
+       more than the ECO's own margin of 0.05 ns. Sign-off timing has no
+       crosstalk analysis, and coupling on the shortest paths (write data
+       into ``u_ref_b0``, scan data within a group) can take that much.
+     - medium
+     - The ECO repairs hold to 0.15 ns on extracted wires in every mode at
+       both corners. Sign-off hold must be at least +0.10 ns at the fast
+       corner.
+     - ``make hold-paths`` and runs/hold.rst (route-7 against route-8);
+       sign-off slack, signoff-3: hold +0.131 ns at the fast corner, setup
+       +1.396 ns at the slow corner
+   * - LR-2
+     - The share of scan registers on one shift edge (27.6%) was computed
+       from the chain table and the DEF, so a register whose clock escapes
+       its group gate would not show.
+     - medium
+     - The shift simulation on a netlist counts the registers whose clock
+       pin rises on each ``scan_clk`` edge, and fails over 30% or where two
+       groups are clocked on one edge.
+     - ``make final-sims`` on route-8 (largest edge 1,969 of 7,137
+       registers, 27.6%, group 2), with the bad case ``make
+       scan-edges-bad`` refused; the timed scan runs at slow and fast
+       (``make timed-sims``)

@@ -47,7 +47,7 @@ reset, trigger and test pins are on the north and south edges. The die is
 a 70 x 70 um bond pad on its outer side, and the bond pad centres lie 105 um
 inside the die edge. The tables list the pads of each side in order, from
 south to north on the west and east edges and from west to east on the north
-and south edges. The bond pad centres are taken from the route-7 layout.
+and south edges. The bond pad centres are taken from the route-8 layout.
 
 West edge:
 
@@ -328,7 +328,7 @@ A ring reset alone can be used to recover the ring link without disturbing
 measurement. A core reset alone restarts measurement and tracking while the
 ring keeps its state. The testbench applies both resets at their minimum
 lengths, alone, together and in mid-traffic, and passes on the RTL and on
-the synthesized and final netlists (signoff-2).
+the synthesized and final netlists (signoff-3).
 
 In test mode the two reset synchronizers are bypassed by kit mux cells
 (``edm_reset_mux``). ``rst_n`` and ``ring_rst_n`` then clear and release
@@ -428,7 +428,7 @@ next start or a core reset. A clean run ends with all nine flags at 0.
 
 The march makes ten accesses at each of 1,024 addresses, so it takes 10,240
 ``adc_clk`` cycles. With the synchronizer, the entry and the last compares,
-the BIST simulation of the route-7 final netlist sees ``host_valid`` rise
+the BIST simulation of the route-8 final netlist sees ``host_valid`` rise
 10,257 cycles after ``bist_mode`` rises, which is 102.6 us at 100 MHz. The
 same simulation with one stuck cell in each macro in turn raised that
 macro's flag alone.
@@ -452,7 +452,7 @@ has 7,137 scan registers. While ``test_mode`` is high, chain *i* runs from
    * - chain
      - scan input pad
      - scan output pad
-     - registers in route-7
+     - registers in route-8
    * - 0
      - ``adc_meas[0]``
      - ``host_data[0]``
@@ -463,7 +463,7 @@ has 7,137 scan registers. While ``test_mode`` is high, chain *i* runs from
      - 892 each
 
 Each register sits behind a clock gate of one of four shift-clock groups.
-Route-7 has 1,705, 1,780, 1,969 and 1,683 registers in groups 0 to 3, so the
+Route-8 has 1,705, 1,780, 1,969 and 1,683 registers in groups 0 to 3, so the
 largest group holds 27.6% of the scan registers. Each chain passes through
 groups 3, 2, 1 and 0 in that order from ``scan_in`` to ``scan_out``.
 
@@ -497,7 +497,7 @@ The tester must change the inputs within 10 ns after a rising edge and hold
 them until the next one, and the outputs are stable from 10 ns before the
 next edge (25% of the 40 ns period each). A chain of *n* registers loads
 in *n* rounds, that is 4 *n* ``scan_clk`` cycles. With the longest chain of
-route-7 a load takes 893 rounds, 3,572 cycles or 142.9 us at 25 MHz, and
+route-8 a load takes 893 rounds, 3,572 cycles or 142.9 us at 25 MHz, and
 the previous pattern is unloaded in the same rounds. The bit presented in the
 first round of a load ends in the last register of a chain of 893, so chains
 1 to 7 take a filler bit in that round.
@@ -519,7 +519,7 @@ enable is high takes one pulse at each ``scan_clk`` edge. The tester inputs
 keep the budgets of shift. Raise ``scan_en`` again, with ``scan_clk`` low, to
 shift the result out.
 
-The scan flush simulation of the route-7 final netlist shifts a random
+The scan flush simulation of the route-8 final netlist shifts a random
 pattern through all eight chains this way and compares every bit that
 leaves them.
 
@@ -567,8 +567,9 @@ kind, its corner or mode, its checksum and the commit it was built from.
        file per mode
 
 The sign-off and the project's own checks ran on the final layout, GDS and
-netlist from which these views are written. On route-7 the whole sign-off
-(signoff-2) passed, and so did the own checks:
+netlist from which these views are written. On route-8 the whole sign-off
+(signoff-3) and the release run (release-1) passed, and so did the own
+checks:
 
 - DRC of the GDS with the kit's rule deck, density rules included, found no
   violation. LVS passed all 28 items. The macros, pad cells and bond pads are
@@ -576,8 +577,8 @@ netlist from which these views are written. On route-7 the whole sign-off
   meets its pad cell, are not counted.
 - Setup and hold were met in all four modes at the slow, typical and fast
   corners, on the sign-off's own extraction of the final layout with 5% OCV.
-  The worst setup slack is +1.42 ns (``func``, slow, at the ``host_data``
-  outputs) and the worst hold slack +0.044 ns (fast, in every mode).
+  The worst setup slack is +1.396 ns (slow) and the worst hold slack
+  +0.131 ns (fast, in every mode).
 - Equivalence checking proved the final netlist equal to the synthesized one
   with ``scan_en`` and ``test_mode`` at 0, all 7,139 registers included. The
   synthesized netlist was compared with the RTL in the same way, with 202 of
@@ -586,7 +587,10 @@ netlist from which these views are written. On route-7 the whole sign-off
 - Every testbench run passed on the final netlist from four start states. The
   project's scan flush of every chain, its four-state start-up simulation and
   its BIST of all nine macros, clean and with one stuck cell in each macro,
-  passed on the final netlist. These simulations run without delays.
+  passed on the final netlist without delays. The scan and BIST runs were
+  repeated with the SDF at the slow and the fast corner, and the scan unload
+  matched the run without delays bit for bit. The macro models have no
+  timing inside, so the macros are timed only at their pins from the SDF.
 - The static IR drop is 0.16% of the supply at the workload's peak power
   (limit 1.6%) and at most 0.19% at 1.25 times the shift power (limit 2%).
   The run record "Static IR drop, functional and shift" has the maps.

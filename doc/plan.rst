@@ -613,5 +613,9 @@ reset, overruns and window collisions, and BIST.
 
 Project scripts cover a scan flush of each chain, a four-state start-up
 simulation, the shift-mode IR drop, clock insertion, chain balance and group
-share, hold-buffer area and utilization. The Bhiwandi-EDM design review lists
-which run covers each fault found in review.
+share, hold-buffer area and utilization. The scan flush also counts the
+registers whose clock pin rises on each ``scan_clk`` edge, and fails over 30%
+of the scan registers or where two groups are clocked on one edge. The scan
+flush and BIST also run with the routed layout's delays at the slow and fast
+corners. The Bhiwandi-EDM design review lists which run covers each fault
+found in review.
