@@ -19,57 +19,81 @@ in [doc/integration.rst](doc/integration.rst) and the review result in
 
 ## Status
 
-The design is **signed off**. `make signoff` on a clean clone of commit 15b6f9e
-built the layout route-7 to GDS with seal ring and fill, ran the project's own
-checks on it and the whole sign-off in all four modes at every corner, and
-both passed: **SIGNOFF PASS**, with every own check passing and every bad
-case refused (runs/signoff.rst). No item is open in signoff/pending.
+**Release 1.0** is commit 9aa1c6b, layout route-8. `make signoff
+SIGNOFF_ARGS=--record` on a clean clone of that commit built the layout to
+GDS with seal ring and fill and the hand-off views, ran the project's own
+checks and simulations on them, and ran the whole sign-off in all four modes
+at every corner: **SIGNOFF PASS** (signoff-3), with every own check passing
+and every bad case refused. The release run `signoff run
+signoff/edm_chip.toml --release` on the same build passed as well
+(release-1). No item is open in signoff/pending. Records are in
+runs/signoff.rst, runs/hold.rst and runs/ir.rst.
 
-**RTL freeze** is declared at commit 421a906, the last RTL change (the
-reset bypass behind a kit mux, which the crossings check called for). From
-here on an RTL change needs a reason from a report, a review or a failing
-test, named in its commit.
+**RTL freeze** is declared at commit 421a906, and the outline is frozen with
+it: the die of 2,961 x 2,640 um meets the limits' die area goal of
+7,817,040 um2, and the outline script refuses a die that would exceed it.
+From here on `make signoff` must keep rebuilding the released design, and
+later work goes beside it.
 
-Figures come from commit 15b6f9e: the layout route-7 and the whole sign-off
-signoff-2 that `make signoff` ran on it from a clean clone (records in runs/).
+Figures come from commit 9aa1c6b: the layout route-8, the whole sign-off
+signoff-3 and the release run release-1 that ran on it from a clean clone.
 
 | target (specification) | measured | source |
 |---|---|---|
-| about 32,000 cells, `LANES` 7 to 12 nearest to it | 32,080 logic cells at `LANES` = 9, 7,139 registers | sign-off size check, signoff-2 |
-| 100 MHz core, 20 MHz ring, 25 MHz scan shift | periods 10, 50 and 40 ns timed in every mode | sign-off sdc and slack, signoff-2 |
-| setup and hold in every mode at the slow and fast corners, extracted, 5% OCV, uncertainty 300/50 ps | setup +1.42 ns (func, slow); hold +0.159 ns slow, +0.044 ns fast, in func, shift, capture and bist | sign-off slack, signoff-2 |
-| hold closed in shift and functional modes at both corners | shift +0.159 / +0.044 ns, func +0.159 / +0.044 ns (slow / fast) | sign-off slack, signoff-2 |
-| port budgets (ADC 4.5 ns, host 5.0 ns, ring 20 ns, 10 pF loads) | pass, port skew 0.10 ns | sign-off sdc, electrical, clocks, signoff-2 |
-| core clock insertion at most 3.5 ns | 2.31 ns (2.11 ns at the port registers by sign-off) | own check-targets and sign-off clocks, route-7 |
-| macros clocked 0.5 to 0.8 ns before their registers | 0.55 to 0.65 ns | ECO stage figures, route-7 |
-| report latency at most 10,240 cycles, the same for every frame | 10,240 in every report, spread 0 | sign-off bench and goals, signoff-2 |
+| about 32,000 cells, `LANES` 7 to 12 nearest to it | 32,080 logic cells at `LANES` = 9, 7,139 registers | sign-off size check, signoff-3 |
+| 100 MHz core, 20 MHz ring, 25 MHz scan shift | periods 10, 50 and 40 ns timed in every mode | sign-off sdc and slack, signoff-3 |
+| setup and hold in every mode at the slow and fast corners, extracted, 5% OCV, uncertainty 300/50 ps | setup +1.396 ns (func and bist, slow); hold +0.390 ns slow, +0.131 ns fast, in func, shift, capture and bist | sign-off slack, signoff-3 |
+| hold closed in shift and functional modes at both corners (project bar: +0.10 ns at the fast corner) | shift and func +0.390 / +0.131 ns (slow / fast) | sign-off slack, signoff-3; ten worst paths in runs/hold.rst |
+| port budgets (ADC 4.5 ns, host 5.0 ns, ring 20 ns, 10 pF loads) | pass, port skew 0.10 ns | sign-off sdc, electrical, clocks, signoff-3 |
+| core clock insertion at most 3.5 ns | 2.31 ns (2.11 ns at the port registers by sign-off) | own check-targets and sign-off clocks, signoff-3 |
+| macros clocked 0.5 to 0.8 ns before their registers | 0.55 to 0.65 ns at the slow corner | ECO stage figures, route-8 |
+| report latency at most 10,240 cycles, the same for every frame | 10,240 in every report, spread 0 | sign-off bench and goals, signoff-3 |
 | fit time within 8,192 cycles | 6,240 cycles at 9 lanes, 7,800 at 7 lanes | sign-off bench (workload run), `make lanes7` in CI |
-| static IR drop at most 2% per rail at 1.25 times peak functional power | 0.16% at the peak (limit 1.6%), 31.8 mW | sign-off power and ir, signoff-2 |
-| static IR drop at most 2% per rail at 1.25 times shift power with random fill | VDD 0.19%, VSS 0.17% (14.5 mW) | own `ir-shift`, route-7 |
-| hold buffers under 8% of cell area, 3% budget at SRAM inputs | 1.35%, of which 0.73% at SRAM inputs | own `check-targets`, route-7 |
-| 52% starting utilization | 52.0% (56.4% final) | own `check-targets`, route-7 |
-| eight chains balanced within 5%, no shift group over 30% | 892 to 893 flops a chain; largest group 27.6% | own `check-targets` on the final DEF, route-7 |
-| scan flush, four-state start-up, BIST of all nine macros on the final netlist | pass, each bad case refused | own `final-sims`, route-7 |
-| routing on Metal1 to TopMetal1, no overflow, no router markers | 0 overflow, 0 markers, routing check pass | route-7, sign-off routing, signoff-2 |
-| DRC clean with seal ring and fill, LVS clean | 0 violations; LVS 28 of 28 | sign-off drc and lvs, signoff-2 |
-| equivalence and crossings of the final netlist | pass (equiv, rtl, crossings 13 of 13) | signoff-2 |
-| coverage 90% of lines and branches | 99.4% of lines, 99.1% of branches | sign-off coverage, signoff-2 |
-| mutants: 85% of 30 over all modules, 70% of 20 in control | 86.7% (26 of 30), 85% (17 of 20) | sign-off mutants, signoff-2 |
+| static IR drop at most 2% per rail at 1.25 times peak functional power | 0.16% at the peak (limit 1.6%), 31.9 mW | sign-off power and ir, signoff-3 |
+| static IR drop at most 2% per rail at 1.25 times shift power with random fill | VDD 0.19%, VSS 0.17% (14.5 mW) | own `ir-shift`, signoff-3 build |
+| hold buffers under 8% of cell area, 3% budget at SRAM inputs | 2.68%, of which 0.89% at SRAM inputs | own `check-targets`, signoff-3 build |
+| 52% starting utilization | 52.0% (56.7% final) | own `check-targets`, signoff-3 build |
+| die within the frozen outline's 7,817,040 um2 | 7,817,040 um2 | sign-off goals, signoff-3 |
+| eight chains balanced within 5% | 892 to 893 registers a chain | own `check-targets`, signoff-3 build |
+| at most 30% of scan registers clocked on one shift edge | 1,969 of 7,137 (27.6%, group 2), one group an edge, counted at the clock pins in simulation | own `final-sims`, signoff-3 build |
+| scan flush, four-state start-up, BIST of all nine macros on the final netlist | pass without delays, and scan and BIST pass with the layout's SDF at slow and fast; each bad case refused | own `final-sims` and `timed-sims`, signoff-3 build |
+| routing on Metal1 to TopMetal1, no overflow, no router markers | 0 overflow, 0 markers, routing check pass | route-8, sign-off routing, signoff-3 |
+| DRC clean with seal ring and fill, LVS clean | 0 violations; LVS 28 of 28 | sign-off drc and lvs, signoff-3 |
+| equivalence and crossings of the final netlist | pass (equiv, rtl, crossings 13 of 13) | signoff-3 |
+| coverage 90% of lines and branches | 99.4% of lines, 99.1% of branches | sign-off coverage, signoff-3 |
+| mutants: 85% of 30 over all modules, 70% of 20 in control | 86.7% (26 of 30), 85% (17 of 20) | sign-off mutants, signoff-3 |
+
+### Release 1.0
+
+The release is the design at commit 9aa1c6b. `make handoff` builds its
+views from a clean checkout into `build/handoff`: GDS with seal ring and
+fill, the final netlist with and without physical-only cells, the LEF
+abstract, Liberty at the slow, typical and fast corners, SPEF, SDF at the
+slow and fast corners, and the SDC of each of the four modes, with a
+manifest that gives each view's corner or mode, the commit and a SHA-256
+checksum. The integration notes (doc/integration.rst) describe the views,
+what each was checked against and what it leaves out, the pinout, the modes,
+and the scan, BIST and reset procedures.
 
 ### Closed
-- Specification, interface, integration notes and review table.
+- Specification, interface, integration notes with the hand-off, and review
+  table (rows DR, SR and LR, each with the run that covers it).
 - RTL of every unit at full size, with unit testbenches; RTL freeze.
 - Reference model and top-level testbench: eleven runs, 24 s, including a
   BIST run with a stuck memory cell; coverage and mutant bars met.
 - Constraints for the four modes, and every clock crossing listed and
   checked.
-- Synthesis, floorplan, pad ring with one TopMetal1 pin per signal port,
-  macro strips, power grid joined to all twelve core supply pads, scan
-  insertion and stitching, placement, clock trees with the SRAMs clocked
-  ahead of their registers, routing, the ECO stage, GDS with seal ring and
-  fill, hand-off views.
+- Synthesis, floorplan within the frozen outline, pad ring with one
+  TopMetal1 pin per signal port, macro strips, power grid joined to all
+  twelve core supply pads, scan insertion and stitching, placement, clock
+  trees with the SRAMs clocked ahead of their registers, routing, the ECO
+  stage with hold repaired to 0.15 ns on extracted wires, GDS with seal ring
+  and fill, hand-off views with their manifest.
+- Scan, start-up and BIST simulations on the final netlist, scan and BIST
+  also with the layout's SDF at both corners, and the count of registers
+  clocked on each shift edge.
 - `make signoff`: the whole flow to GDS, the own checks with their bad cases,
-  and the whole sign-off in every mode.
+  and the whole sign-off in every mode; the release run.
 
 ### Open
 Nothing is open in sign-off. These weaknesses are known and listed:
@@ -78,6 +102,13 @@ Nothing is open in sign-off. These weaknesses are known and listed:
   are cleared by the clock running through every reset. No pin-level test of
   the RTL sees them; the netlist scan and BIST simulations cover the test
   paths.
+- Sign-off timing has no crosstalk analysis. The fast-corner hold of
+  +0.131 ns is the project's margin for it. The router's own coupling
+  estimate flags the nets from the `rst_n` and `test_mode` pads into the
+  core, which we have not changed (runs/hold.rst).
+- Sign-off's worst fast-corner hold path reads about 30 ps below the ECO
+  stage's figure for the same layout; the difference between the two
+  extractions is not traced.
 - Both IR analyses take each pad cell as an ideal connection between its
   supply pins, so the resistance of the pad ring's own rails is not counted.
   The core ring is strapped straight to all twelve core supply pads.
@@ -85,10 +116,13 @@ Nothing is open in sign-off. These weaknesses are known and listed:
   has not been run on the GDS. The kit's off-grid table reports 2,020
   Metal1 pin markers in the east pad row, present before fill and not
   reported by the sign-off DRC; they are not traced.
-- The hand-off SPEF is extracted at one corner, and the nets between pads and
-  bond pads carry no extracted wire (see tools/README.rst).
-- Hold margins at the fast corner are +0.044 ns; the next step is to widen
-  them.
+- The hand-off SPEF, timing models and SDF rest on one extraction with the
+  kit's nominal rules, and the nets between pads and bond pads carry no
+  extracted wire (see tools/README.rst). The timing models cover functional
+  mode only.
+- The timed simulations carry no OCV derate and no crosstalk, and time the
+  macros only at their pins; the scan run is one pattern and one capture at
+  the shift period, not at speed.
 
 ## Running
 
@@ -101,19 +135,22 @@ mutants, the flow through global placement from a clean build, the
 equivalence check of the placed netlist against the RTL, the early sign-off on
 the placed design, the floorplan and scan check, and the project's own
 simulations on the placed netlist. Each own check is also run on a bad case
-that it must refuse. A clean clone of commit f48ec6d passed it in 6.6 minutes on this machine (15 cores).
+that it must refuse. A clean clone of commit 9aa1c6b passed it in 7.2 minutes on this machine (15 cores), with a sign-off run beside it.
 
 `make signoff` rebuilds everything from a clean checkout: the layout to GDS
-with seal ring and fill and the hand-off views, the scan, start-up and BIST
-simulations on the final netlist, the shift-mode IR drop and the insertion,
-hold-buffer, utilization and scan targets (each with its bad case), and then
-the whole sign-off. It took 50 minutes on this machine, most of it in
-the sign-off's DRC.
+with seal ring and fill and the hand-off views with their manifest, the scan
+(with the per-edge clock count), start-up and BIST simulations on the final
+netlist, the timed scan and BIST simulations at slow and fast, the
+shift-mode IR drop and the insertion, hold-buffer, utilization and scan
+targets (each with its bad case), the hold path record, then the whole
+sign-off and the IR drop maps. It took 54 minutes on this machine, 17 of
+them before the sign-off and most of the rest in the sign-off's DRC.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make grt`, `make route`, `make eco`, `make final`, `make gds`,
 `make handoff`, `make picture`, `make equivalence`, `make early`,
-`make check-floorplan`, `make bench`, `make final-sims` and `make own-checks`
+`make check-floorplan`, `make bench`, `make final-sims`, `make timed-sims`,
+`make hold-paths`, `make ir-maps` and `make own-checks`
 (`make help` lists them). The layout stages to the final DEF take about
 three minutes, and the fill of the GDS another nine.
 
@@ -134,8 +171,8 @@ committed, and `make` rebuilds it from the committed files.
 | constraints/ | one SDC per mode (func, shift, capture, bist) |
 | flow/ | flow settings and the floorplan, pad ring, grid, scan, clock, routing, ECO, fill and hand-off scripts |
 | tools/ | everything that names a particular tool |
-| scripts/ | the floorplan and scan check, the own sign-off checks and their make include |
-| sim/ | netlist simulations: scan flush, start-up, BIST, lane count, shift power |
+| scripts/ | the floorplan and scan check, the own sign-off checks and their make include, the hand-off manifest and the IR drop maps |
+| sim/ | netlist simulations: scan flush with the per-edge clock count, start-up, BIST, lane count, shift power, and the timed scan and BIST runs |
 | signoff/ | sign-off configuration, the specification's limits, open items |
 | doc/ | specification and notes |
 | runs/ | run table, records, sign-off figures (signoff.csv) and layout pictures |
