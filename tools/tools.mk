@@ -24,12 +24,12 @@ endef
 # LAYOUT
 # The stock flow's stages run on laypnr with the flow's configuration.
 LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=flow/config.mk WORK_HOME=build/orfs \
+  DESIGN_CONFIG=flow/config.mk WORK_HOME=$(BUILD_DIR)/orfs \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TOOL_THREADS)
 
-LAYOUT_RESULTS := build/orfs/results/ihp-sg13g2/edm_chip/base
-LAYOUT_LOGS := build/orfs/logs/ihp-sg13g2/edm_chip/base
-LAYOUT_REPORTS := build/orfs/reports/ihp-sg13g2/edm_chip/base
+LAYOUT_RESULTS := $(BUILD_DIR)/orfs/results/ihp-sg13g2/edm_chip/base
+LAYOUT_LOGS := $(BUILD_DIR)/orfs/logs/ihp-sg13g2/edm_chip/base
+LAYOUT_REPORTS := $(BUILD_DIR)/orfs/reports/ihp-sg13g2/edm_chip/base
 
 # CLOCK TREE
 # The tree builder turns a latency asked of a clock pin into skew
@@ -108,7 +108,7 @@ define run_equivalence
 	  echo "clock: [adc_clk, ring_clk, scan_clk]"; \
 	  echo "constants: {scan_en: 0, test_mode: 0}"; \
 	  echo "control_rule: off"; \
-	  echo "hints: ['$(realpath build/synth/stages)']"; \
+	  echo "hints: ['$(realpath $(BUILD_DIR)/synth/stages)']"; \
 	  echo "threads: $(TOOL_THREADS)"; \
 	  echo "budget_wall_s: 1200"; \
 	  echo "report_json: report.json"; \
