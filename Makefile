@@ -4,12 +4,28 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 export TMPDIR := /tmp
 
+# RELEASES
+# Release 1.0 is built in build/ exactly as it was signed off. Release 1.1
+# (make RELEASE=1.1 ...) adds spare cells and antenna repair, and is built in
+# a folder of its own with its own sign-off configuration.
+RELEASE ?= 1.0
+ifeq ($(RELEASE),1.0)
+BUILD_DIR := build
+SIGNOFF_NAME := edm_chip
+else ifeq ($(RELEASE),1.1)
+BUILD_DIR := build/release_1.1
+SIGNOFF_NAME := edm_chip_1_1
+else
+$(error RELEASE must be 1.0 or 1.1)
+endif
+export RELEASE BUILD_DIR
+SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
+
 include flow/flow.mk
 include sim/sim.mk
 include sim/timed.mk
 include scripts/checks.mk
 
-SIGNOFF_CONFIG := signoff/edm_chip.toml
 
 .PHONY: help ci bench function signoff tools-check
 
@@ -24,6 +40,9 @@ help:
 	@echo "make timed-sims  scan and BIST simulations on the final netlist with the layout's delays, slow and fast"
 	@echo "make hold-paths  the ten worst hold paths of func and shift at the fast corner"
 	@echo "make own-checks  shift-mode IR drop, insertion, hold-buffer area, utilization and scan on the final layout"
+	@echo "make signoff-release  the release run of the sign-off on the build that make signoff left"
+	@echo "RELEASE=1.1      any target above for release 1.1 (spare cells), built in build/release_1.1"
+	@echo "make spare-check | antenna-strict  (release 1.1) spare clusters; the kit's stricter antenna rules on the GDS"
 
 tools-check:
 	@for tool in signoff python3 tclsh openroad verilator; do \
@@ -31,33 +50,49 @@ tools-check:
 
 # SIGN-OFF GROUPS
 bench: bench-models
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD_DIR)/signoff/bench
 
 function: bench-models
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD_DIR)/signoff/function
 
 # FULL SIGN-OFF
 # From a clean checkout: the layout to GDS with its hand-off views, the own
 # simulations and checks on the final netlist and layout, each with its bad
 # case, and the whole sign-off. Every step runs, and the target fails if any
 # of them failed. SIGNOFF_ARGS=--record renews runs/signoff.csv.
-FINAL_SIM := SIM_NETLIST=build/final/edm_chip.v SIM_CHAINS=build/place/scan_chains.tsv SIM_BUILD=build/sim_final
+FINAL_SIM := SIM_NETLIST=$(BUILD_DIR)/final/edm_chip.v SIM_CHAINS=$(BUILD_DIR)/place/scan_chains.tsv SIM_BUILD=$(BUILD_DIR)/sim_final
 
 .PHONY: final-sims final-sims-bad
-final-sims: build/final/edm_chip.def
+final-sims: $(BUILD_DIR)/final/edm_chip.def
 	$(MAKE) --no-print-directory $(FINAL_SIM) scan-sim startup-sim bist-sim
 
-final-sims-bad: build/final/edm_chip.def
+final-sims-bad: $(BUILD_DIR)/final/edm_chip.def
 	$(MAKE) --no-print-directory $(FINAL_SIM) scan-sim-bad scan-edges-bad startup-sim-bad bist-sim-bad
+
+# Release 1.1 adds the spare-cell check and the kit's stricter antenna rules,
+# and its sign-off holds the pins and outline to release 1.0's final layout,
+# which is built first.
+ifeq ($(RELEASE),1.1)
+RELEASE_CHECKS := spare-check spare-check-bad antenna-strict antenna-strict-bad
+signoff: frozen-start
+endif
+
+.PHONY: frozen-start signoff-release
+frozen-start:
+	$(MAKE) --no-print-directory RELEASE=1.0 final
 
 signoff: handoff picture bench-models
 	status=0; \
 	for target in final-sims final-sims-bad timed-sims timed-sims-bad handoff-manifest-bad own-checks own-checks-bad \
-	  hold-paths ir-maps-bad; do \
+	  hold-paths ir-maps-bad $(RELEASE_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target || status=1; done; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) --out build/signoff/edm_chip || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/$(SIGNOFF_NAME) || status=1; \
 	$(MAKE) --no-print-directory ir-maps || status=1; \
 	exit $$status
+
+# The release bars on the build that make signoff left.
+signoff-release:
+	signoff run $(SIGNOFF_CONFIG) -j 8 --release --out $(BUILD_DIR)/signoff/release
 
 # CONTINUOUS INTEGRATION
 ci: function place equivalence early check-floorplan check-floorplan-bad outline-bad sim-checks sim-checks-bad

@@ -5,8 +5,9 @@ export PLATFORM = ihp-sg13g2
 include flow/sram.mk
 
 # SOURCES
+BUILD_DIR ?= build
 # The synthesized netlist is handed to the layout as its first result.
-export VERILOG_FILES = build/synth/edm_chip.v
+export VERILOG_FILES = $(BUILD_DIR)/synth/edm_chip.v
 export SDC_FILE = constraints/func.sdc
 
 # CORNERS
@@ -19,7 +20,7 @@ export ADDITIONAL_TYP_LIBS = $(SRAM_TYP_LIBS)
 # FLOORPLAN
 # The outline is derived from the cell area of the first synthesis at 52%
 # utilization (flow/outline.tcl).
-include build/synth/outline.mk
+include $(BUILD_DIR)/synth/outline.mk
 export FOOTPRINT_TCL = flow/pad_ring.tcl
 export MAKE_TRACKS = flow/tracks.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -48,3 +49,8 @@ export HOLD_SLACK_MARGIN = 0.1
 
 # LATER STAGES
 include flow/backend.mk
+
+# RELEASE 1.1
+ifeq ($(RELEASE),1.1)
+include flow/release_1.1.mk
+endif

@@ -1,6 +1,9 @@
 include tools/tools.mk
 include flow/sram.mk
 include flow/backend.mk
+ifeq ($(RELEASE),1.1)
+include flow/release_1.1.mk
+endif
 
 # DESIGN
 DESIGN_TOP := edm_chip
@@ -12,7 +15,13 @@ CONSTRAINT_FILES := $(wildcard constraints/*.sdc constraints/*.tcl)
 # them restarts the flow from the clock tree and not from the floorplan.
 BACKEND_SCRIPTS := $(addprefix flow/,modes.tcl figures.tcl cts_offset.tcl cts_repair.tcl grt_setup.tcl \
   grt_check.tcl report_stage.tcl eco.tcl hold_paths.tcl write_sdf.tcl handoff_views.tcl handoff_liberty.tcl)
-FLOW_SETTINGS := flow/config.mk flow/sram.mk $(filter-out $(BACKEND_SCRIPTS),$(wildcard flow/*.tcl))
+# Scripts of release 1.1 alone are left out of release 1.0's settings, so
+# that 1.0's layout does not restart when they change.
+RELEASE_1.1_SCRIPTS := flow/global_place_1.1.tcl flow/spare_cells.tcl
+FLOW_SETTINGS := flow/config.mk flow/sram.mk $(filter-out $(BACKEND_SCRIPTS) $(RELEASE_1.1_SCRIPTS),$(wildcard flow/*.tcl))
+ifeq ($(RELEASE),1.1)
+FLOW_SETTINGS += flow/release_1.1.mk $(filter-out $(BACKEND_SCRIPTS),$(RELEASE_1.1_SCRIPTS))
+endif
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SYNTH_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -52,80 +61,80 @@ endef
 flow-stamps:
 
 # SYNTHESIS
-build/synth/inputs.sha: flow-stamps
+$(BUILD_DIR)/synth/inputs.sha: flow-stamps
 	$(call content_stamp,$@,$(DESIGN_FILES) $(CONSTRAINT_FILES) tools/synth.tcl flow/outline.tcl $(OUTLINE_LIMITS))
 
-build/synth/edm_chip.v: build/synth/inputs.sha
+$(BUILD_DIR)/synth/edm_chip.v: $(BUILD_DIR)/synth/inputs.sha
 	@test -n "$(DESIGN_FILES)" || { echo "No design files: design.json is missing or empty."; exit 1; }
-	$(call run_synthesis,build/synth)
-	tclsh flow/outline.tcl build/synth/cell_count.txt $(OUTLINE_LIMITS) > build/synth/outline.mk
-	cat build/synth/cell_count.txt build/synth/outline.mk
+	$(call run_synthesis,$(BUILD_DIR)/synth)
+	tclsh flow/outline.tcl $(BUILD_DIR)/synth/cell_count.txt $(OUTLINE_LIMITS) > $(BUILD_DIR)/synth/outline.mk
+	cat $(BUILD_DIR)/synth/cell_count.txt $(BUILD_DIR)/synth/outline.mk
 
-synth: build/synth/edm_chip.v
+synth: $(BUILD_DIR)/synth/edm_chip.v
 
 # FLOORPLAN
-build/floorplan/inputs.sha: flow-stamps build/synth/edm_chip.v
-	$(call content_stamp,$@,build/synth/edm_chip.v build/synth/outline.mk $(CONSTRAINT_FILES) $(FLOW_SETTINGS))
+$(BUILD_DIR)/floorplan/inputs.sha: flow-stamps $(BUILD_DIR)/synth/edm_chip.v
+	$(call content_stamp,$@,$(BUILD_DIR)/synth/edm_chip.v $(BUILD_DIR)/synth/outline.mk $(CONSTRAINT_FILES) $(FLOW_SETTINGS))
 
 # The layout's work folder starts empty, so every later stage is redone too.
-build/floorplan/floorplan.def: build/floorplan/inputs.sha
-	rm -rf build/orfs && mkdir -p $(LAYOUT_RESULTS)
-	rm -f $(foreach stage,place cts grt route eco final,build/$(stage)/inputs.sha)
-	cp build/synth/edm_chip.v $(LAYOUT_RESULTS)/1_2_yosys.v
+$(BUILD_DIR)/floorplan/floorplan.def: $(BUILD_DIR)/floorplan/inputs.sha
+	rm -rf $(BUILD_DIR)/orfs && mkdir -p $(LAYOUT_RESULTS)
+	rm -f $(foreach stage,place cts grt route eco final,$(BUILD_DIR)/$(stage)/inputs.sha)
+	cp $(BUILD_DIR)/synth/edm_chip.v $(LAYOUT_RESULTS)/1_2_yosys.v
 	echo "source $(FLOW_SDC)" > $(LAYOUT_RESULTS)/1_2_yosys.sdc
 	$(LAYOUT_MAKE) do-1_synth do-floorplan
 	$(call check_constraint_names,$(LAYOUT_LOGS)/1_synth.log)
 	DB_IN=$(LAYOUT_RESULTS)/2_floorplan.odb DEF_OUT=$@ \
-	  $(call run_layout_script,flow/write_def.tcl,build/floorplan/write_def.log)
+	  $(call run_layout_script,flow/write_def.tcl,$(BUILD_DIR)/floorplan/write_def.log)
 
-floorplan: build/floorplan/floorplan.def
+floorplan: $(BUILD_DIR)/floorplan/floorplan.def
 
 # PLACEMENT
-build/place/inputs.sha: flow-stamps build/floorplan/floorplan.def
-	$(call content_stamp,$@,build/floorplan/floorplan.def $(FLOW_SETTINGS))
+$(BUILD_DIR)/place/inputs.sha: flow-stamps $(BUILD_DIR)/floorplan/floorplan.def
+	$(call content_stamp,$@,$(BUILD_DIR)/floorplan/floorplan.def $(FLOW_SETTINGS))
 
-build/place/placed.def: build/place/inputs.sha
+$(BUILD_DIR)/place/placed.def: $(BUILD_DIR)/place/inputs.sha
 	$(LAYOUT_MAKE) do-place
-	cp $(LAYOUT_REPORTS)/scan_chains.tsv build/place/scan_chains.tsv
-	DB_IN=$(LAYOUT_RESULTS)/3_place.odb DEF_OUT=$@ VERILOG_OUT=build/place/placed.v \
-	  $(call run_layout_script,flow/write_def.tcl,build/place/write_def.log)
-	DB_IN=$(LAYOUT_RESULTS)/3_place.odb SDC_IN=$(FLOW_SDC) REPORT_OUT=build/place/timing.txt \
+	cp $(LAYOUT_REPORTS)/scan_chains.tsv $(BUILD_DIR)/place/scan_chains.tsv
+	DB_IN=$(LAYOUT_RESULTS)/3_place.odb DEF_OUT=$@ VERILOG_OUT=$(BUILD_DIR)/place/placed.v \
+	  $(call run_layout_script,flow/write_def.tcl,$(BUILD_DIR)/place/write_def.log)
+	DB_IN=$(LAYOUT_RESULTS)/3_place.odb SDC_IN=$(FLOW_SDC) REPORT_OUT=$(BUILD_DIR)/place/timing.txt \
 	  SLOW_LIBS="$(SYNTH_LIB_FILES)" FAST_LIBS="$(FAST_LIB_FILES)" \
-	  $(call run_layout_script,flow/report_timing.tcl,build/place/report_timing.log)
-	cat build/place/timing.txt
+	  $(call run_layout_script,flow/report_timing.tcl,$(BUILD_DIR)/place/report_timing.log)
+	cat $(BUILD_DIR)/place/timing.txt
 
-place: build/place/placed.def
+place: $(BUILD_DIR)/place/placed.def
 
 # CLOCK TREE
 CTS_VARIABLES := FLOW_MODES SRAM_CLOCK_ADVANCE PRE_CTS_TCL SKIP_CTS_REPAIR_TIMING POST_CTS_TCL CTS_ARGS
 TIMING_SCRIPTS := flow/modes.tcl flow/figures.tcl $(CONSTRAINT_FILES)
 
-build/cts/inputs.sha: flow-stamps build/place/placed.def
+$(BUILD_DIR)/cts/inputs.sha: flow-stamps $(BUILD_DIR)/place/placed.def
 	$(call stage_stamp,$@,$(LAYOUT_RESULTS)/3_place.odb $(TIMING_SCRIPTS) flow/cts_offset.tcl flow/cts_repair.tcl,$(CTS_VARIABLES))
 
-build/cts/figures.txt: build/cts/inputs.sha
+$(BUILD_DIR)/cts/figures.txt: $(BUILD_DIR)/cts/inputs.sha
 	$(LAYOUT_MAKE) do-cts
-	cp $(LAYOUT_REPORTS)/figures_cts_paths.txt build/cts/paths.txt
-	cp $(LAYOUT_RESULTS)/4_cts.odb build/cts/edm_chip.odb
+	cp $(LAYOUT_REPORTS)/figures_cts_paths.txt $(BUILD_DIR)/cts/paths.txt
+	cp $(LAYOUT_RESULTS)/4_cts.odb $(BUILD_DIR)/cts/edm_chip.odb
 	cp $(LAYOUT_REPORTS)/figures_cts.txt $@
 	cat $@
 
-cts: build/cts/figures.txt
+cts: $(BUILD_DIR)/cts/figures.txt
 
 # GLOBAL ROUTE
 GRT_VARIABLES := FLOW_MODES PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL GLOBAL_ROUTE_ARGS MAX_REPAIR_ANTENNAS_ITER_GRT
 
-build/grt/inputs.sha: flow-stamps build/cts/figures.txt
+$(BUILD_DIR)/grt/inputs.sha: flow-stamps $(BUILD_DIR)/cts/figures.txt
 	$(call stage_stamp,$@,$(LAYOUT_RESULTS)/4_cts.odb $(TIMING_SCRIPTS) flow/grt_setup.tcl flow/grt_check.tcl,$(GRT_VARIABLES))
 
-build/grt/figures.txt: build/grt/inputs.sha
+$(BUILD_DIR)/grt/figures.txt: $(BUILD_DIR)/grt/inputs.sha
 	$(LAYOUT_MAKE) do-grt
-	cp $(LAYOUT_REPORTS)/figures_grt_paths.txt build/grt/paths.txt
-	cp $(LAYOUT_RESULTS)/5_1_grt.odb build/grt/edm_chip.odb
+	cp $(LAYOUT_REPORTS)/figures_grt_paths.txt $(BUILD_DIR)/grt/paths.txt
+	cp $(LAYOUT_RESULTS)/5_1_grt.odb $(BUILD_DIR)/grt/edm_chip.odb
 	{ cat $(LAYOUT_REPORTS)/figures_grt.txt; $(call global_route_overflow,$(LAYOUT_LOGS)/5_1_grt.log); } > $@
 	cat $@
 
-grt: build/grt/figures.txt
+grt: $(BUILD_DIR)/grt/figures.txt
 
 # DETAILED ROUTE
 # Detailed routing starts only from a global route without overflow and
@@ -133,74 +142,74 @@ grt: build/grt/figures.txt
 ROUTE_VARIABLES := DETAILED_ROUTE_END_ITERATION MAX_REPAIR_ANTENNAS_ITER_DRT FILL_CELLS
 STAGE_REPORT_ENV = SLOW_LIB_FILES="$(SYNTH_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" PLATFORM_DIR=$(PLATFORM_DIR)
 
-build/route/inputs.sha: flow-stamps build/grt/figures.txt
+$(BUILD_DIR)/route/inputs.sha: flow-stamps $(BUILD_DIR)/grt/figures.txt
 	$(call stage_stamp,$@,$(LAYOUT_RESULTS)/5_1_grt.odb flow/report_stage.tcl $(TIMING_SCRIPTS),$(ROUTE_VARIABLES))
 
-build/route/figures.txt: build/route/inputs.sha
+$(BUILD_DIR)/route/figures.txt: $(BUILD_DIR)/route/inputs.sha
 	awk -v floor=$(GRT_SETUP_FLOOR) '$$1 == "overflow" && $$2 > 0 { bad = 1; print "Global route overflows." } \
 	  $$1 == "setup_wns_ns" && $$2 < floor { bad = 1; print "Setup misses by more than", -floor, "ns at global route." } \
-	  END { exit bad }' build/grt/figures.txt
+	  END { exit bad }' $(BUILD_DIR)/grt/figures.txt
 	$(LAYOUT_MAKE) NUM_CORES=$(ROUTE_THREADS) do-5_2_route do-5_3_fillcell
-	cp $(LAYOUT_RESULTS)/5_3_fillcell.odb build/route/edm_chip.odb
-	$(STAGE_REPORT_ENV) DB_IN=build/route/edm_chip.odb PARASITICS=extracted FIGURES_OUT=build/route/figures.new \
-	  $(call run_layout_script,flow/report_stage.tcl,build/route/report_stage.log)
-	mv build/route/figures_paths.txt build/route/paths.txt
-	{ cat build/route/figures.new; $(call detailed_route_markers,$(LAYOUT_REPORTS)/5_route_drc.rpt); } > $@
-	rm build/route/figures.new
+	cp $(LAYOUT_RESULTS)/5_3_fillcell.odb $(BUILD_DIR)/route/edm_chip.odb
+	$(STAGE_REPORT_ENV) DB_IN=$(BUILD_DIR)/route/edm_chip.odb PARASITICS=extracted FIGURES_OUT=$(BUILD_DIR)/route/figures.new \
+	  $(call run_layout_script,flow/report_stage.tcl,$(BUILD_DIR)/route/report_stage.log)
+	mv $(BUILD_DIR)/route/figures_paths.txt $(BUILD_DIR)/route/paths.txt
+	{ cat $(BUILD_DIR)/route/figures.new; $(call detailed_route_markers,$(LAYOUT_REPORTS)/5_route_drc.rpt); } > $@
+	rm $(BUILD_DIR)/route/figures.new
 	cat $@
 
-route: build/route/figures.txt
+route: $(BUILD_DIR)/route/figures.txt
 
 # ECO
 # The last violations are repaired on the routed database, with extracted
 # wires. With nothing to repair the database passes through unchanged.
 ECO_VARIABLES := FLOW_MODES ECO_SETUP_MARGIN ECO_HOLD_MARGIN FILL_CELLS
 
-build/eco/inputs.sha: flow-stamps build/route/figures.txt
+$(BUILD_DIR)/eco/inputs.sha: flow-stamps $(BUILD_DIR)/route/figures.txt
 	$(call stage_stamp,$@,$(LAYOUT_RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/report_stage.tcl $(TIMING_SCRIPTS),$(ECO_VARIABLES))
 
-build/eco/figures.txt: build/eco/inputs.sha
-	rm -f build/eco/markers.rpt
+$(BUILD_DIR)/eco/figures.txt: $(BUILD_DIR)/eco/inputs.sha
+	rm -f $(BUILD_DIR)/eco/markers.rpt
 	$(STAGE_REPORT_ENV) DB_IN=$(LAYOUT_RESULTS)/5_3_fillcell.odb DB_OUT=$(LAYOUT_RESULTS)/5_route.odb PARASITICS=extracted \
-	  FIGURES_OUT=build/eco/before.txt ECO_AFTER=build/eco/after.txt ECO_MARKERS=build/eco/markers.rpt \
-	  $(call run_layout_script,flow/eco.tcl,build/eco/eco.log)
+	  FIGURES_OUT=$(BUILD_DIR)/eco/before.txt ECO_AFTER=$(BUILD_DIR)/eco/after.txt ECO_MARKERS=$(BUILD_DIR)/eco/markers.rpt \
+	  $(call run_layout_script,flow/eco.tcl,$(BUILD_DIR)/eco/eco.log)
 	cp $(LAYOUT_RESULTS)/5_1_grt.sdc $(LAYOUT_RESULTS)/5_route.sdc
-	cp $(LAYOUT_RESULTS)/5_route.odb build/eco/edm_chip.odb
-	grep FLW-0970 build/eco/eco.log
-	{ cat build/eco/after.txt; if [ -f build/eco/markers.rpt ]; then $(call detailed_route_markers,build/eco/markers.rpt); \
-	  else grep drc_markers build/route/figures.txt; fi; } > $@
+	cp $(LAYOUT_RESULTS)/5_route.odb $(BUILD_DIR)/eco/edm_chip.odb
+	grep FLW-0970 $(BUILD_DIR)/eco/eco.log
+	{ cat $(BUILD_DIR)/eco/after.txt; if [ -f $(BUILD_DIR)/eco/markers.rpt ]; then $(call detailed_route_markers,$(BUILD_DIR)/eco/markers.rpt); \
+	  else grep drc_markers $(BUILD_DIR)/route/figures.txt; fi; } > $@
 	cat $@
 
-eco: build/eco/figures.txt
+eco: $(BUILD_DIR)/eco/figures.txt
 
 # FINAL
 # The database, DEF and netlist that sign-off reads. The final report is
 # given no extraction rules, because it would extract the nets between pads
 # and bond pads, which the extractor refuses as open. The figures on
 # extracted wires come from the ECO stage.
-build/final/inputs.sha: flow-stamps build/eco/figures.txt
+$(BUILD_DIR)/final/inputs.sha: flow-stamps $(BUILD_DIR)/eco/figures.txt
 	$(call stage_stamp,$@,$(LAYOUT_RESULTS)/5_route.odb,PWR_NETS_VOLTAGES GND_NETS_VOLTAGES)
 
-build/final/edm_chip.def: build/final/inputs.sha
+$(BUILD_DIR)/final/edm_chip.def: $(BUILD_DIR)/final/inputs.sha
 	$(LAYOUT_MAKE) RCX_RULES= do-finish
-	cp $(LAYOUT_RESULTS)/6_final.odb build/final/edm_chip.odb
-	cp $(LAYOUT_RESULTS)/6_final.v build/final/edm_chip.v
+	cp $(LAYOUT_RESULTS)/6_final.odb $(BUILD_DIR)/final/edm_chip.odb
+	cp $(LAYOUT_RESULTS)/6_final.v $(BUILD_DIR)/final/edm_chip.v
 	cp $(LAYOUT_RESULTS)/6_final.def $@
 
-build/final/edm_chip.v build/final/edm_chip.odb: build/final/edm_chip.def ;
+$(BUILD_DIR)/final/edm_chip.v $(BUILD_DIR)/final/edm_chip.odb: $(BUILD_DIR)/final/edm_chip.def ;
 
-final: build/final/edm_chip.def
+final: $(BUILD_DIR)/final/edm_chip.def
 
 # HOLD PATHS
 # The ten worst hold paths of the final layout at the fast corner in the
 # functional and shift modes, one endpoint a line, for the run records.
-build/final/hold_paths_fast.tsv: build/final/edm_chip.def build/place/scan_chains.tsv flow/hold_paths.tcl $(CONSTRAINT_FILES)
-	PLATFORM_DIR=$(PLATFORM_DIR) CORNER=fast CORNER_LIB_FILES="$(FAST_LIB_FILES)" DB_IN=build/final/edm_chip.odb \
-	  HOLD_MODES="func shift" HOLD_PATH_COUNT=10 CHAIN_TABLE=build/place/scan_chains.tsv REPORT_OUT=$@ \
-	  $(call run_layout_script,flow/hold_paths.tcl,build/final/hold_paths.log)
+$(BUILD_DIR)/final/hold_paths_fast.tsv: $(BUILD_DIR)/final/edm_chip.def $(BUILD_DIR)/place/scan_chains.tsv flow/hold_paths.tcl $(CONSTRAINT_FILES)
+	PLATFORM_DIR=$(PLATFORM_DIR) CORNER=fast CORNER_LIB_FILES="$(FAST_LIB_FILES)" DB_IN=$(BUILD_DIR)/final/edm_chip.odb \
+	  HOLD_MODES="func shift" HOLD_PATH_COUNT=10 CHAIN_TABLE=$(BUILD_DIR)/place/scan_chains.tsv REPORT_OUT=$@ \
+	  $(call run_layout_script,flow/hold_paths.tcl,$(BUILD_DIR)/final/hold_paths.log)
 	column -t -s $$'\t' $@ | cut -c 1-160
 
-hold-paths: build/final/hold_paths_fast.tsv
+hold-paths: $(BUILD_DIR)/final/hold_paths_fast.tsv
 
 # GDS
 # Streamed from the final DEF with the cells', pads' and macros' layouts and
@@ -210,20 +219,20 @@ FILL_THREADS := 8
 
 # The seal ring cell takes its width along y and its height along x, so the
 # die's outline is handed over crosswise.
-build/gds/sealring.gds: build/synth/outline.mk
-	mkdir -p build/gds
+$(BUILD_DIR)/gds/sealring.gds: $(BUILD_DIR)/synth/outline.mk
+	mkdir -p $(BUILD_DIR)/gds
 	$(KLAYOUT_PDK) klayout -n sg13g2 -zz -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py \
-	  $$(awk '/DIE_AREA/ { print "-rd width=" $$7, "-rd height=" $$6 }' $<) -rd output=$@ > build/gds/sealring.log 2>&1
+	  $$(awk '/DIE_AREA/ { print "-rd width=" $$7, "-rd height=" $$6 }' $<) -rd output=$@ > $(BUILD_DIR)/gds/sealring.log 2>&1
 
-build/gds/merged.gds: build/final/edm_chip.def build/gds/sealring.gds
-	$(LAYOUT_MAKE) SEAL_GDS=$(abspath build/gds/sealring.gds) do-gds
+$(BUILD_DIR)/gds/merged.gds: $(BUILD_DIR)/final/edm_chip.def $(BUILD_DIR)/gds/sealring.gds
+	$(LAYOUT_MAKE) SEAL_GDS=$(abspath $(BUILD_DIR)/gds/sealring.gds) do-gds
 	cp $(LAYOUT_RESULTS)/6_final.gds $@
 
-build/final/edm_chip.gds: build/gds/merged.gds flow/fill.drc
-	klayout -b -r flow/fill.drc -rd input=$< -rd output=$@ -rd threads=$(FILL_THREADS) > build/gds/fill.log 2>&1 \
-	  || { tail -20 build/gds/fill.log; exit 1; }
+$(BUILD_DIR)/final/edm_chip.gds: $(BUILD_DIR)/gds/merged.gds flow/fill.drc
+	klayout -b -r flow/fill.drc -rd input=$< -rd output=$@ -rd threads=$(FILL_THREADS) > $(BUILD_DIR)/gds/fill.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/gds/fill.log; exit 1; }
 
-gds: build/final/edm_chip.gds
+gds: $(BUILD_DIR)/final/edm_chip.gds
 
 # HAND-OFF VIEWS
 include flow/handoff.mk
@@ -231,31 +240,31 @@ include flow/handoff.mk
 # PICTURE
 PICTURE_LEF_FILES := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef $(CHECK_LEF_FILES)
 
-build/place/placed.png: build/place/placed.def
+$(BUILD_DIR)/place/placed.png: $(BUILD_DIR)/place/placed.def
 	PICTURE_LEFS="$(PICTURE_LEF_FILES)" PICTURE_DEF=$< PICTURE_OUT=$@ PICTURE_RESOLUTION=3 \
-	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > build/place/picture.log 2>&1
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(BUILD_DIR)/place/picture.log 2>&1
 
-build/final/edm_chip.png: build/final/edm_chip.def
+$(BUILD_DIR)/final/edm_chip.png: $(BUILD_DIR)/final/edm_chip.def
 	PICTURE_LEFS="$(PICTURE_LEF_FILES)" PICTURE_DEF=$< PICTURE_OUT=$@ PICTURE_RESOLUTION=6 \
-	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > build/final/picture.log 2>&1
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(BUILD_DIR)/final/picture.log 2>&1
 
-picture: build/place/placed.png build/final/edm_chip.png
+picture: $(BUILD_DIR)/place/placed.png $(BUILD_DIR)/final/edm_chip.png
 
 # SIGNOFF AND CHECKS
-early: build/place/placed.def
-	signoff run signoff/edm_chip.toml --early build/place/placed.def
+early: $(BUILD_DIR)/place/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place/placed.def
 
-equivalence: build/place/placed.def
-	$(call run_equivalence,build/place/placed.v,$(shell realpath build)/equivalence)
+equivalence: $(BUILD_DIR)/place/placed.def
+	$(call run_equivalence,$(BUILD_DIR)/place/placed.v,$(shell realpath $(BUILD_DIR))/equivalence)
 
-check-floorplan: build/place/placed.def
-	python3 scripts/check_floorplan.py --def build/place/placed.def --chains build/place/scan_chains.tsv \
-	  --config flow/config.mk --outline build/synth/outline.mk --cells build/synth/cell_count.txt \
+check-floorplan: $(BUILD_DIR)/place/placed.def
+	python3 scripts/check_floorplan.py --def $(BUILD_DIR)/place/placed.def --chains $(BUILD_DIR)/place/scan_chains.tsv \
+	  --config flow/config.mk --outline $(BUILD_DIR)/synth/outline.mk --cells $(BUILD_DIR)/synth/cell_count.txt \
 	  --lef $(CHECK_LEF_FILES)
 
 # The outline script must refuse a die over the frozen outline's goal.
-outline-bad: build/synth/edm_chip.v
-	@if tclsh flow/outline.tcl build/synth/cell_count.txt tests/cases/outline_over_goal/limits.toml > /dev/null; then \
+outline-bad: $(BUILD_DIR)/synth/edm_chip.v
+	@if tclsh flow/outline.tcl $(BUILD_DIR)/synth/cell_count.txt tests/cases/outline_over_goal/limits.toml > /dev/null; then \
 	  echo "The outline script passed a die over its goal."; exit 1; \
 	else echo "The outline script refused the die over its goal, as it must."; fi
 

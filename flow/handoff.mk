@@ -1,8 +1,8 @@
 # HAND-OFF VIEWS
 # The hand-off folder holds the views and their manifest only. Logs, stamps
 # and the cell table go to a folder of their own.
-HANDOFF_DIR := build/handoff
-HANDOFF_RUN := build/handoff_run
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+HANDOFF_RUN := $(BUILD_DIR)/handoff_run
 
 # file:kind:corner or mode
 HANDOFF_VIEWS := \
@@ -22,18 +22,18 @@ HANDOFF_SOURCES := Makefile design.json rtl constraints flow tools scripts sim
 .PHONY: handoff handoff-manifest-bad
 
 # LAYOUT
-$(HANDOFF_DIR)/edm_chip.gds: build/final/edm_chip.gds
+$(HANDOFF_DIR)/edm_chip.gds: $(BUILD_DIR)/final/edm_chip.gds
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
 # ABSTRACT, CONSTRAINTS, PARASITICS AND NETLISTS
 HANDOFF_ENV = SLOW_LIB_FILES="$(SYNTH_LIB_FILES)" PLATFORM_DIR=$(PLATFORM_DIR) \
-  DB_IN=build/final/edm_chip.odb HANDOFF_DIR=$(HANDOFF_DIR)
+  DB_IN=$(BUILD_DIR)/final/edm_chip.odb HANDOFF_DIR=$(HANDOFF_DIR)
 HANDOFF_VIEW_FILES := edm_chip.lef edm_chip.spef edm_chip_lvs.v edm_chip_sim.v \
   $(foreach mode,$(FLOW_MODES),edm_chip_$(mode).sdc)
 
-$(HANDOFF_RUN)/views.sha: flow-stamps build/final/edm_chip.def
-	$(call stage_stamp,$@,build/final/edm_chip.odb flow/handoff_views.tcl $(CONSTRAINT_FILES),FLOW_MODES SPEF_EXTRACT_ARGS)
+$(HANDOFF_RUN)/views.sha: flow-stamps $(BUILD_DIR)/final/edm_chip.def
+	$(call stage_stamp,$@,$(BUILD_DIR)/final/edm_chip.odb flow/handoff_views.tcl $(CONSTRAINT_FILES),FLOW_MODES SPEF_EXTRACT_ARGS)
 
 $(HANDOFF_RUN)/cells.tsv: $(HANDOFF_RUN)/views.sha
 	mkdir -p $(HANDOFF_DIR)
@@ -51,8 +51,8 @@ HANDOFF_LIBS_fast := $(FAST_LIB_FILES)
 HANDOFF_CORNERS := slow typ fast
 
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_RUN)/liberty_$(corner).sha): $(HANDOFF_RUN)/liberty_%.sha: \
-  flow-stamps build/final/edm_chip.def
-	$(call stage_stamp,$@,build/final/edm_chip.odb flow/handoff_liberty.tcl $(CONSTRAINT_FILES),FLOW_MODES EXTRACT_ARGS HANDOFF_LIBS_$*)
+  flow-stamps $(BUILD_DIR)/final/edm_chip.def
+	$(call stage_stamp,$@,$(BUILD_DIR)/final/edm_chip.odb flow/handoff_liberty.tcl $(CONSTRAINT_FILES),FLOW_MODES EXTRACT_ARGS HANDOFF_LIBS_$*)
 
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/edm_chip_$(corner).lib): $(HANDOFF_DIR)/edm_chip_%.lib: \
   $(HANDOFF_RUN)/liberty_%.sha
@@ -62,7 +62,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/edm_chip_$(corner).lib): $(HA
 
 # DELAYS
 # Written with the timed netlist simulations, and copied as they are.
-$(HANDOFF_DIR)/edm_chip_slow.sdf $(HANDOFF_DIR)/edm_chip_fast.sdf: $(HANDOFF_DIR)/edm_chip_%.sdf: build/sdf/edm_chip_%.sdf
+$(HANDOFF_DIR)/edm_chip_slow.sdf $(HANDOFF_DIR)/edm_chip_fast.sdf: $(HANDOFF_DIR)/edm_chip_%.sdf: $(BUILD_DIR)/sdf/edm_chip_%.sdf
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 

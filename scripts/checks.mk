@@ -1,11 +1,11 @@
 # INPUTS
 # The final layout, its figures and the chain table. Each can be set on the
 # command line, for example to judge a copy of the layout.
-CHECKS_BUILD ?= build/checks
-CHECKS_DEF ?= build/final/edm_chip.def
-CHECKS_NETLIST ?= build/final/edm_chip.v
-CHECKS_FIGURES ?= build/eco/figures.txt
-CHECKS_CHAINS ?= build/place/scan_chains.tsv
+CHECKS_BUILD ?= $(BUILD_DIR)/checks
+CHECKS_DEF ?= $(BUILD_DIR)/final/edm_chip.def
+CHECKS_NETLIST ?= $(BUILD_DIR)/final/edm_chip.v
+CHECKS_FIGURES ?= $(BUILD_DIR)/eco/figures.txt
+CHECKS_CHAINS ?= $(BUILD_DIR)/place/scan_chains.tsv
 
 .PHONY: own-checks own-checks-bad ir-shift ir-shift-bad check-targets check-targets-bad
 
@@ -69,7 +69,7 @@ TARGETS_MISSED := insertion hold_area start_utilization chain_balance group_shar
 check-targets: $(CHECKS_DEF) $(CHECKS_FIGURES) $(CHECKS_CHAINS)
 	mkdir -p $(CHECKS_BUILD)
 	python3 scripts/check_targets.py --figures $(CHECKS_FIGURES) --def $(CHECKS_DEF) --chains $(CHECKS_CHAINS) \
-	  --outline build/synth/outline.mk --cells build/synth/cell_count.txt --lef $(CHECK_LEF_FILES) \
+	  --outline $(BUILD_DIR)/synth/outline.mk --cells $(BUILD_DIR)/synth/cell_count.txt --lef $(CHECK_LEF_FILES) \
 	  | tee $(CHECKS_BUILD)/targets.txt
 	grep -qx 'TARGETS PASS' $(CHECKS_BUILD)/targets.txt
 
@@ -90,9 +90,9 @@ check-targets-bad:
 # Pictures of the sign-off's functional drop and of the shift-mode drop, from
 # the pin voltages that each analysis writes. Both rails are read at the
 # typical corner's 1.2 V.
-IR_SIGNOFF_DIR ?= build/signoff/edm_chip/ir
-IR_SHIFT_DIR ?= build/checks/ir_shift
-IR_MAPS_BUILD ?= build/ir_maps
+IR_SIGNOFF_DIR ?= $(BUILD_DIR)/signoff/$(SIGNOFF_NAME)/ir
+IR_SHIFT_DIR ?= $(BUILD_DIR)/checks/ir_shift
+IR_MAPS_BUILD ?= $(BUILD_DIR)/ir_maps
 IR_SUPPLY_V := 1.2
 IR_MAP_BAD := tests/cases/ir_map_bad
 

@@ -3,11 +3,11 @@ include tools/sim.mk
 # INPUTS
 # The placed netlist until the routed one exists. Both can be set on the
 # command line, for example to run the checks on the final netlist.
-SIM_BUILD ?= build/sim
-SIM_NETLIST ?= build/place/placed.v
-SIM_CHAINS ?= build/place/scan_chains.tsv
+SIM_BUILD ?= $(BUILD_DIR)/sim
+SIM_NETLIST ?= $(BUILD_DIR)/place/placed.v
+SIM_CHAINS ?= $(BUILD_DIR)/place/scan_chains.tsv
 
-build/place/placed.v build/place/scan_chains.tsv: build/place/placed.def ;
+$(BUILD_DIR)/place/placed.v $(BUILD_DIR)/place/scan_chains.tsv: $(BUILD_DIR)/place/placed.def ;
 
 # KIT MODELS
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -92,7 +92,7 @@ BIST_FLAGS := u_meas_b0_lo u_meas_b0_hi u_meas_b1_lo u_meas_b1_hi u_ref_b0 u_ref
 STUCK_CELL_DIR := tb/sram
 
 # The sign-off configuration names these macro models as the bench's, so they
-# stay in build/sim whatever SIM_BUILD is.
+# stay in $(BUILD_DIR)/sim whatever SIM_BUILD is.
 STUCK_MACRO_MODELS := $(foreach macro,$(SRAM_MACROS),build/sim/bist_models/$(macro).v)
 STUCK_MODELS := $(CELL_MODELS) $(SRAM_CORE_MODELS) $(STUCK_MACRO_MODELS) \
   $(STUCK_CELL_DIR)/edm_sram_1p_stuck_cell.sv $(STUCK_CELL_DIR)/edm_sram_2p_stuck_cell.sv

@@ -3,9 +3,9 @@
 # routed layout at the slow and the fast corner. These show what the runs
 # without delays cannot: the staggered group clocks, the chain crossings
 # between groups and the macros' early clock.
-TIMED_BUILD ?= build/sim_timed
-TIMED_NETLIST ?= build/final/edm_chip.v
-TIMED_CHAINS ?= build/place/scan_chains.tsv
+TIMED_BUILD ?= $(BUILD_DIR)/sim_timed
+TIMED_NETLIST ?= $(BUILD_DIR)/final/edm_chip.v
+TIMED_CHAINS ?= $(BUILD_DIR)/place/scan_chains.tsv
 TIMED_CORNERS := slow fast
 TIMED_BAD_CASE := tests/cases/timed_sdf_stretched
 
@@ -24,13 +24,13 @@ timed-sims-bad: $(foreach corner,$(TIMED_CORNERS),timed-scan-bad-$(corner) timed
 SDF_LIB_FILES_slow = $(SYNTH_LIB_FILES)
 SDF_LIB_FILES_fast = $(FAST_LIB_FILES)
 
-.PRECIOUS: build/sdf/edm_chip_%.sdf
+.PRECIOUS: $(BUILD_DIR)/sdf/edm_chip_%.sdf
 
-build/sdf/edm_chip_%.sdf: TOOL_THREADS = $(SIM_THREADS)
-build/sdf/edm_chip_%.sdf: build/final/edm_chip.odb flow/write_sdf.tcl $(CONSTRAINT_FILES)
-	mkdir -p build/sdf
+$(BUILD_DIR)/sdf/edm_chip_%.sdf: TOOL_THREADS = $(SIM_THREADS)
+$(BUILD_DIR)/sdf/edm_chip_%.sdf: $(BUILD_DIR)/final/edm_chip.odb flow/write_sdf.tcl $(CONSTRAINT_FILES)
+	mkdir -p $(BUILD_DIR)/sdf
 	CORNER_LIB_FILES="$(SDF_LIB_FILES_$*)" PLATFORM_DIR=$(PLATFORM_DIR) DB_IN=$< SDF_OUT=$@.new \
-	  $(call run_layout_script,flow/write_sdf.tcl,build/sdf/edm_chip_$*.log)
+	  $(call run_layout_script,flow/write_sdf.tcl,$(BUILD_DIR)/sdf/edm_chip_$*.log)
 	mv $@.new $@
 	grep -m2 -E '^ *\((VOLTAGE|TEMPERATURE) ' $@
 
@@ -45,7 +45,7 @@ $(TIMED_BUILD)/scan/reference.txt: $(TIMED_NETLIST) $(TIMED_CHAINS) sim/scan_tim
 	grep -qx 'SCAN PASS' $(TIMED_BUILD)/scan/reference.log
 	mv $@.run $@
 
-$(foreach corner,$(TIMED_CORNERS),timed-scan-$(corner)): timed-scan-%: build/sdf/edm_chip_%.sdf $(TIMED_BUILD)/scan/reference.txt
+$(foreach corner,$(TIMED_CORNERS),timed-scan-$(corner)): timed-scan-%: $(BUILD_DIR)/sdf/edm_chip_%.sdf $(TIMED_BUILD)/scan/reference.txt
 	$(call simulate_timed,scan_timed_tb,$(KIT_MODELS) $(TIMED_NETLIST) sim/scan_timed_tb.sv,+chains=$(TIMED_CHAINS) \
 	  +unload=$(TIMED_BUILD)/scan/$*.txt +reference=$(TIMED_BUILD)/scan/reference.txt,$(TIMED_BUILD)/scan/$*.log,$<,$*,$(TIMED_BUILD)/scan/$*_violations.tsv) \
 	  || { tail -30 $(TIMED_BUILD)/scan/$*.log; exit 1; }
@@ -59,7 +59,7 @@ $(foreach corner,$(TIMED_CORNERS),timed-scan-$(corner)): timed-scan-%: build/sdf
 # 140 ns, more than the three scan periods from the group 2 edge that
 # launches a bit to the group 1 edge that must take it. The bit arrives past
 # that edge and its hold, so the chain takes it a round late.
-$(foreach corner,$(TIMED_CORNERS),timed-scan-bad-$(corner)): timed-scan-bad-%: build/sdf/edm_chip_%.sdf $(TIMED_BUILD)/scan/reference.txt
+$(foreach corner,$(TIMED_CORNERS),timed-scan-bad-$(corner)): timed-scan-bad-%: $(BUILD_DIR)/sdf/edm_chip_%.sdf $(TIMED_BUILD)/scan/reference.txt
 	mkdir -p $(TIMED_BUILD)/scan_bad
 	python3 sim/edit_sdf.py --sdf $< --chains $(TIMED_CHAINS) --edits $(TIMED_BAD_CASE)/scan_crossing.tsv \
 	  --out $(TIMED_BUILD)/scan_bad/$*.sdf
@@ -81,7 +81,7 @@ $(foreach corner,$(TIMED_CORNERS),timed-scan-bad-$(corner)): timed-scan-bad-%: b
 # out.
 TIMED_BIST_FROM_NS := 200
 
-$(foreach corner,$(TIMED_CORNERS),timed-bist-$(corner)): timed-bist-%: build/sdf/edm_chip_%.sdf $(STUCK_MACRO_MODELS)
+$(foreach corner,$(TIMED_CORNERS),timed-bist-$(corner)): timed-bist-%: $(BUILD_DIR)/sdf/edm_chip_%.sdf $(STUCK_MACRO_MODELS)
 	mkdir -p $(TIMED_BUILD)/bist
 	$(call simulate_timed,bist_tb,$(KIT_MODELS) $(TIMED_NETLIST) sim/bist_tb.sv,,$(TIMED_BUILD)/bist/$*_clean.log,$<,$*,$(TIMED_BUILD)/bist/$*_clean_violations.tsv) \
 	  || { tail -20 $(TIMED_BUILD)/bist/$*_clean.log; exit 1; }
@@ -104,7 +104,7 @@ $(foreach corner,$(TIMED_CORNERS),timed-bist-$(corner)): timed-bist-%: build/sdf
 # In the copy of the SDF, the template macro's clock-to-output time is 15 ns,
 # longer than the core period, so its read register takes the word of the
 # previous read and the BIST must flag that macro.
-$(foreach corner,$(TIMED_CORNERS),timed-bist-bad-$(corner)): timed-bist-bad-%: build/sdf/edm_chip_%.sdf
+$(foreach corner,$(TIMED_CORNERS),timed-bist-bad-$(corner)): timed-bist-bad-%: $(BUILD_DIR)/sdf/edm_chip_%.sdf
 	mkdir -p $(TIMED_BUILD)/bist_bad
 	python3 sim/edit_sdf.py --sdf $< --chains $(TIMED_CHAINS) --edits $(TIMED_BAD_CASE)/macro_access.tsv \
 	  --out $(TIMED_BUILD)/bist_bad/$*.sdf
