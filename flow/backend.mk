@@ -33,6 +33,14 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # extraction read 7 ps less than the ECO's on route-7.
 export ECO_SETUP_MARGIN = 0.0
 export ECO_HOLD_MARGIN = 0.15
+# Parasitics that the ECO judges by. With flow it extracts on the cut
+# resistances that the database carries, as in release 1.0, and times both
+# corners at nominal capacitance. With signoff the cuts take the technology
+# LEF's resistance (ohm) for the extraction, and each corner takes sign-off's
+# capacitance scale on the platform's rules.
+export ECO_PARASITICS = flow
+export ECO_CUT_RESISTANCE = Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2
+export ECO_CAP_SCALE = slow 1.12 fast 0.88
 
 # GDS
 # The macros' layouts join the cells' and pads' in the merge.

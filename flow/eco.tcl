@@ -1,5 +1,58 @@
+# SIGN-OFF PARASITICS
+# The platform's setRC.tcl writes its via values for estimates into the
+# database's cut layers (2 ohm a cut, a tenth of the kit's), and the extractor
+# takes via resistance from there. For the extraction the cuts get the kit's
+# values back, and each corner then reads the result with sign-off's
+# capacitance scale for that corner, carried in the SPEF's capacitance unit.
+proc signoff_parasitics {} {
+  set tech [ord::get_db_tech]
+  set kept [dict create]
+  dict for {name ohms} $::env(ECO_CUT_RESISTANCE) {
+    set layer [$tech findLayer $name]
+    dict set kept $name [$layer getResistance]
+    $layer setResistance $ohms
+  }
+  extract_parasitics {*}$::env(EXTRACT_ARGS) -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set spef [file rootname $::env(DB_OUT)].spef
+  write_spef $spef
+  dict for {name ohms} $kept {
+    [$tech findLayer $name] setResistance $ohms
+  }
+
+  # Each scene takes its corner's file: read_spef -corner names one scene.
+  set file [open $spef]
+  set text [read $file]
+  close $file
+  dict for {corner scale} $::env(ECO_CAP_SCALE) {
+    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]} {
+      utl::error FLW 971 "No capacitance unit of 1 PF in $spef."
+    }
+    set corner_spef [file rootname $spef]_$corner.spef
+    set file [open $corner_spef w]
+    puts -nonewline $file $scaled
+    close $file
+    foreach mode $::flow_modes {
+      read_spef -corner [scene_name $mode $corner] $corner_spef
+    }
+  }
+
+  # As in the stage figures, the nets between pads and bond pads carry no
+  # capacitance.
+  foreach mode $::flow_modes {
+    set_mode $mode
+    set_load 0 [get_nets -of_objects [get_ports *]]
+  }
+  set_mode [lindex $::flow_modes 0]
+}
+
 # ROUTED DESIGN AS IT STANDS
+# With ECO_PARASITICS set to signoff, the figures are taken again on
+# sign-off's parasitics, and the ECO judges by those.
 source flow/report_stage.tcl
+if {$::env(ECO_PARASITICS) eq "signoff"} {
+  signoff_parasitics
+  stage_figures annotated $::env(FIGURES_OUT)
+}
 
 # SHORTFALLS
 # Slack is read in every mode and at both corners on extracted wires. A
@@ -48,4 +101,9 @@ if {$added != 0 || $setup_miss || $hold_miss} {
 write_db $::env(DB_OUT)
 
 # ROUTED DESIGN AFTER THE ECO
-stage_figures extracted $::env(ECO_AFTER)
+if {$::env(ECO_PARASITICS) eq "signoff"} {
+  signoff_parasitics
+  stage_figures annotated $::env(ECO_AFTER)
+} else {
+  stage_figures extracted $::env(ECO_AFTER)
+}
