@@ -118,3 +118,65 @@ ir-maps-bad:
 	  grep -q '^IR MAP FAIL: ' $(IR_MAPS_BUILD)/bad.txt || { echo "The IR map failed on $$csv without refusing it."; exit 1; }; \
 	done
 	@echo "The IR map refused the cut and the empty file, as it must."
+
+# STRICTER ANTENNA RULES
+# The kit's antenna deck takes a gate as protected by any diode on its net,
+# even one that only a higher metal joins, although that diode protects
+# nothing while the lower layers are etched. The copy made here counts, on
+# each layer, only a diode already joined at or below that layer. It also
+# reports gates from a quarter of the limit up, so that the worst ratios can be
+# recorded, and the report script judges them against the limit itself. It is
+# generated at run time from the kit's deck and never kept.
+ANTENNA_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_THREADS := 4
+ANTENNA_BUILD ?= $(BUILD_DIR)/antenna
+ANTENNA_GDS ?= $(BUILD_DIR)/final/edm_chip.gds
+ANTENNA_LEF_FILES := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef $(CHECK_LEF_FILES)
+
+.PHONY: antenna-strict antenna-strict-bad
+
+$(ANTENNA_BUILD)/strict.drc: $(ANTENNA_RULES)/antenna.drc scripts/checks.mk
+	mkdir -p $(dir $@)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e 's/>= #{ant_\([bd]\)_ratio})/>= #{ant_\1_ratio * 0.25})/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_RULES)'|" $< > $@.new
+	test $$(diff $< $@.new | grep -c '^>') -eq 6 || { echo "The kit's antenna deck did not take the six edits."; exit 1; }
+	mv $@.new $@
+
+# $(call antenna_strict,GDS,DEF,NAME) writes $(ANTENNA_BUILD)/NAME.txt. The
+# deck takes the report's path from the layout's folder, so both are absolute.
+define antenna_strict
+	mkdir -p $(ANTENNA_BUILD)
+	rm -f $(ANTENNA_BUILD)/$(3).lyrdb $(ANTENNA_BUILD)/$(3).txt
+	klayout -b -r $(ANTENNA_BUILD)/strict.drc -rd input=$(abspath $(1)) -rd topcell=edm_chip -rd threads=$(ANTENNA_THREADS) \
+	  -rd report=$(abspath $(ANTENNA_BUILD)/$(3).lyrdb) > $(ANTENNA_BUILD)/$(3).log 2>&1 || { tail -20 $(ANTENNA_BUILD)/$(3).log; exit 1; }
+	python3 scripts/antenna_report.py --lyrdb $(ANTENNA_BUILD)/$(3).lyrdb --def $(2) --lef $(ANTENNA_LEF_FILES) \
+	  --table $(ANTENNA_BUILD)/$(3).tsv > $(ANTENNA_BUILD)/$(3).txt || true
+	cat $(ANTENNA_BUILD)/$(3).txt
+endef
+
+# The whole GDS takes about 45 minutes, most of it on one thread.
+antenna-strict: $(ANTENNA_GDS) $(BUILD_DIR)/final/edm_chip.def $(ANTENNA_BUILD)/strict.drc
+	$(call antenna_strict,$(ANTENNA_GDS),$(BUILD_DIR)/final/edm_chip.def,strict)
+	grep -qx 'ANTENNA PASS' $(ANTENNA_BUILD)/strict.txt
+
+# An inverter whose input runs on a long Metal2 wire, from the kit's cell
+# layouts, with and without the kit's diode on that wire. The deck and the
+# report must pass the first and refuse the second at the inverter's input.
+# The case is drawn with KLayout's Python module.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+ANTENNA_CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+
+antenna-strict-bad: $(ANTENNA_BUILD)/strict.drc
+	mkdir -p $(ANTENNA_BUILD)
+	$(KLAYOUT_PYTHON) scripts/antenna_case.py --cells $(ANTENNA_CELL_GDS) --diode \
+	  --out $(ANTENNA_BUILD)/diode_kept.gds --def-out $(ANTENNA_BUILD)/diode_kept.def
+	$(KLAYOUT_PYTHON) scripts/antenna_case.py --cells $(ANTENNA_CELL_GDS) \
+	  --out $(ANTENNA_BUILD)/diode_removed.gds --def-out $(ANTENNA_BUILD)/diode_removed.def
+	$(call antenna_strict,$(ANTENNA_BUILD)/diode_kept.gds,$(ANTENNA_BUILD)/diode_kept.def,diode_kept)
+	grep -qx 'ANTENNA PASS' $(ANTENNA_BUILD)/diode_kept.txt
+	$(call antenna_strict,$(ANTENNA_BUILD)/diode_removed.gds,$(ANTENNA_BUILD)/diode_removed.def,diode_removed)
+	@if grep -qx 'ANTENNA FAIL' $(ANTENNA_BUILD)/diode_removed.txt \
+	    && grep -q '^violation: u_inverter/A ' $(ANTENNA_BUILD)/diode_removed.txt; then \
+	  echo "The antenna check refused the input without its diode, as it must."; \
+	else echo "The antenna check did not refuse the input without its diode."; exit 1; fi
