@@ -90,12 +90,18 @@ $(BUILD_DIR)/floorplan/floorplan.def: $(BUILD_DIR)/floorplan/inputs.sha
 floorplan: $(BUILD_DIR)/floorplan/floorplan.def
 
 # PLACEMENT
+# Tables that the placement stage writes for the checks.
+PLACE_TABLES := scan_chains.tsv
+ifeq ($(RELEASE),1.1)
+PLACE_TABLES += spare_cells.tsv
+endif
+
 $(BUILD_DIR)/place/inputs.sha: flow-stamps $(BUILD_DIR)/floorplan/floorplan.def
 	$(call content_stamp,$@,$(BUILD_DIR)/floorplan/floorplan.def $(FLOW_SETTINGS))
 
 $(BUILD_DIR)/place/placed.def: $(BUILD_DIR)/place/inputs.sha
 	$(LAYOUT_MAKE) do-place
-	cp $(LAYOUT_REPORTS)/scan_chains.tsv $(BUILD_DIR)/place/scan_chains.tsv
+	cp $(addprefix $(LAYOUT_REPORTS)/,$(PLACE_TABLES)) $(BUILD_DIR)/place/
 	DB_IN=$(LAYOUT_RESULTS)/3_place.odb DEF_OUT=$@ VERILOG_OUT=$(BUILD_DIR)/place/placed.v \
 	  $(call run_layout_script,flow/write_def.tcl,$(BUILD_DIR)/place/write_def.log)
 	DB_IN=$(LAYOUT_RESULTS)/3_place.odb SDC_IN=$(FLOW_SDC) REPORT_OUT=$(BUILD_DIR)/place/timing.txt \

@@ -180,3 +180,34 @@ antenna-strict-bad: $(ANTENNA_BUILD)/strict.drc
 	    && grep -q '^violation: u_inverter/A ' $(ANTENNA_BUILD)/diode_removed.txt; then \
 	  echo "The antenna check refused the input without its diode, as it must."; \
 	else echo "The antenna check did not refuse the input without its diode."; exit 1; fi
+
+# SPARE CELLS
+# Release 1.1: every spare tied within its cluster, its output open, and in
+# the place where the placement put it.
+SPARE_TABLE := $(BUILD_DIR)/place/spare_cells.tsv
+SPARES_BAD := tests/cases/spares_bad
+SPARE_CHECK_ARGS = --spares $(SPARE_TABLE) --chains $(CHECKS_CHAINS) --outline $(BUILD_DIR)/synth/outline.mk \
+  --cells $(BUILD_DIR)/synth/cell_count.txt --lef $(CHECK_LEF_FILES)
+
+.PHONY: spare-check spare-check-bad
+
+spare-check: $(CHECKS_DEF)
+	mkdir -p $(CHECKS_BUILD)
+	python3 scripts/check_spares.py --def $(CHECKS_DEF) $(SPARE_CHECK_ARGS) | tee $(CHECKS_BUILD)/spares.txt
+	grep -qx 'SPARES PASS' $(CHECKS_BUILD)/spares.txt
+
+# Each row of the bad case edits a copy of the final DEF once, and the check
+# must refuse each copy for the fault that the row names.
+spare-check-bad: $(CHECKS_DEF)
+	mkdir -p $(CHECKS_BUILD)/spares_bad
+	@rows=$$(grep -vc '^#' $(SPARES_BAD)/edits.tsv); \
+	for row in $$(seq 1 $$((rows - 1))); do \
+	  python3 scripts/edit_def.py --def $(CHECKS_DEF) --chains $(CHECKS_CHAINS) --edits $(SPARES_BAD)/edits.tsv \
+	    --row $$row --out $(CHECKS_BUILD)/spares_bad/edited.def > $(CHECKS_BUILD)/spares_bad/edit_$$row.txt || exit 1; \
+	  if python3 scripts/check_spares.py --def $(CHECKS_BUILD)/spares_bad/edited.def $(SPARE_CHECK_ARGS) \
+	      > $(CHECKS_BUILD)/spares_bad/check_$$row.txt; then \
+	    echo "The spare check passed bad row $$row."; exit 1; fi; \
+	  expect="$$(sed -n 's/^expect: //p' $(CHECKS_BUILD)/spares_bad/edit_$$row.txt)"; \
+	  test -n "$$expect" && grep -F "$$expect" $(CHECKS_BUILD)/spares_bad/check_$$row.txt \
+	    || { echo "The spare check refused bad row $$row for another reason."; exit 1; }; \
+	done; echo "The spare check refused every bad row, as it must."
