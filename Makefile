@@ -72,8 +72,11 @@ final-sims-bad: $(BUILD_DIR)/final/edm_chip.def
 # Release 1.1 adds the spare-cell check and the kit's stricter antenna rules,
 # and its sign-off holds the pins and outline to release 1.0's final layout,
 # which is built first.
+# The stricter antenna check takes about 45 minutes on one thread, so it
+# runs beside the rest.
 ifeq ($(RELEASE),1.1)
-RELEASE_CHECKS := spare-check spare-check-bad antenna-strict antenna-strict-bad
+RELEASE_CHECKS := spare-check spare-check-bad antenna-strict-bad
+BACKGROUND_CHECKS := antenna-strict
 signoff: frozen-start
 endif
 
@@ -82,12 +85,16 @@ frozen-start:
 	$(MAKE) --no-print-directory RELEASE=1.0 final
 
 signoff: handoff picture bench-models
-	status=0; \
+	status=0; background=; \
+	if [ -n "$(BACKGROUND_CHECKS)" ]; then \
+	  $(MAKE) --no-print-directory $(BACKGROUND_CHECKS) > $(BUILD_DIR)/background_checks.log 2>&1 & background=$$!; fi; \
 	for target in final-sims final-sims-bad timed-sims timed-sims-bad handoff-manifest-bad own-checks own-checks-bad \
 	  hold-paths ir-maps-bad $(RELEASE_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target || status=1; done; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/$(SIGNOFF_NAME) || status=1; \
 	$(MAKE) --no-print-directory ir-maps || status=1; \
+	if [ -n "$$background" ]; then \
+	  wait $$background || status=1; cat $(BUILD_DIR)/background_checks.log; fi; \
 	exit $$status
 
 # The release bars on the build that make signoff left.

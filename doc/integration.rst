@@ -523,6 +523,62 @@ The scan flush simulation of the route-8 final netlist shifts a random
 pattern through all eight chains this way and compares every bit that
 leaves them.
 
+Spare cells and metal fixes
+---------------------------
+
+Release 1.1 contains 42 clusters of spare cells in the channel between the
+SRAM strips (the specification, section Spare cells, gives their contents).
+Their names begin with ``spare_c`` and the cluster number, for example
+``spare_c12_nand2_0`` and its tie net ``spare_c12_lo_0``. The flow writes the
+place of every cluster and spare to ``spare_cells.tsv`` beside the scan
+chain table, and that table is the reference for a fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - clusters
+     - logic nearby
+   * - west channel along measurement buffer 1
+     - c0 to c4
+     - accumulator and peak search
+   * - west channel, middle
+     - c9, c13 to c17, c38 to c40
+     - correlator lanes and peak search
+   * - west channel, upper part
+     - c21 to c24, c27 to c31
+     - correlator lanes and accumulator
+   * - north edge along buffer 0 and the reference macro
+     - c26, c35 to c37, c41
+     - accumulator
+   * - east, below ``u_history``
+     - c5 to c8, c10 to c12
+     - tracker and report
+   * - east, around ``u_corr``, ``u_template`` and ``u_history``
+     - c18 to c20, c25, c32 to c34
+     - correlator control, template access, register file
+
+A fix is made as follows:
+
+- The fix is written as a change of the final netlist that uses only spares
+  of the clusters nearest to the logic it changes.
+- Each spare input that the fix uses is taken off its tie net and joined to
+  its new net. A tie left without a load stays in place. Each spare output
+  that the fix uses gets a new net. A spare diode is joined to the net that
+  the fix lengthens, next to the gate it protects.
+- Only the wiring and vias of Metal1 to TopMetal2 may change. Activ,
+  GatPoly, the implants and the contacts stay exactly as they are, and no
+  cell may move, be added or be removed.
+- The routing of every net that the fix does not touch is kept. Only the
+  changed nets are routed again, incrementally, on the routed database.
+- The patched netlist is proved equal to the corrected RTL. Sign-off then
+  runs on the patched layout with the base layers held by its frozen check
+  against this release's layout, with timing at both corners in every mode,
+  DRC, LVS and the stricter antenna check.
+
+A spare flop that a fix uses stays out of the scan chains, so its register
+is not tested by scan.
+
 Hand-off
 --------
 

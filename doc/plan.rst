@@ -530,6 +530,84 @@ After the halos, about 1.85 mm2 of the channel is free for 0.6 mm2 of cells,
 so the channel is filled to about a third and the west to east crossing has
 room.
 
+Spare cells
+~~~~~~~~~~~
+
+Release 1.1 carries clusters of spare cells, so that a logic fix after first
+silicon can be made in the metal layers alone. The RTL is the same as in
+release 1.0. The flow adds the spares after global placement and the scan
+stitch, because the placer removes buffers and unloaded cells before it
+starts, and spares placed earlier would be stripped. Each cluster holds 19
+cells on three neighbouring rows, 23.0 um wide and 11.3 um high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - per cluster
+     - use in a fix
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - the usual gates, either polarity
+   * - ``sg13g2_and2_1``, ``sg13g2_or2_1``
+     - 1 each
+     - a gating term or an added enable without an inverter
+   * - ``sg13g2_inv_1``
+     - 2
+     - a change of polarity
+   * - ``sg13g2_xor2_1``
+     - 1
+     - a compare against a constant, or a conditional inversion
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a changed select, a bypass or a hold
+   * - ``sg13g2_a21o_1``
+     - 1
+     - an added term in front of an enable
+   * - ``sg13g2_buf_2``
+     - 1
+     - a new wire to a far load, or a split fanout
+   * - ``sg13g2_dfrbp_1``
+     - 2
+     - a missing pipeline stage or state bit, with reset
+   * - ``sg13g2_antennanp``
+     - 1
+     - a diode for a net that a fix lengthens
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 3 and 1
+     - the ties of the cluster's own inputs
+
+The gates have drive 1, because a fix drives a few local loads. The buffer
+has drive 2, so that it can carry a signal across the full reach of a
+cluster. A cluster covers 252 um2, and the 42 clusters hold 798 spares of
+10,592 um2, about 1.3% of the cell area. The starting utilization stays the
+figure of the synthesized logic, 52.0%, and is 52.2% with the spares.
+
+The clusters stand on the rows of the channel, clear of every halo and
+placement blockage. Every register must lie within about 200 um of a
+cluster. The channel is cut into square tiles of 190 x sqrt(2) = 269 um, so
+that a cluster in the middle of a tile reaches its corners within 190 um and
+the legalizer has 10 um to move it. A tile gets one cluster for each
+25,000 um2 of placed logic, at most four and at least one where it holds
+registers. Several clusters in a tile each sit at the centroid of the logic
+in their part of it, so the clusters are denser over the correlator lanes,
+the accumulator and the tracker than along the sparse edges. Where a
+register is still beyond 190 um, a cluster is added beside it.
+
+Every spare input is tied to a tie cell of its own cluster, and no tie cell
+drives more than eight inputs, the kit's fanout limit. NAND and AND inputs
+are tied high and all others low, so that every cluster offers both
+constants. No spare output has a net. The flop's clock, data and reset are
+tied low, so it stays in reset and no clock tree reaches it. The gates, ties
+and diodes are kept from resizing and removal (dont_touch), and every spare
+is fixed in place. The flops are not dont_touch, because the clock tree
+builder stops on a kept register.
+
+The spare flops are plain ``sg13g2_dfrbp_1`` cells, and the stitch takes no
+spare into a scan chain, since a scan flop would be stitched. A fix that
+uses a spare flop therefore leaves that register unscanned, and the fix must
+state the loss of coverage.
+
 Power
 -----
 
