@@ -32,10 +32,11 @@ simulate_timed = $(POPPY) sim --top $(1) --threads $(SIM_THREADS) --build-thread
 
 # poppy prints one [sdf] line with its counts. Every cell, arc and check must
 # be annotated and every macro matched. Wires may be left over only where
-# they end at bond pads or antenna diodes, which the netlist leaves out.
+# they end at bond pads or antenna diodes (the router's and the spare
+# clusters'), which the netlist leaves out.
 # $(call check_sdf_annotation,LOG,SDF)
 define check_sdf_annotation
-	awk -v absent=$$(grep -Ec '^ *\(INTERCONNECT .*(IO_BOND_|ANTENNA_)' $(2)) \
+	awk -v absent=$$(grep -Ec '^ *\(INTERCONNECT .*(IO_BOND_|ANTENNA_|spare_c[0-9]+_diode_)' $(2)) \
 	  -v macros=$$(grep -c '(CELLTYPE "RM_' $(2)) ' \
 	  function numbers(text, pattern, found) { \
 	    if (!match(text, pattern)) { print "no \"" pattern "\" in the annotation line"; bad = 1; return "" } \
