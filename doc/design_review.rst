@@ -5,7 +5,9 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and who reported only faults they could show with a
 concrete case. Rows DR-1 to DR-11 come from the review of the first plan, and
 rows SR-1 to SR-5 from a second review of the revised plan. Rows LR-1 and
-LR-2 come from a review of the signed-off layout route-7. Each fault was
+LR-2 come from a review of the signed-off layout route-7, and rows RR-1 to
+RR-11 from a review of release 1.0's hand-off and of the plan for release
+1.1, whose layout is route-9. Each fault was
 fixed in the plan, the specification or the flow. A bench run is a run of the
 top-level testbench, which the sign-off bench check runs on the RTL. Rows
 marked layout name the routed layout run that checked them (records in runs/);
@@ -198,3 +200,108 @@ route-8 passed the whole sign-off signoff-3 and the release run release-1.
        registers, 27.6%, group 2), with the bad case ``make
        scan-edges-bad`` refused; the timed scan runs at slow and fast
        (``make timed-sims``)
+   * - RR-1
+     - Spare flops of a scan type would be taken into the chains by the
+       stitch, and the chain table, the chain checks and the per-edge count
+       would no longer match the scan design.
+     - high
+     - Spare flops are plain ``sg13g2_dfrbp_1`` cells, inserted after the
+       stitch, and a fix that uses one leaves it unscanned.
+     - ``make final-sims`` on route-9 (7,137 registers watched of the 7,137
+       in the chain table, largest edge 27.6%); ``make spare-check``
+       refuses a spare flop in a chain
+   * - RR-2
+     - Spares placed before global placement would be stripped by the
+       placer's removal of buffers and unloaded cells, and a dont_touch spare
+       flop stops the clock tree builder.
+     - high
+     - The spares go in after global placement and the stitch, fixed in
+       place. Gates, ties and diodes are dont_touch, flops are not, and their
+       clocks are tied low.
+     - route-9: 42 clusters of 19 cells from placement to the final DEF;
+       ``make spare-check`` (every spare at its place, no flop on a clock
+       net)
+   * - RR-3
+     - The only rows with room for cells lie in the channel between the SRAM
+       strips, so a grid over the whole core would put clusters in halos or
+       between a macro and the core edge.
+     - medium
+     - Clusters are placed on the channel's rows, clear of halos and
+       blockages, on tiles whose cluster count follows the placed logic, so
+       that every register lies within about 200 um of one.
+     - route-9: farthest register 190 um from a cluster; sign-off
+       placement, signoff-5
+   * - RR-4
+     - One tie cell per cluster would drive 41 inputs against the kit's
+       fanout limit of eight, and a later fix that lengthens a net could not
+       add an antenna diode.
+     - medium
+     - Each cluster has four tie cells of at most eight inputs each, and one
+       ``sg13g2_antennanp``.
+     - ``make spare-check`` (largest tie fanout 8) and ``make
+       spare-check-bad`` (a tie with nine inputs refused); sign-off
+       electrical, signoff-5
+   * - RR-5
+     - Release 1.1's flow changes would also change release 1.0's build, so
+       the released layout could no longer be rebuilt.
+     - high
+     - Release 1.1 has its own build folder, settings and sign-off
+       configuration. A shared script changes only behind a setting whose
+       default keeps 1.0.
+     - 1.0's final DEF and netlist equal, by SHA-256, as built at 9aa1c6b and
+       at the closing commit (runs/signoff.rst); ``make signoff`` of 1.0,
+       signoff-4
+   * - RR-6
+     - The spares must stay open, tied within their cluster and in place
+       through the later stages, and nothing checked it.
+     - medium
+     - ``scripts/check_spares.py`` lists the clusters and fails on a spare
+       input not tied within its cluster, an output on a net, a tie over
+       eight inputs or a spare off its place.
+     - ``make spare-check`` on route-9, with four bad rows refused by ``make
+       spare-check-bad``
+   * - RR-7
+     - The sign-off command does not run the kit's stricter antenna rules,
+       which count only a diode or driver joined at or below each layer, and
+       release 1.0's GDS had never been checked against them.
+     - medium
+     - A run-time copy of the kit's deck with that change is run on the GDS
+       and its report judged at the kit's limits, by kind of net.
+     - ``make antenna-strict`` on route-8 and route-9 (runs/antenna.rst);
+       ``make antenna-strict-bad`` refuses an input that lost its diode
+   * - RR-8
+     - 2,020 off-grid Metal1 pin markers of the kit's off-grid table were
+       not traced, and could have come from what the flow draws.
+     - low
+     - Traced to the kit's output pad clamps and the single-port SRAMs'
+       bit-line drivers. Nothing the flow draws raises one, so there is
+       nothing to mend.
+     - run record "Off-grid Metal1 pin markers, route-8"
+   * - RR-9
+     - Sign-off read the worst fast hold about 30 ps below the ECO stage's
+       extraction, so the ECO's hold margin was partly illusory.
+     - medium
+     - Traced to the database's cut resistance (2 ohm against the kit's
+       20 ohm) and to the fast corner's capacitance scale. Release 1.1's ECO
+       judges hold on parasitics extracted as sign-off extracts them.
+     - run record "Hold at the fast corner, ECO against sign-off"; route-9:
+       ECO +0.158 ns, sign-off +0.155 ns at the fast corner
+   * - RR-10
+     - Three mutants of the control draw survived unlisted: ``armed`` in the
+       register file, ``ring_issue`` at the accumulator's ring read, and the
+       candidate compare that writes ``res_valid``.
+     - low
+     - None of them changes a port in any bench run or, by the reasons in
+       the run record, in any run. They are listed in the README with their
+       reasons, and the bench is unchanged.
+     - run record "Mutant survivors of the control draw"; sign-off mutants,
+       signoff-4
+   * - RR-11
+     - The rtl check leaves some compare points (the lanes' multiplier
+       products) to random cycles, while the README gave it as a plain pass.
+     - low
+     - The README and the integration notes give the count of those points
+       beside the full proof of the final netlist against synthesis.
+     - sign-off rtl and equiv, signoff-3 (202 of 23,891 points), release-1
+       (228)
+
