@@ -156,9 +156,11 @@ define antenna_strict
 endef
 
 # The whole GDS takes about 45 minutes, most of it on one thread.
-antenna-strict: $(ANTENNA_GDS) $(BUILD_DIR)/final/edm_chip.def $(ANTENNA_BUILD)/strict.drc
+$(ANTENNA_BUILD)/strict.txt: $(ANTENNA_GDS) $(BUILD_DIR)/final/edm_chip.def $(ANTENNA_BUILD)/strict.drc scripts/antenna_report.py
 	$(call antenna_strict,$(ANTENNA_GDS),$(BUILD_DIR)/final/edm_chip.def,strict)
-	grep -qx 'ANTENNA PASS' $(ANTENNA_BUILD)/strict.txt
+
+antenna-strict: $(ANTENNA_BUILD)/strict.txt
+	grep -qx 'ANTENNA PASS' $<
 
 # An inverter whose input runs on a long Metal2 wire, from the kit's cell
 # layouts, with and without the kit's diode on that wire. The deck and the
