@@ -15,7 +15,9 @@ RATIO_OF_LAYER = {
     "Via1": "sum_v1", "Via2": "sum_v1_v2", "Via3": "sum_v1_v3", "Via4": "sum_v1_v4",
     "TopVia1": "sum_v1_tv1", "TopVia2": "sum_v1_tv2",
 }
-KINDS = ["into an SRAM", "driven by an SRAM", "pad net", "core net", "not placed"]
+KINDS = ["into an SRAM", "driven by an SRAM", "pad net", "core net", "filler cell", "not in a cell"]
+# The kit's fillers hold dummy gates joined to the rails.
+FILLER_PREFIXES = ("sg13g2_fill_", "sg13g2_decap_")
 
 
 def fail(text):
@@ -216,17 +218,19 @@ def main():
         center = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
         inst = places.under(center)
         pin = net = "-"
-        kind = "not placed"
+        kind = "not in a cell"
         if inst is not None:
             master, position = components[inst]
             if is_sram(master):
                 kind = "into an SRAM"
+            elif master.startswith(FILLER_PREFIXES):
+                kind = "filler cell"
             shapes = inputs.get(master, {})
             if shapes:
                 pin = min(shapes, key=lambda p: min(distance(center, transform(r, position, sizes[master]))
                                                     for r in shapes[p]))
                 net = pin_net.get((inst, pin), "-")
-            if kind != "into an SRAM":
+            if kind not in ("into an SRAM", "filler cell"):
                 kind = net_kind(net, net_pins, components, outputs)
         key = (inst or f"({center[0]:.2f} {center[1]:.2f})", pin)
         share = ratio / limit
