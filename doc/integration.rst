@@ -586,6 +586,10 @@ Hand-off
 final layout, and ``MANIFEST.tsv`` beside them lists each file with its
 kind, its corner or mode, its checksum and the commit it was built from.
 ``make signoff`` builds the same views on its way to the whole sign-off.
+``make RELEASE=1.1 handoff`` writes release 1.1's views, the same set,
+into ``build/release_1.1/handoff``. Release 1.1 has the pinout, pin shapes
+and outline of release 1.0, which its sign-off holds against 1.0's final
+layout, so a package and board made for one take the other.
 
 .. list-table::
    :header-rows: 1
