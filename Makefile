@@ -72,11 +72,14 @@ final-sims-bad: $(BUILD_DIR)/final/edm_chip.def
 # Release 1.1 adds the spare-cell check and the kit's stricter antenna rules,
 # and its sign-off holds the pins and outline to release 1.0's final layout,
 # which is built first.
-# The stricter antenna check takes about 45 minutes on one thread, so it
-# runs beside the rest.
+# The stricter antenna check takes about 55 minutes on one thread, so it
+# runs beside the rest. The layout is built by then, and the background run
+# must not remake it: two makes that refresh the same stage stamps at once
+# collide.
 ifeq ($(RELEASE),1.1)
 RELEASE_CHECKS := spare-check spare-check-bad antenna-strict-bad
 BACKGROUND_CHECKS := antenna-strict
+BACKGROUND_BUILT := $(BUILD_DIR)/final/edm_chip.gds $(BUILD_DIR)/final/edm_chip.def
 signoff: frozen-start
 endif
 
@@ -87,7 +90,8 @@ frozen-start:
 signoff: handoff picture bench-models
 	status=0; background=; \
 	if [ -n "$(BACKGROUND_CHECKS)" ]; then \
-	  $(MAKE) --no-print-directory $(BACKGROUND_CHECKS) > $(BUILD_DIR)/background_checks.log 2>&1 & background=$$!; fi; \
+	  $(MAKE) --no-print-directory $(foreach file,$(BACKGROUND_BUILT),-o $(file)) $(BACKGROUND_CHECKS) \
+	    > $(BUILD_DIR)/background_checks.log 2>&1 & background=$$!; fi; \
 	for target in final-sims final-sims-bad timed-sims timed-sims-bad handoff-manifest-bad own-checks own-checks-bad \
 	  hold-paths ir-maps-bad $(RELEASE_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target || status=1; done; \
