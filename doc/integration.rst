@@ -655,6 +655,12 @@ checks:
   (limit 1.6%) and at most 0.19% at 1.25 times the shift power (limit 2%).
   The run record "Static IR drop, functional and shift" has the maps.
 
+Release 1.1's views come from route-9, on which its whole sign-off
+(signoff-5) and release run (release-2) passed with the same checks, setup
++1.454 ns at the slow corner and hold +0.155 ns at the fast corner in every
+mode, and on which the own checks above, the spare check and the stricter
+antenna check passed.
+
 The sign-off reads none of the abstract, the timing models, the SPEF and
 the SDF. They are written from the same database, but the sign-off does not
 compare them with the layout.

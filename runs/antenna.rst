@@ -45,8 +45,24 @@ Release 1.1
 -----------
 
 Release 1.1 changes nothing in the antenna repair, and its spare clusters
-carry their own diode. Its result is given with its sign-off run in the run
-record of the sign-offs.
+carry diodes that are joined to no wire yet. On route-9's GDS, in a clean
+clone of commit 95814d7, the deck ran for 52 minutes and found no
+violation::
+
+  15785 reported items, 2159 gates at a quarter of a limit or more
+  kind of net           gates  worst ratio  limit  gate
+  into an SRAM            156        191.9    200  u_core.u_accum.u_ref_b1.u_macro/B_DIN[29] (Ant.b_Metal4, net net8779)
+  driven by an SRAM        12        195.8    200  rebuffer4000/A (Ant.b_Metal3, net _00061_)
+  pad net                   2        194.9    200  hold11288/A (Ant.b_Metal5, net _00659_)
+  core net               1983        199.4    200  u_core.u_regs.tmpl_wdata\[13\]$_DFF_PN0_/D (Ant.b_Metal4, net net5470)
+  filler cell               0            -      -  under a quarter of every limit
+  not in a cell             6        132.5    200  (338.67 67.25)/- (Ant.b_Metal2, net -)
+  0 violations, 0 standing
+  ANTENNA PASS
+
+No repair was needed, so none was made and no exception is listed. More
+gates reach a quarter of the limit than on route-8 (2,159 against 1,509,
+with 1,171 more hold buffers and the spares); they were not sorted by cause.
 
 Bad case
 --------
@@ -64,5 +80,12 @@ Not checked
 
 - The deck's Ant.e and Ant.f rules, for gates with a diode, can no longer
   fire in this copy, since it takes no net as protected as a whole.
+- The pin in the report is the input pin of the cell nearest to the
+  reported gate, so on a cell with several inputs it can name a neighbouring
+  input of the same cell (a flop's ``D`` and ``SCD``).
+- Route-8 has 590 gates inside the kit's filler cells at a quarter of the
+  limit or more (up to 198.8), and route-9 has none at the same places,
+  although the fillers there are the same. We have not traced which wire
+  joins those dummy gates on route-8.
 - A ratio up to the limit passes. The limit has no margin in the flow's
   repair, so a later metal fix that lengthens a net must add a diode.

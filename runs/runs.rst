@@ -139,3 +139,12 @@ beside this table.
      - 0
      - 0 router markers; deck: 0
      - 794,983
+   * - route-9
+     - release 1.1, commit 95814d7: 42 spare clusters after global placement, ECO judging hold on sign-off's parasitics
+     - hand-off, whole sign-off signoff-5 and release run release-2 (make RELEASE=1.1 signoff on a clean clone)
+     - +1.34 (sign-off +1.45)
+     - 0
+     - +0.158 (fast, every mode; sign-off +0.155 in every mode; before the ECO -0.067 in shift)
+     - 0
+     - 0 router markers; deck: 0
+     - 816,406

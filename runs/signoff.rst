@@ -7,7 +7,9 @@ The first whole run (signoff-1) was made on route-5, and its misses were
 mended in route-6 and route-7. The second (signoff-2) on route-7 gave
 SIGNOFF PASS. The third (signoff-3) on route-8, whose ECO widens hold at the
 fast corner, gave SIGNOFF PASS too, and so did the release run release-1 on
-the same build.
+the same build. Release 1.0 rebuilt unchanged at a later commit passed again
+(signoff-4), and release 1.1 on route-9 passed its own whole run
+(signoff-5) and release run (release-2).
 
 Whole run signoff-1 (route-5)
 -----------------------------
@@ -285,6 +287,152 @@ target check's bad layout figures, and a cut and an empty voltage file.
 
 Not covered by these runs: the kit's stricter antenna deck, crosstalk in
 the timing, and the pad ring's own rail resistance in the IR analyses.
+
+Release 1.0 rebuilt, signoff-4 (route-8)
+-----------------------------------------
+
+Release 1.1 goes beside 1.0 in its own build folder, so ``make signoff``
+must still build 1.0 exactly as released. On a clean clone of commit e751c15,
+after the build folder by release, the ECO's parasitics setting and the
+spare cells had landed, ``make signoff`` took 74 minutes (with a layout of
+release 1.1 and two antenna runs beside it) and gave::
+
+  PASS  drc          3 of 3 items passed, 3056 s
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS edm_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every own check passed and every bad case was refused. The record check
+held the run to the 1.0 rows of runs/signoff.csv, which were not renewed.
+Setup +1.396 ns, hold +0.131 ns at the fast corner, power 31.9 mW and cell
+area 794,983 um2 are signoff-3's to the last digit.
+
+The final DEF and the routed netlist of release 1.0, by SHA-256:
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - ``build/final/edm_chip.def``
+     - ``build/final/edm_chip.v``
+   * - clean clone of 9aa1c6b (signoff-3)
+     - ``2447af2c...deae794bb``
+     - ``ad2edf88...c4de541``
+   * - clean clone of e751c15 (signoff-4)
+     - ``2447af2c...deae794bb``
+     - ``ad2edf88...c4de541``
+   * - clean clone of ecf0f8a, built as the frozen start of release 1.1
+       (signoff-5)
+     - ``2447af2c...deae794bb``
+     - ``ad2edf88...c4de541``
+
+In full, the DEF is
+2447af2cce725ebdc8a92abee7ea7a2a469b860ce5cc056d3cfa1e6deae794bb and the
+netlist ad2edf8822d1cb448f2ef70d7148bd6fdb14b00fa140bd22c41f5cac0e4de541
+in every build. The commits after them change nothing that release 1.0's
+layout reads.
+
+Release 1.1, signoff-5 and release-2 (route-9)
+-----------------------------------------------
+
+Route-9 is release 1.1: release 1.0's RTL, outline and pad ring with 42
+spare clusters inserted after global placement and the stitch, and an ECO
+that judges hold on the sign-off's parasitics. Its configuration
+(signoff/edm_chip_1_1.toml) has the same limits and freezes the ports, pins,
+pin order and outline to 1.0's final DEF. On a clean clone,
+``make RELEASE=1.1 frozen-start handoff picture bench-models`` built both
+layouts (commit ecf0f8a), and after a pull to commit 95814d7, which changed
+only the antenna report, the documents and the run records,
+``make RELEASE=1.1 signoff SIGNOFF_ARGS=--record`` ran the own checks and
+the whole sign-off in 65 minutes::
+
+  PASS  equiv        6 of 6 items passed, 149 s
+  PASS  frozen       4 of 4 items passed, 174 s
+  PASS  slack        78 of 78 items passed, 516 s
+  PASS  clocks       26 of 26 items passed, 765 s
+  PASS  ir           2 of 2 items passed, 892 s
+  PASS  rtl          7 of 7 items passed, 1032 s
+  PASS  lvs          28 of 28 items passed, 1571 s
+  PASS  mutants      2 of 2 items passed, 1576 s
+  PASS  drc          3 of 3 items passed, 3253 s
+  PASS  goals        4 of 4 items passed, 0 s
+  SIGNOFF PASS edm_chip_1_1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The frozen check found 0 changes of ports, pins, pin order and outline.
+Equivalence proved all 7,139 registers and 19 outputs of the final netlist
+equal to the synthesized one, as for 1.0; the 84 spare flops are not among
+the compared registers, and nothing they drive is read. Every own check passed and every bad case was refused: the
+simulations on the final netlist (largest shift edge 1,969 of 7,137
+registers), the timed scan and BIST runs at slow and fast, the hand-off
+manifest, the shift-mode IR drop (VDD 0.18%, VSS 0.17% at 1.25 times
+14.7 mW), the targets (hold buffers 3.72%, 0.83% at SRAM inputs), the
+spare check (42 clusters, farthest register 190 um, largest tie fanout 8)
+and the antenna check's bad case.
+
+One step failed in that run, and not on the design. The stricter antenna
+check is started in the background at the beginning of the run, and that
+make refreshed the synthesis stage's content stamp at the same moment as
+the foreground make::
+
+  mv: cannot stat 'build/release_1.1/synth/inputs.sha.new': No such file or directory
+  make[1]: *** [flow/flow.mk:65: build/release_1.1/synth/inputs.sha] Error 1
+
+So the run ended with make's error although every check in it passed. The
+antenna check was then run by itself on the same build (52 minutes) and
+passed with no violation (run record "Stricter antenna rules, route-8 and
+route-9"). The recipe now tells the background make that the GDS and DEF
+are built (``-o``), so it no longer walks the stage stamps.
+
+The release run, ``make RELEASE=1.1 signoff-release``, on the same build
+took 28 minutes and passed, the record check holding it to the rows that
+signoff-5 wrote::
+
+  PASS  frozen       4 of 4 items passed, 178 s
+  PASS  slack        78 of 78 items passed, 192 s
+  PASS  drc          3 of 3 items passed, 1649 s
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS edm_chip_1_1: 31 passed; not applicable: rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signoff-3 (1.0)
+     - signoff-5 (1.1)
+   * - setup slack, slow (ns)
+     - +1.396
+     - +1.454
+   * - hold slack, fast, every mode (ns)
+     - +0.131
+     - +0.155
+   * - hold slack, slow (ns)
+     - +0.390
+     - +0.417
+   * - core clock arrival at the port registers, slow (ns)
+     - 2.11
+     - 2.33
+   * - port skew (ns)
+     - 0.10
+     - 0.11
+   * - power in the workload's peak window (mW)
+     - 31.9
+     - 32.2
+   * - static IR drop (% of the supply)
+     - 0.16
+     - 0.17
+   * - cell area (um2)
+     - 794,983
+     - 816,406
+   * - hold buffers (% of cell area)
+     - 2.68
+     - 3.72
+   * - DRC violations, LVS items
+     - 0, 28 of 28
+     - 0, 28 of 28
+
+The ECO's own reading of hold at the fast corner was +0.158 ns on route-9,
+3 ps above the sign-off's +0.155 ns. On route-8 the two differed by 29 ps.
 
 Partial runs on route-3 and route-4
 -----------------------------------

@@ -29,14 +29,33 @@ signoff/edm_chip.toml --release` on the same build passed as well
 (release-1). No item is open in signoff/pending. Records are in
 runs/signoff.rst, runs/hold.rst and runs/ir.rst.
 
+**Release 1.1** is the base-layer revision of 1.0 that a tape-out would
+take: the same RTL, outline, pads and limits, with 42 clusters of spare
+cells (798 cells, 1.3% of the cell area) for metal-only fixes, an ECO that
+judges hold on parasitics extracted as the sign-off extracts them, and the
+kit's stricter antenna rules checked on the GDS. It is layout route-9,
+built with `make RELEASE=1.1 ...` in `build/release_1.1` beside 1.0, with
+its own sign-off configuration (signoff/edm_chip_1_1.toml) that freezes the
+ports, pins, pin order and outline to 1.0's final layout. `make RELEASE=1.1
+signoff SIGNOFF_ARGS=--record` on a clean clone of commit 95814d7 gave
+**SIGNOFF PASS** (signoff-5), and the release run on the same build passed
+as well (release-2). Every own check of that run passed and every bad case
+was refused, except that the stricter antenna check, which the run starts
+beside the rest, did not start: two makes refreshed the same stage stamp at
+once. It was run by itself on the same build and passed, and the recipe was
+mended (runs/signoff.rst).
+
 **RTL freeze** is declared at commit 421a906, and the outline is frozen with
 it: the die of 2,961 x 2,640 um meets the limits' die area goal of
 7,817,040 um2, and the outline script refuses a die that would exceed it.
-From here on `make signoff` must keep rebuilding the released design, and
-later work goes beside it.
+`make signoff` still builds and signs off release 1.0: on a clean clone of
+commit e751c15 it gave SIGNOFF PASS again with every own check passing
+(signoff-4), and 1.0's final DEF and routed netlist were equal by SHA-256
+to those built at 9aa1c6b (runs/signoff.rst). Release 1.1 goes beside it.
 
-Figures come from commit 9aa1c6b: the layout route-8, the whole sign-off
-signoff-3 and the release run release-1 that ran on it from a clean clone.
+Figures of release 1.0 come from commit 9aa1c6b: the layout route-8, the
+whole sign-off signoff-3 and the release run release-1 that ran on it from a
+clean clone.
 
 | target (specification) | measured | source |
 |---|---|---|
@@ -75,6 +94,51 @@ checksum. The integration notes (doc/integration.rst) describe the views,
 what each was checked against and what it leaves out, the pinout, the modes,
 and the scan, BIST and reset procedures.
 
+### Release 1.1
+
+Release 1.1 is layout route-9, built by `make RELEASE=1.1 ...` into
+`build/release_1.1`; `make RELEASE=1.1 handoff` writes its views and
+manifest. What changed from 1.0:
+- Spare cells: 42 clusters after global placement and the scan stitch, each
+  with NAND2, NOR2, AND2, OR2, inverters, XOR2, a 2:1 mux, an AND-OR, a
+  buffer, two plain flip-flops with reset and an antenna diode, every input
+  tied to a tie cell of its own cluster (eight inputs at most) and every
+  output open. `make RELEASE=1.1 spare-check` lists the clusters and refuses
+  a spare that is not tied within its cluster, drives a net or has left its
+  place; its four bad rows are refused. The specification (section Spare
+  cells) gives the kinds and the grid, and the integration notes the
+  procedure of a metal-only fix.
+- The ECO judges hold on parasitics extracted with the kit's cut resistance
+  and each corner's capacitance scale, as the sign-off does; on route-9 it
+  read +0.158 ns where the sign-off reads +0.155 ns. Before the ECO
+  the layout was at -0.067 ns in shift mode by that extraction, so the ECO
+  added more hold buffers than 1.0's (3.72% of cell area against 2.68%).
+- The kit's stricter antenna rules run on the GDS (`make antenna-strict`),
+  with a bad case that must be refused. Neither release needed a repair.
+- Ports, pins, pin order and outline are frozen to 1.0's final layout in
+  1.1's sign-off configuration.
+
+Figures of release 1.1 come from commit 95814d7: the layout route-9, its
+whole sign-off signoff-5 (`make RELEASE=1.1 signoff SIGNOFF_ARGS=--record`
+on a clean clone) and the release run release-2 on the same build.
+
+| target (specification) | release 1.1 measured | source |
+|---|---|---|
+| setup and hold in every mode at the slow and fast corners, extracted, 5% OCV | setup +1.454 ns (func and bist, slow); hold +0.417 ns slow, +0.155 ns fast, in every mode | sign-off slack, signoff-5 |
+| port budgets, skew at port registers | pass, port skew 0.11 ns | sign-off sdc, electrical, clocks, signoff-5 |
+| core clock insertion at most 3.5 ns | 2.67 ns (2.33 ns at the port registers by sign-off) | own `check-targets` and sign-off clocks, signoff-5 |
+| static IR drop at most 2% at 1.25 times peak functional power | 0.17% (limit 1.6%), 32.2 mW | sign-off power and ir, signoff-5 |
+| static IR drop at most 2% at 1.25 times shift power | VDD 0.18%, VSS 0.17% (14.7 mW) | own `ir-shift`, signoff-5 build |
+| hold buffers under 8% of cell area, 3% budget at SRAM inputs | 3.72%, of which 0.83% at SRAM inputs | own `check-targets`, signoff-5 build |
+| 52% starting utilization | 52.0% of synthesized logic, 52.2% with spares (57.2% final) | own `check-targets` and `spare-check`, signoff-5 build |
+| spare cells, about 1 to 2% of cell area, every register within about 200 um of a cluster, ties of eight inputs at most | 42 clusters, 798 cells, 10,592 um2 (1.30%); farthest register 190 um; largest tie fanout 8 | own `spare-check`, signoff-5 build |
+| the kit's stricter antenna rules | no violation, worst ratio 199.4 against 200 (1.0: 199.8) | own `antenna-strict`, signoff-5 build |
+| ports, pins, pin order and outline of release 1.0 | 0 changes in each | sign-off frozen, signoff-5 |
+| chains within 5%, at most 30% of scan registers on one shift edge | 892 to 893 a chain; 1,969 of 7,137 (27.6%) | own `check-targets` and `final-sims`, signoff-5 build |
+| scan flush, start-up, BIST on the final netlist, timed scan and BIST at slow and fast | pass, each bad case refused | own `final-sims` and `timed-sims`, signoff-5 build |
+| DRC clean with seal ring and fill, LVS clean | 0 violations; LVS 28 of 28 | sign-off drc and lvs, signoff-5 |
+| equivalence, crossings, coverage, mutants | pass; 99.4% lines, 99.1% branches; mutants 86.7% and 85% | signoff-5 |
+
 ### Closed
 - Specification, interface, integration notes with the hand-off, and review
   table (rows DR, SR and LR, each with the run that covers it).
@@ -94,28 +158,52 @@ and the scan, BIST and reset procedures.
   clocked on each shift edge.
 - `make signoff`: the whole flow to GDS, the own checks with their bad cases,
   and the whole sign-off in every mode; the release run.
+- Release 1.1 beside 1.0: spare clusters with their check, the ECO on the
+  sign-off's parasitics, the stricter antenna check on both releases, the
+  traces of the off-grid markers and of the hold gap, the survivors of the
+  control draw explained, and the sign-off and release run of 1.1.
 
 ### Open
-Nothing is open in sign-off. These weaknesses are known and listed:
-- Four mutants survive: the shift-slot decode and the test input of the
-  core reset mux act only in test mode, and two BIST registers without reset
-  are cleared by the clock running through every reset. No pin-level test of
-  the RTL sees them; the netlist scan and BIST simulations cover the test
-  paths.
-- Sign-off timing has no crosstalk analysis. The fast-corner hold of
-  +0.131 ns is the project's margin for it. The router's own coupling
-  estimate flags the nets from the `rst_n` and `test_mode` pads into the
-  core, which we have not changed (runs/hold.rst).
-- Sign-off's worst fast-corner hold path reads about 30 ps below the ECO
-  stage's figure for the same layout; the difference between the two
-  extractions is not traced.
+Nothing is open in sign-off for either release. These weaknesses are known
+and listed:
+- Seven mutants survive, and no testbench run can see them. In the draw over
+  all modules, the shift-slot decode and the test input of the core reset
+  mux act only in test mode, and two BIST registers without reset
+  (`bist_re_q` of the history macro and `bist_mode_q`) are cleared by the
+  clock running through every reset; the netlist scan and BIST simulations
+  cover the test paths. In the control draw, `armed` in the register file
+  inverted after a taken request, `ring_issue` stuck at 1 where it loads
+  `ring_is_ref`, and the inverted candidate compare that writes `res_valid`
+  change internal registers but never a port: side-by-side simulation of all
+  eleven bench runs showed no output difference, and runs/mutants.rst gives
+  the reason for each (for the first a property proof run once outside the
+  make targets, for the other two an argument from the schedule, not a
+  proof).
+- The rtl check proves the final netlist against the RTL only in part: the
+  lanes' multiplier products, 202 of its 23,891 compare points in signoff-3
+  and 228 in release-1, rest on 64 random runs of 20,000 cycles. The equiv
+  check proves the final netlist against the synthesized one in full.
+- Sign-off timing has no crosstalk analysis. The fast-corner hold margin
+  (+0.131 ns in 1.0, +0.155 ns in 1.1) is the project's allowance for
+  it. The router's own coupling estimate flags the nets from the `rst_n` and
+  `test_mode` pads into the core, which we have not changed (runs/hold.rst).
+- Release 1.0's ECO judged hold on its own extraction, which reads about
+  30 ps above the sign-off's at the fast corner; the cause is the
+  database's cut resistance, a tenth of the kit's (runs/hold_trace.rst).
+  Release 1.1's ECO judges on the sign-off's parasitics; 1.0 stays as
+  released. The route stage's figures, `make hold-paths` and the hand-off
+  views still extract with the database's cut resistance.
 - Both IR analyses take each pad cell as an ideal connection between its
   supply pins, so the resistance of the pad ring's own rails is not counted.
-  The core ring is strapped straight to all twelve core supply pads.
-- The kit's stricter antenna deck, which the sign-off command does not run,
-  has not been run on the GDS. The kit's off-grid table reports 2,020
-  Metal1 pin markers in the east pad row, present before fill and not
-  reported by the sign-off DRC; they are not traced.
+- The stricter antenna rules pass on both releases with no margin: the worst
+  gate is at 199.8 (1.0) and 199.4 (1.1) against the limit of 200, as the
+  router's repair works to the limit (runs/antenna.rst). The check's bad
+  case is a small layout built from the kit's cells, not a copy of the
+  chip, because the deck takes nearly an hour on the whole chip.
+- The kit's off-grid table reports 2,020 Metal1 pin markers, all inside the
+  kit's output pad clamps and single-port SRAM bit-line drivers; the
+  sign-off DRC takes those cells as black boxes. Nothing the flow draws
+  raises one (runs/offgrid.rst).
 - The hand-off SPEF, timing models and SDF rest on one extraction with the
   kit's nominal rules, and the nets between pads and bond pads carry no
   extracted wire (see tools/README.rst). The timing models cover functional
@@ -123,6 +211,11 @@ Nothing is open in sign-off. These weaknesses are known and listed:
 - The timed simulations carry no OCV derate and no crosstalk, and time the
   macros only at their pins; the scan run is one pattern and one capture at
   the shift period, not at speed.
+- The mended start of the antenna check in `make RELEASE=1.1 signoff` has
+  been run only as the command it issues, on signoff-5's build, and not yet
+  inside a whole run.
+- A fix that uses a spare flop leaves it unscanned. The spare cluster contents
+  are written twice, in the insertion script and in its check.
 
 ## Running
 
@@ -135,7 +228,7 @@ mutants, the flow through global placement from a clean build, the
 equivalence check of the placed netlist against the RTL, the early sign-off on
 the placed design, the floorplan and scan check, and the project's own
 simulations on the placed netlist. Each own check is also run on a bad case
-that it must refuse. A clean clone of commit 9aa1c6b passed it in 7.2 minutes on this machine (15 cores), with a sign-off run beside it.
+that it must refuse. A clean clone of commit 67e6c03 passed it in 8.4 minutes on this machine (15 cores), with a sign-off run beside it.
 
 `make signoff` rebuilds everything from a clean checkout: the layout to GDS
 with seal ring and fill and the hand-off views with their manifest, the scan
@@ -145,6 +238,12 @@ shift-mode IR drop and the insertion, hold-buffer, utilization and scan
 targets (each with its bad case), the hold path record, then the whole
 sign-off and the IR drop maps. It took 54 minutes on this machine, 17 of
 them before the sign-off and most of the rest in the sign-off's DRC.
+`make RELEASE=1.1 signoff` does the same for release 1.1 in
+`build/release_1.1`, after building 1.0's final layout for the frozen
+check, and adds the spare check and the stricter antenna check (about 55
+minutes on one thread, run beside the rest), each with its bad case. It
+took 65 minutes. `make RELEASE=1.1 signoff-release` then runs the release
+bars on that build.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make grt`, `make route`, `make eco`, `make final`, `make gds`,
