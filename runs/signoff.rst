@@ -383,6 +383,15 @@ passed with no violation (run record "Stricter antenna rules, route-8 and
 route-9"). The recipe now tells the background make that the GDS and DEF
 are built (``-o``), so it no longer walks the stage stamps.
 
+With the mended recipe, ``make RELEASE=1.1 signoff`` was run again on the
+same build at commit 283645b (signoff-6). Its background antenna check
+found its report up to date, every own check passed and every bad case was
+refused, and make exited with 0::
+
+  PASS  drc          3 of 3 items passed, 2806 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS edm_chip_1_1: 31 passed; not applicable: rebuilt, levels, faults
+
 The release run, ``make RELEASE=1.1 signoff-release``, on the same build
 took 28 minutes and passed, the record check holding it to the rows that
 signoff-5 wrote::

@@ -43,7 +43,10 @@ as well (release-2). Every own check of that run passed and every bad case
 was refused, except that the stricter antenna check, which the run starts
 beside the rest, did not start: two makes refreshed the same stage stamp at
 once. It was run by itself on the same build and passed, and the recipe was
-mended (runs/signoff.rst).
+mended. `make RELEASE=1.1 signoff` with the mended recipe, on the same build
+at commit 283645b, then exited cleanly with SIGNOFF PASS, 31 passed, the
+record check included, and every own check and bad case (signoff-6,
+runs/signoff.rst).
 
 **RTL freeze** is declared at commit 421a906, and the outline is frozen with
 it: the die of 2,961 x 2,640 um meets the limits' die area goal of
@@ -211,9 +214,6 @@ and listed:
 - The timed simulations carry no OCV derate and no crosstalk, and time the
   macros only at their pins; the scan run is one pattern and one capture at
   the shift period, not at speed.
-- The mended start of the antenna check in `make RELEASE=1.1 signoff` has
-  been run only as the command it issues, on signoff-5's build, and not yet
-  inside a whole run.
 - A fix that uses a spare flop leaves it unscanned. The spare cluster contents
   are written twice, in the insertion script and in its check.
 
