@@ -119,3 +119,9 @@ endef
 
 space := $(subst ,, )
 comma := ,
+
+# The same, for a bad case that must stop: the status is the caller's.
+# $(call try_layout_script,SCRIPT,LOG)
+define try_layout_script
+	$(LAYPNR) -exit -no_splash -threads $(TOOL_THREADS) $(1) > $(2) 2>&1
+endef
