@@ -7,7 +7,9 @@ export TMPDIR := /tmp
 # RELEASES
 # Release 1.0 is built in build/ exactly as it was signed off. Release 1.1
 # (make RELEASE=1.1 ...) adds spare cells and antenna repair, and is built in
-# a folder of its own with its own sign-off configuration.
+# a folder of its own with its own sign-off configuration. Release 1.2 is
+# revision 0x02, a metal-only change of release 1.1's layout, with its RTL
+# and testbench patched in a copy.
 RELEASE ?= 1.0
 ifeq ($(RELEASE),1.0)
 BUILD_DIR := build
@@ -15,8 +17,12 @@ SIGNOFF_NAME := edm_chip
 else ifeq ($(RELEASE),1.1)
 BUILD_DIR := build/release_1.1
 SIGNOFF_NAME := edm_chip_1_1
+else ifeq ($(RELEASE),1.2)
+BUILD_DIR := build/release_1.2
+SIGNOFF_NAME := edm_chip_1_2
+DESIGN_JSON := eco/design.json
 else
-$(error RELEASE must be 1.0 or 1.1)
+$(error RELEASE must be 1.0, 1.1 or 1.2)
 endif
 export RELEASE BUILD_DIR
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
@@ -42,6 +48,7 @@ help:
 	@echo "make own-checks  shift-mode IR drop, insertion, hold-buffer area, utilization and scan on the final layout"
 	@echo "make signoff-release  the release run of the sign-off on the build that make signoff left"
 	@echo "RELEASE=1.1      any target above for release 1.1 (spare cells), built in build/release_1.1"
+	@echo "RELEASE=1.2      any target above for release 1.2 (revision 0x02, metal-only), built in build/release_1.2"
 	@echo "make spare-check | antenna-strict  (release 1.1) spare clusters; the kit's stricter antenna rules on the GDS"
 
 tools-check:
@@ -77,7 +84,18 @@ final-sims-bad: $(BUILD_DIR)/final/edm_chip.def
 # must not remake it: two makes that refresh the same stage stamps at once
 # collide.
 ifeq ($(RELEASE),1.1)
+FROZEN_START := RELEASE=1.0 final
 RELEASE_CHECKS := spare-check spare-check-bad antenna-strict-bad
+BACKGROUND_CHECKS := antenna-strict
+BACKGROUND_BUILT := $(BUILD_DIR)/final/edm_chip.gds $(BUILD_DIR)/final/edm_chip.def
+signoff: frozen-start
+endif
+
+# Release 1.2 starts from release 1.1's final layout and GDS, and adds the
+# checks of the patch and of the masks that it changed.
+ifeq ($(RELEASE),1.2)
+FROZEN_START := RELEASE=1.1 final gds
+RELEASE_CHECKS := spare-check spare-check-bad antenna-strict-bad eco-checks eco-checks-bad
 BACKGROUND_CHECKS := antenna-strict
 BACKGROUND_BUILT := $(BUILD_DIR)/final/edm_chip.gds $(BUILD_DIR)/final/edm_chip.def
 signoff: frozen-start
@@ -85,7 +103,7 @@ endif
 
 .PHONY: frozen-start signoff-release
 frozen-start:
-	$(MAKE) --no-print-directory RELEASE=1.0 final
+	$(MAKE) --no-print-directory $(FROZEN_START)
 
 signoff: handoff picture bench-models
 	status=0; background=; \

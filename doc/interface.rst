@@ -236,8 +236,8 @@ such point and never changes the frame in progress.
    * - 0x0000
      - ``ID``
      - RO
-     - 0xED0A01\ *LL*
-     - bits 7..0 hold ``LANES``
+     - 0xED0A02\ *LL*
+     - bits 7..0 hold ``LANES``, bits 15..8 the revision (see Revisions)
    * - 0x0001
      - ``CTRL``
      - RW
@@ -302,8 +302,8 @@ such point and never changes the frame in progress.
      - ``TRIG_IGNORED``
      - RO, write clears
      - 0
-     - bits 15..0 triggers ignored while capture was busy, disabled or BIST
-       ran, saturating
+     - bits 15..0 triggers ignored while ``CTRL.enable`` was 1, that is
+       while capture was busy or BIST ran, saturating
    * - 0x000C
      - ``OVERRUNS``
      - RO, write clears
@@ -329,6 +329,10 @@ such point and never changes the frame in progress.
      - RO
      - 0
      - fit cycles of the last processed frame
+
+A write to ``TRIG_IGNORED`` or ``OVERRUNS`` clears the counter, whatever
+the data. An event in the same cycle as the clear is counted after it, so
+the counter then reads 1 and no event is lost.
 
 BIST fail flags, bit by bit: 0 ``u_meas_b0_lo``, 1 ``u_meas_b0_hi``, 2
 ``u_meas_b1_lo``, 3 ``u_meas_b1_hi``, 4 ``u_ref_b0``, 5 ``u_ref_b1``, 6
@@ -381,8 +385,10 @@ high state, so after a core reset the trigger must first be sampled low, and a
 trigger that is already high when the reset ends is not taken.
 
 The trigger is accepted when, at edge *E* + 2, ``CTRL.enable`` is 1, BIST is
-not running and capture is not busy. Otherwise it is ignored and counted in
-``TRIG_IGNORED``. For an accepted trigger, with measurement delay *Dm* and
+not running and capture is not busy. Otherwise it is ignored, and it is
+counted in ``TRIG_IGNORED`` only if ``CTRL.enable`` is 1 at edge *E* + 2. A
+trigger that arrives while the chip is disabled is not counted, because the
+laser keeps firing while the instrument is idle. For an accepted trigger, with measurement delay *Dm* and
 reference delay *Dr* as taken at the frame's first shot:
 
 - measurement bin *k* (0 to 2,047) takes the sample on ``adc_meas`` at edge
@@ -525,3 +531,29 @@ Each chain visits the groups in the order 3, 2, 1, 0 from ``scan_in`` to
 The slot counter is held at 0 while ``scan_en`` is low. In ``capture`` every
 register is pulsed once per ``scan_clk`` edge whose functional clock enable
 is high.
+
+Revisions
+---------
+
+The revision field of ``ID`` (bits 15..8) tells the revisions apart. Nothing
+else in this note differs between them: ports, clocks, modes, latency,
+report format, scan chains and every other register are the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - releases
+     - ``ID``
+     - differences from the revision before
+   * - 0x01
+     - 1.0, 1.1
+     - 0xED0A01\ *LL*
+     - first revision; ``TRIG_IGNORED`` also counts triggers that arrive
+       while ``CTRL.enable`` is 0
+   * - 0x02
+     - 1.2
+     - 0xED0A02\ *LL*
+     - ``TRIG_IGNORED`` counts only triggers ignored while ``CTRL.enable``
+       is 1, so that it shows the shots lost to a busy capture or to BIST
+       and no longer saturates while the instrument is idle

@@ -4,10 +4,14 @@ include flow/backend.mk
 ifeq ($(RELEASE),1.1)
 include flow/release_1.1.mk
 endif
+ifeq ($(RELEASE),1.2)
+include eco/release_1.2.mk
+endif
 
 # DESIGN
 DESIGN_TOP := edm_chip
-DESIGN_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+DESIGN_JSON ?= design.json
+DESIGN_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 FLOW_SDC := constraints/func.sdc
 OUTLINE_LIMITS := signoff/edm_chip.limits.toml
 CONSTRAINT_FILES := $(wildcard constraints/*.sdc constraints/*.tcl)
@@ -71,6 +75,10 @@ $(BUILD_DIR)/synth/edm_chip.v: $(BUILD_DIR)/synth/inputs.sha
 	cat $(BUILD_DIR)/synth/cell_count.txt $(BUILD_DIR)/synth/outline.mk
 
 synth: $(BUILD_DIR)/synth/edm_chip.v
+
+# Release 1.2 takes release 1.1's final layout in place of the stages from
+# the floorplan to the GDS.
+ifneq ($(RELEASE),1.2)
 
 # FLOORPLAN
 $(BUILD_DIR)/floorplan/inputs.sha: flow-stamps $(BUILD_DIR)/synth/edm_chip.v
@@ -205,6 +213,7 @@ $(BUILD_DIR)/final/edm_chip.def: $(BUILD_DIR)/final/inputs.sha
 $(BUILD_DIR)/final/edm_chip.v $(BUILD_DIR)/final/edm_chip.odb: $(BUILD_DIR)/final/edm_chip.def ;
 
 final: $(BUILD_DIR)/final/edm_chip.def
+endif
 
 # HOLD PATHS
 # The ten worst hold paths of the final layout at the fast corner in the
@@ -225,7 +234,9 @@ FILL_THREADS := 8
 
 # The seal ring cell takes its width along y and its height along x, so the
 # die's outline is handed over crosswise.
-$(BUILD_DIR)/gds/sealring.gds: $(BUILD_DIR)/synth/outline.mk
+SEAL_OUTLINE ?= $(BUILD_DIR)/synth/outline.mk
+
+$(BUILD_DIR)/gds/sealring.gds: $(SEAL_OUTLINE)
 	mkdir -p $(BUILD_DIR)/gds
 	$(KLAYOUT_PDK) klayout -n sg13g2 -zz -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py \
 	  $$(awk '/DIE_AREA/ { print "-rd width=" $$7, "-rd height=" $$6 }' $<) -rd output=$@ > $(BUILD_DIR)/gds/sealring.log 2>&1
@@ -254,7 +265,13 @@ $(BUILD_DIR)/final/edm_chip.png: $(BUILD_DIR)/final/edm_chip.def
 	PICTURE_LEFS="$(PICTURE_LEF_FILES)" PICTURE_DEF=$< PICTURE_OUT=$@ PICTURE_RESOLUTION=6 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(BUILD_DIR)/final/picture.log 2>&1
 
-picture: $(BUILD_DIR)/place/placed.png $(BUILD_DIR)/final/edm_chip.png
+# Release 1.2 has no placement of its own.
+PICTURES := $(BUILD_DIR)/final/edm_chip.png
+ifneq ($(RELEASE),1.2)
+PICTURES += $(BUILD_DIR)/place/placed.png
+endif
+
+picture: $(PICTURES)
 
 # SIGNOFF AND CHECKS
 early: $(BUILD_DIR)/place/placed.def
@@ -281,3 +298,8 @@ check-floorplan-bad:
 	  --config $(BAD_CASE)/config.mk --outline $(BAD_CASE)/outline.mk --cells $(BAD_CASE)/cell_count.txt \
 	  --lef $(CHECK_LEF_FILES); then echo "The floorplan check passed a bad floorplan."; exit 1; \
 	else echo "The floorplan check refused the bad floorplan, as it must."; fi
+
+# RELEASE 1.2
+ifeq ($(RELEASE),1.2)
+include eco/eco.mk
+endif

@@ -184,7 +184,21 @@ def direction(connection, components, masters):
     return masters.get(components[inst][0], {"pins": {}})["pins"].get(pin, {}).get("direction")
 
 
-def check_wiring(clusters, owner, components, masters, nets, pin_net):
+def read_patch(path):
+    """Net of each pin that a metal-only patch reconnects."""
+    used = {}
+    with open(path) as text:
+        for number, line in enumerate(text, start=1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) != 4:
+                sys.exit("%s:%d: not instance, pin, old net, new net" % (path, number))
+            used[(words[0], words[1])] = words[3]
+    return used
+
+
+def check_wiring(clusters, owner, components, masters, nets, pin_net, used):
     tie_loads = []
     for inst, cluster in sorted(owner.items()):
         if inst not in components:
@@ -197,6 +211,11 @@ def check_wiring(clusters, owner, components, masters, nets, pin_net):
             if info["use"] in ("POWER", "GROUND"):
                 continue
             net = pin_net.get((inst, pin))
+            if (inst, pin) in used:
+                if (net or "-") != used[(inst, pin)]:
+                    fail("spare %s/%s is on net %s, not on %s as the patch says" % (inst, pin, net or "-",
+                                                                                  used[(inst, pin)]))
+                continue
             connections = nets[net]["pins"] if net else []
             others = [c for c in connections if c != (inst, pin)]
             if info["direction"] == "OUTPUT" and components[inst][0] in TIE_MASTERS:
@@ -250,6 +269,7 @@ def main():
     parser.add_argument("--outline", required=True)
     parser.add_argument("--cells", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--patch", help="patch file whose spare pins are held to its nets instead")
     args = parser.parse_args()
 
     masters = read_lef_pins(args.lef)
@@ -265,7 +285,8 @@ def main():
             fail("master %s of the table is in no LEF" % master)
 
     owner = check_members(clusters, components)
-    fanout, fanout_tie = check_wiring(clusters, owner, components, masters, nets, pin_net)
+    used = read_patch(args.patch) if args.patch else {}
+    fanout, fanout_tie = check_wiring(clusters, owner, components, masters, nets, pin_net, used)
     flop_count = check_flops(owner, components, chain_members)
     distance, register = farthest_register(clusters, components)
     if distance > REACH_UM:
@@ -296,6 +317,10 @@ def main():
     floorplan.failures.clear()
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     print("clusters %d, spares %d, of which %d flops" % (len(clusters), len(owner), flop_count))
+    if args.patch:
+        spares_used = sorted(set(inst for inst, pin in used if inst in owner))
+        print("used by the patch: %d pins of %d spares (%s)" % (sum(1 for inst, pin in used if inst in owner),
+                                                                len(spares_used), ", ".join(spares_used)))
     print("spare area %.0f um2, %.2f%% of %.0f um2 of cells" % (spare_area, 100.0 * spare_area / max(cell_area, 1.0),
                                                                cell_area))
     print("utilization at the start %.1f%%, with spares %.1f%%" % (start, start + 100.0 * spare_area / core_area))

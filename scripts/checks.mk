@@ -6,6 +6,8 @@ CHECKS_DEF ?= $(BUILD_DIR)/final/edm_chip.def
 CHECKS_NETLIST ?= $(BUILD_DIR)/final/edm_chip.v
 CHECKS_FIGURES ?= $(BUILD_DIR)/eco/figures.txt
 CHECKS_CHAINS ?= $(BUILD_DIR)/place/scan_chains.tsv
+CHECKS_OUTLINE ?= $(BUILD_DIR)/synth/outline.mk
+CHECKS_CELLS ?= $(BUILD_DIR)/synth/cell_count.txt
 
 .PHONY: own-checks own-checks-bad ir-shift ir-shift-bad check-targets check-targets-bad
 
@@ -69,7 +71,7 @@ TARGETS_MISSED := insertion hold_area start_utilization chain_balance group_shar
 check-targets: $(CHECKS_DEF) $(CHECKS_FIGURES) $(CHECKS_CHAINS)
 	mkdir -p $(CHECKS_BUILD)
 	python3 scripts/check_targets.py --figures $(CHECKS_FIGURES) --def $(CHECKS_DEF) --chains $(CHECKS_CHAINS) \
-	  --outline $(BUILD_DIR)/synth/outline.mk --cells $(BUILD_DIR)/synth/cell_count.txt --lef $(CHECK_LEF_FILES) \
+	  --outline $(CHECKS_OUTLINE) --cells $(CHECKS_CELLS) --lef $(CHECK_LEF_FILES) \
 	  | tee $(CHECKS_BUILD)/targets.txt
 	grep -qx 'TARGETS PASS' $(CHECKS_BUILD)/targets.txt
 
@@ -187,9 +189,9 @@ antenna-strict-bad: $(ANTENNA_BUILD)/strict.drc
 # Release 1.1: every spare tied within its cluster, its output open, and in
 # the place where the placement put it.
 SPARE_TABLE := $(BUILD_DIR)/place/spare_cells.tsv
-SPARES_BAD := tests/cases/spares_bad
-SPARE_CHECK_ARGS = --spares $(SPARE_TABLE) --chains $(CHECKS_CHAINS) --outline $(BUILD_DIR)/synth/outline.mk \
-  --cells $(BUILD_DIR)/synth/cell_count.txt --lef $(CHECK_LEF_FILES)
+SPARES_BAD ?= tests/cases/spares_bad
+SPARE_CHECK_ARGS = --spares $(SPARE_TABLE) --chains $(CHECKS_CHAINS) --outline $(CHECKS_OUTLINE) \
+  --cells $(CHECKS_CELLS) --lef $(CHECK_LEF_FILES) $(SPARE_PATCH_ARGS)
 
 .PHONY: spare-check spare-check-bad
 

@@ -7,7 +7,9 @@ SIM_BUILD ?= $(BUILD_DIR)/sim
 SIM_NETLIST ?= $(BUILD_DIR)/place/placed.v
 SIM_CHAINS ?= $(BUILD_DIR)/place/scan_chains.tsv
 
+ifneq ($(RELEASE),1.2)
 $(BUILD_DIR)/place/placed.v $(BUILD_DIR)/place/scan_chains.tsv: $(BUILD_DIR)/place/placed.def ;
+endif
 
 # KIT MODELS
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
