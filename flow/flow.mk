@@ -18,7 +18,8 @@ CONSTRAINT_FILES := $(wildcard constraints/*.sdc constraints/*.tcl)
 # Settings of the stages after placement are kept apart, so that a change to
 # them restarts the flow from the clock tree and not from the floorplan.
 BACKEND_SCRIPTS := $(addprefix flow/,modes.tcl figures.tcl cts_offset.tcl cts_repair.tcl grt_setup.tcl \
-  grt_check.tcl report_stage.tcl eco.tcl hold_paths.tcl write_sdf.tcl handoff_views.tcl handoff_liberty.tcl)
+  grt_check.tcl report_stage.tcl eco.tcl hold_paths.tcl write_sdf.tcl handoff_views.tcl handoff_liberty.tcl \
+  extract_signoff.tcl)
 # Scripts of release 1.1 alone are left out of release 1.0's settings, so
 # that 1.0's layout does not restart when they change.
 RELEASE_1.1_SCRIPTS := flow/global_place_1.1.tcl flow/spare_cells.tcl

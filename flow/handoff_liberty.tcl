@@ -11,9 +11,18 @@ read_sdc constraints/[lindex $::env(FLOW_MODES) 0].sdc
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-# As in the stage figures, the nets between pads and bond pads carry no
-# capacitance.
-extract_parasitics {*}$::env(EXTRACT_ARGS) -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# With sign-off's parasitics the corner's SPEF view is written here too, on
+# the extraction that keeps the nets between pads and bond pads. The model
+# is timed on a second extraction, as in the stage figures, where those nets
+# carry no capacitance.
+if {$::env(HANDOFF_PARASITICS) eq "signoff"} {
+  source flow/extract_signoff.tcl
+  write_signoff_spef $::env(CORNER) $::env(SPEF_EXTRACT_ARGS) $::env(HANDOFF_DIR)/edm_chip_$::env(CORNER).spef
+  write_signoff_spef $::env(CORNER) $::env(EXTRACT_ARGS) $::env(TIMING_SPEF)
+  read_spef $::env(TIMING_SPEF)
+} else {
+  extract_parasitics {*}$::env(EXTRACT_ARGS) -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+}
 set_load 0 [get_nets -of_objects [get_ports *]]
 
 # TIMING MODEL

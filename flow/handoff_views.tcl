@@ -21,8 +21,11 @@ foreach mode $::env(FLOW_MODES) {
 # PARASITICS
 # The nets between pads and bond pads have no wire of their own, which the
 # extractor counts as open, so it is told to keep the result (SPEF_EXTRACT_ARGS).
-extract_parasitics {*}$::env(SPEF_EXTRACT_ARGS) -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $out/edm_chip.spef
+# Sign-off's parasitics come one corner a session, with the timing models.
+if {$::env(HANDOFF_PARASITICS) ne "signoff"} {
+  extract_parasitics {*}$::env(SPEF_EXTRACT_ARGS) -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $out/edm_chip.spef
+}
 
 # PHYSICAL-ONLY MASTERS
 # Chosen by LEF class: fillers, antenna diodes, pad fillers, corners and bond

@@ -20,7 +20,13 @@ set_propagated_clock [all_clocks]
 # PARASITICS
 # As in the stage figures, the nets between pads and bond pads carry no
 # capacitance.
-extract_parasitics {*}$::env(EXTRACT_ARGS) -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+if {$::env(HANDOFF_PARASITICS) eq "signoff"} {
+  source flow/extract_signoff.tcl
+  write_signoff_spef $::env(CORNER) $::env(EXTRACT_ARGS) $::env(TIMING_SPEF)
+  read_spef $::env(TIMING_SPEF)
+} else {
+  extract_parasitics {*}$::env(EXTRACT_ARGS) -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+}
 set_load 0 [get_nets -of_objects [get_ports *]]
 
 # DELAYS

@@ -18,19 +18,28 @@ timed-sims-bad: $(foreach corner,$(TIMED_CORNERS),timed-scan-bad-$(corner) timed
 
 # DELAYS
 # One layout session a corner, with that corner's libraries alone, on the
-# wires extracted from the final database. The delays carry neither the OCV
+# wires extracted from the final database as HANDOFF_PARASITICS chooses
+# (flow/handoff.mk), in the folder SDF_DIR. The delays carry neither the OCV
 # derate nor crosstalk, so the margins of the timing sign-off are not repeated
 # here.
 SDF_LIB_FILES_slow = $(SYNTH_LIB_FILES)
 SDF_LIB_FILES_fast = $(FAST_LIB_FILES)
+SDF_SCRIPTS := flow/write_sdf.tcl flow/extract_signoff.tcl
+SDF_VARIABLES := FLOW_MODES EXTRACT_ARGS SDF_WRITE_ARGS $(HANDOFF_EXTRACTION)
 
-.PRECIOUS: $(BUILD_DIR)/sdf/edm_chip_%.sdf
+.PRECIOUS: $(SDF_DIR)/edm_chip_%.sdf
 
-$(BUILD_DIR)/sdf/edm_chip_%.sdf: TOOL_THREADS = $(SIM_THREADS)
-$(BUILD_DIR)/sdf/edm_chip_%.sdf: $(BUILD_DIR)/final/edm_chip.odb flow/write_sdf.tcl $(CONSTRAINT_FILES)
-	mkdir -p $(BUILD_DIR)/sdf
-	CORNER_LIB_FILES="$(SDF_LIB_FILES_$*)" PLATFORM_DIR=$(PLATFORM_DIR) DB_IN=$< SDF_OUT=$@.new \
-	  $(call run_layout_script,flow/write_sdf.tcl,$(BUILD_DIR)/sdf/edm_chip_$*.log)
+$(foreach corner,$(TIMED_CORNERS),$(SDF_DIR)/edm_chip_$(corner).sha): $(SDF_DIR)/edm_chip_%.sha: \
+  flow-stamps $(BUILD_DIR)/final/edm_chip.def
+	$(handoff_parasitics_check)
+	$(call stage_stamp,$@,$(BUILD_DIR)/final/edm_chip.odb $(SDF_SCRIPTS) $(CONSTRAINT_FILES),$(SDF_VARIABLES) SDF_LIB_FILES_$*)
+
+$(SDF_DIR)/edm_chip_%.sdf: TOOL_THREADS = $(SIM_THREADS)
+$(SDF_DIR)/edm_chip_%.sdf: $(SDF_DIR)/edm_chip_%.sha
+	mkdir -p $(SDF_DIR)
+	CORNER=$* CORNER_LIB_FILES="$(SDF_LIB_FILES_$*)" PLATFORM_DIR=$(PLATFORM_DIR) DB_IN=$(BUILD_DIR)/final/edm_chip.odb \
+	  HANDOFF_PARASITICS=$(HANDOFF_PARASITICS) TIMING_SPEF=$(SDF_DIR)/edm_chip_$*.spef SDF_OUT=$@.new \
+	  $(call run_layout_script,flow/write_sdf.tcl,$(SDF_DIR)/edm_chip_$*.log)
 	mv $@.new $@
 	grep -m2 -E '^ *\((VOLTAGE|TEMPERATURE) ' $@
 
@@ -45,7 +54,7 @@ $(TIMED_BUILD)/scan/reference.txt: $(TIMED_NETLIST) $(TIMED_CHAINS) sim/scan_tim
 	grep -qx 'SCAN PASS' $(TIMED_BUILD)/scan/reference.log
 	mv $@.run $@
 
-$(foreach corner,$(TIMED_CORNERS),timed-scan-$(corner)): timed-scan-%: $(BUILD_DIR)/sdf/edm_chip_%.sdf $(TIMED_BUILD)/scan/reference.txt
+$(foreach corner,$(TIMED_CORNERS),timed-scan-$(corner)): timed-scan-%: $(SDF_DIR)/edm_chip_%.sdf $(TIMED_BUILD)/scan/reference.txt
 	$(call simulate_timed,scan_timed_tb,$(KIT_MODELS) $(TIMED_NETLIST) sim/scan_timed_tb.sv,+chains=$(TIMED_CHAINS) \
 	  +unload=$(TIMED_BUILD)/scan/$*.txt +reference=$(TIMED_BUILD)/scan/reference.txt,$(TIMED_BUILD)/scan/$*.log,$<,$*,$(TIMED_BUILD)/scan/$*_violations.tsv) \
 	  || { tail -30 $(TIMED_BUILD)/scan/$*.log; exit 1; }
@@ -59,7 +68,7 @@ $(foreach corner,$(TIMED_CORNERS),timed-scan-$(corner)): timed-scan-%: $(BUILD_D
 # 140 ns, more than the three scan periods from the group 2 edge that
 # launches a bit to the group 1 edge that must take it. The bit arrives past
 # that edge and its hold, so the chain takes it a round late.
-$(foreach corner,$(TIMED_CORNERS),timed-scan-bad-$(corner)): timed-scan-bad-%: $(BUILD_DIR)/sdf/edm_chip_%.sdf $(TIMED_BUILD)/scan/reference.txt
+$(foreach corner,$(TIMED_CORNERS),timed-scan-bad-$(corner)): timed-scan-bad-%: $(SDF_DIR)/edm_chip_%.sdf $(TIMED_BUILD)/scan/reference.txt
 	mkdir -p $(TIMED_BUILD)/scan_bad
 	python3 sim/edit_sdf.py --sdf $< --chains $(TIMED_CHAINS) --edits $(TIMED_BAD_CASE)/scan_crossing.tsv \
 	  --out $(TIMED_BUILD)/scan_bad/$*.sdf
@@ -81,7 +90,7 @@ $(foreach corner,$(TIMED_CORNERS),timed-scan-bad-$(corner)): timed-scan-bad-%: $
 # out.
 TIMED_BIST_FROM_NS := 200
 
-$(foreach corner,$(TIMED_CORNERS),timed-bist-$(corner)): timed-bist-%: $(BUILD_DIR)/sdf/edm_chip_%.sdf $(STUCK_MACRO_MODELS)
+$(foreach corner,$(TIMED_CORNERS),timed-bist-$(corner)): timed-bist-%: $(SDF_DIR)/edm_chip_%.sdf $(STUCK_MACRO_MODELS)
 	mkdir -p $(TIMED_BUILD)/bist
 	$(call simulate_timed,bist_tb,$(KIT_MODELS) $(TIMED_NETLIST) sim/bist_tb.sv,,$(TIMED_BUILD)/bist/$*_clean.log,$<,$*,$(TIMED_BUILD)/bist/$*_clean_violations.tsv) \
 	  || { tail -20 $(TIMED_BUILD)/bist/$*_clean.log; exit 1; }
@@ -104,7 +113,7 @@ $(foreach corner,$(TIMED_CORNERS),timed-bist-$(corner)): timed-bist-%: $(BUILD_D
 # In the copy of the SDF, the template macro's clock-to-output time is 15 ns,
 # longer than the core period, so its read register takes the word of the
 # previous read and the BIST must flag that macro.
-$(foreach corner,$(TIMED_CORNERS),timed-bist-bad-$(corner)): timed-bist-bad-%: $(BUILD_DIR)/sdf/edm_chip_%.sdf
+$(foreach corner,$(TIMED_CORNERS),timed-bist-bad-$(corner)): timed-bist-bad-%: $(SDF_DIR)/edm_chip_%.sdf
 	mkdir -p $(TIMED_BUILD)/bist_bad
 	python3 sim/edit_sdf.py --sdf $< --chains $(TIMED_CHAINS) --edits $(TIMED_BAD_CASE)/macro_access.tsv \
 	  --out $(TIMED_BUILD)/bist_bad/$*.sdf
