@@ -305,3 +305,47 @@ route-8 passed the whole sign-off signoff-3 and the release run release-1.
      - sign-off rtl and equiv, signoff-3 (202 of 23,891 points), release-1
        (228)
 
+   * - RR-12
+     - The frozen check of the metal-only revision named the layers that may
+       change, but its ``layers`` key holds the layers that must stay.
+     - high
+     - ``layers`` lists Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1,
+       TopVia2 and TopMetal2, held against release 1.1's DEF, with the base
+       layers in ``keep``.
+     - sign-off frozen of release 1.2 (13 items, 0 changes); per-layer XOR
+       of the two GDS files, ``make RELEASE=1.2 eco-masks``
+   * - RR-13
+     - A top parameter cannot select the revision: the bench sets no
+       parameter, and any edit of rtl/ would synthesize releases 1.0 and
+       1.1 again.
+     - high
+     - Revision 0x02's RTL, model and testbench are patches applied to a copy
+       under release 1.2's build folder, which its own design file names.
+       rtl/ and tb/ are unchanged.
+     - 1.0 and 1.1 rebuilt with equal SHA-256 at the closing commit
+       (run record of the sign-off); ``make RELEASE=1.2 eco-sources``
+   * - RR-14
+     - Release 1.1 had no checksum record, so a patch had no fixed start.
+     - medium
+     - Its final DEF and netlist were recorded from two independent clean
+       builds, which agreed, and their GDS files had no XOR difference on any
+       layer. The patch stage checks the start against that record.
+     - run record of release 1.2, start record; ``make RELEASE=1.2 final``
+   * - RR-15
+     - A patch cannot be read off a difference of netlists, since a new
+       synthesis renames every gate and lacks scan, tree, repair buffers and
+       spares.
+     - medium
+     - The patch is written from the next-state functions of the changed
+       registers, and the resynthesized revision is files.synth, so that
+       sign-off's equiv and rtl prove the hand patch.
+     - ``make RELEASE=1.2 eco-equivalence`` (equivalent); sign-off equiv
+       and rtl of release 1.2
+   * - RR-16
+     - The bench has room for one more run only, so new runs for the
+       revision would exhaust it.
+     - low
+     - The new cases go into the existing ``triggers`` and ``registers``
+       runs, and the bench stays at eleven runs.
+     - sign-off bench of release 1.2; the bad cases on revision 0x01 RTL and
+       on release 1.1's netlist

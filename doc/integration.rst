@@ -558,26 +558,51 @@ chain table, and that table is the reference for a fix.
      - c18 to c20, c25, c32 to c34
      - correlator control, template access, register file
 
-A fix is made as follows:
+A fix is made as it was for revision 0x02 (release 1.2):
 
-- The fix is written as a change of the final netlist that uses only spares
-  of the clusters nearest to the logic it changes.
-- Each spare input that the fix uses is taken off its tie net and joined to
-  its new net. A tie left without a load stays in place. Each spare output
-  that the fix uses gets a new net. A spare diode is joined to the net that
-  the fix lengthens, next to the gate it protects.
-- Only the wiring and vias of Metal1 to TopMetal2 may change. Activ,
-  GatPoly, the implants and the contacts stay exactly as they are, and no
-  cell may move, be added or be removed.
-- The routing of every net that the fix does not touch is kept. Only the
-  changed nets are routed again, incrementally, on the routed database.
-- The patched netlist is proved equal to the corrected RTL. Sign-off then
-  runs on the patched layout with the base layers held by its frozen check
-  against this release's layout, with timing at both corners in every mode,
-  DRC, LVS and the stricter antenna check.
+- The fix is written from the next-state functions of the registers that
+  the corrected RTL changes, not from a difference of netlists: a new
+  synthesis renames every gate and lacks the scan, the clock tree, the
+  repair buffers and the spares. A net that the fix needs is found by its
+  function in the released netlist, and the gates come from the clusters
+  nearest to the registers.
+- The fix is a patch file with one line a pin: instance, pin, old net and new
+  net. A spare input leaves its tie net and joins its new net, a spare
+  output gets a new net, and a spare diode joins a new net that needs one.
+  No cell is added, removed, moved or resized.
+- The released final DEF is checked against its recorded SHA-256 before the
+  patch is applied. In a scratch session every net that the patch leaves
+  alone is made special, with its wiring as special wires, so that the
+  router holds it. A net that only gains pins keeps its wiring and gets a
+  branch. The other patched nets are routed again, and their wiring is then
+  spliced into the released DEF.
+- The patched nets are routed on Metal1 to Metal3 with Via1 and Via2, so
+  that Via3 and the layers above it keep their masks. A net that would need
+  a branch above Metal3 is refused, and then the held layers must be
+  reduced by name.
+- The patched netlist is proved equal to the corrected RTL, and the sign-off
+  runs with its frozen check holding the base layers, the pins, the outline
+  and the held metal layers to the released DEF. A per-layer XOR of the two
+  GDS files names the masks that changed.
 
 A spare flop that a fix uses stays out of the scan chains, so its register
 is not tested by scan.
+
+Revision 0x02
+-------------
+
+Release 1.2 is revision 0x02 of the chip. The host tells it from revision
+0x01 (releases 1.0 and 1.1) by bits 15..8 of ``ID`` alone. Firmware that
+sets its shot rate from ``TRIG_IGNORED`` must take into account that
+revision 0x02 counts only the triggers lost while ``CTRL.enable`` is 1,
+while capture is busy or BIST runs. Revision 0x01 also counts the triggers
+of an idle instrument, so that its counter soon saturates at 0xFFFF while
+the instrument waits. Pins, timing, the report stream and every
+other register are the same in both revisions.
+
+Only the masks of Metal1, Via1, Metal2, Via2 and Metal3 differ from release
+1.1, with the fill on those metals. The base layers and Via3 to TopMetal2
+are those of release 1.1.
 
 Hand-off
 --------

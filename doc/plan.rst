@@ -608,6 +608,38 @@ spare into a scan chain, since a scan flop would be stitched. A fix that
 uses a spare flop therefore leaves that register unscanned, and the fix must
 state the loss of coverage.
 
+Revision 0x02
+~~~~~~~~~~~~~
+
+Release 1.2 is revision 0x02, the first change after tape-out, made in the
+metal layers of release 1.1 with its spares. It changes two things, which
+the interface note gives under Revisions: ``TRIG_IGNORED`` counts only the
+triggers ignored while ``CTRL.enable`` is 1, and ``ID`` reads revision 0x02.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - register and next state
+     - spares (cluster)
+   * - count only while enabled
+     - ``u_core.u_capture.trig_ignored``: the old next state ANDed with
+       ``cfg_enable``
+     - ``and2`` (c18, between the register file and the capture unit)
+   * - ``ID`` revision field
+     - ``u_core.u_regs.rsp_rdata[8]`` and ``[9]``: bit 8 cleared and bit 9
+       set when the response register takes ``ID``
+     - ``inv``, ``nor2`` and ``or2`` (c17, beside the response register)
+
+Both changes land in the next state of the register that the RTL changes,
+so equivalence holds register by register against the resynthesized
+revision. ``cfg_enable`` and the ID-read select each gain a branch and keep
+their wiring. The select is the existing net that is high exactly when the
+response register takes ``ID``, found by its function in the release 1.1
+netlist. Every patched net lies on Metal1 to Metal3, so Via3 and every
+layer above it, and all base layers, stay as in release 1.1. The patch file
+lists every pin that the fix moves, one line a pin, with its old and new net.
+
 Power
 -----
 

@@ -1,5 +1,5 @@
 # RELEASE 1.2 STAGES
-.PHONY: eco-sources eco-checks eco-checks-bad
+.PHONY: eco-sources eco-checks eco-checks-bad eco-equivalence
 
 spare-check spare-check-bad: $(BUILD_DIR)/place/spare_cells.tsv $(BUILD_DIR)/place/scan_chains.tsv
 
@@ -88,7 +88,7 @@ ECO_HOLD_BAR := 0.10
 ECO_REPORT_LIBS_slow = $(SYNTH_LIB_FILES)
 ECO_REPORT_LIBS_fast = $(FAST_LIB_FILES)
 
-$(ECO_DIR)/paths_%.tsv: $(BUILD_DIR)/final/edm_chip.def eco/report_eco.tcl $(CONSTRAINT_FILES)
+$(ECO_DIR)/paths_%.tsv: $(BUILD_DIR)/final/edm_chip.def eco/report_eco.tcl flow/extract_signoff.tcl $(CONSTRAINT_FILES)
 	CORNER=$* CORNER_LIB_FILES="$(ECO_REPORT_LIBS_$*)" PLATFORM_DIR=$(PLATFORM_DIR) DB_IN=$(BUILD_DIR)/final/edm_chip.odb \
 	  ECO_PATCH=$(ECO_PATCH) ECO_WORK=$(ECO_DIR) REPORT_OUT=$@.new $(if $(filter slow,$*),ANTENNA_OUT=$(ECO_DIR)/antenna.rpt) \
 	  $(call run_layout_script,eco/report_eco.tcl,$(ECO_DIR)/paths_$*.log)
@@ -174,3 +174,9 @@ $(ECO_DIR)/patch.png: $(BUILD_DIR)/final/edm_chip.def eco/picture_def.py eco/pic
 	  > $(ECO_DIR)/patch_picture.log 2>&1
 
 picture: $(ECO_DIR)/patch.png
+
+# EQUIVALENCE
+# The patched netlist against revision 0x02's RTL, as CI proves the placed
+# netlist of the other releases. Sign-off's equiv and rtl prove it again.
+eco-equivalence: $(BUILD_DIR)/final/edm_chip.def $(BUILD_DIR)/synth/edm_chip.v
+	$(call run_equivalence,$(BUILD_DIR)/final/edm_chip.v,$(shell realpath $(BUILD_DIR))/equivalence)

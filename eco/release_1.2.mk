@@ -25,3 +25,8 @@ SPARES_BAD := tests/cases/spares_patch_bad
 # Figures of the patched layout on sign-off's parasitics, as release 1.1's
 # ECO stage takes them.
 CHECKS_FIGURES := $(ECO_DIR)/figures.txt
+
+# HAND-OFF
+# The views' parasitics are extracted as sign-off extracts them, one corner
+# a session. Releases 1.0 and 1.1 keep the views they were released with.
+HANDOFF_PARASITICS := signoff

@@ -10,23 +10,10 @@ set corner $::env(CORNER)
 
 # PARASITICS
 # The kit's cut resistance and the corner's capacitance scale, as sign-off
-# extracts. The scale goes into the capacitance unit of the written SPEF.
-set tech [ord::get_db_tech]
-dict for {name ohms} $::env(ECO_CUT_RESISTANCE) {
-  [$tech findLayer $name] setResistance $ohms
-}
-extract_parasitics {*}$::env(EXTRACT_ARGS) -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# extracts.
+source flow/extract_signoff.tcl
 set spef $::env(ECO_WORK)/$corner.spef
-write_spef $spef
-set file [open $spef]
-set text [read $file]
-close $file
-if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT [dict get $::env(ECO_CAP_SCALE) $corner] PF" text]} {
-  utl::error FLW 985 "No capacitance unit of 1 PF in $spef."
-}
-set file [open $spef w]
-puts -nonewline $file $text
-close $file
+write_signoff_spef $corner $::env(EXTRACT_ARGS) $spef
 read_spef $spef
 
 # PATCHED PINS
