@@ -95,7 +95,8 @@ endif
 # checks of the patch and of the masks that it changed.
 ifeq ($(RELEASE),1.2)
 FROZEN_START := RELEASE=1.1 final gds
-RELEASE_CHECKS := spare-check spare-check-bad antenna-strict-bad eco-checks eco-checks-bad
+RELEASE_CHECKS := spare-check spare-check-bad antenna-strict-bad eco-checks eco-checks-bad revision-0x01-bad \
+  revision-0x01-netlist-bad
 BACKGROUND_CHECKS := antenna-strict
 BACKGROUND_BUILT := $(BUILD_DIR)/final/edm_chip.gds $(BUILD_DIR)/final/edm_chip.def
 signoff: frozen-start

@@ -614,7 +614,16 @@ kind, its corner or mode, its checksum and the commit it was built from.
 ``make RELEASE=1.1 handoff`` writes release 1.1's views, the same set,
 into ``build/release_1.1/handoff``. Release 1.1 has the pinout, pin shapes
 and outline of release 1.0, which its sign-off holds against 1.0's final
-layout, so a package and board made for one take the other.
+layout, so a package and board made for one take the other. ``make
+RELEASE=1.2 handoff`` writes release 1.2's views into
+``build/release_1.2/handoff``. Its parasitics are extracted as the sign-off
+extracts them, with the kit's cut resistance and each corner's capacitance
+scale, so its SPEF comes as ``edm_chip_slow.spef``, ``edm_chip_typ.spef``
+and ``edm_chip_fast.spef``, and its timing models and SDF rest on the same
+extraction. The views of releases 1.0 and 1.1 stay as they were released,
+with the database's 2 ohm cuts and nominal capacitance. On release 1.1 they
+read the ports' hold 30 to 71 ps better than sign-off's extraction does (run
+record "Hand-off views on sign-off's extraction").
 
 .. list-table::
    :header-rows: 1
@@ -639,7 +648,8 @@ layout, so a package and board made for one take the other.
      - functional mode at 1.08 V and 125 C, 1.2 V and 25 C, and 1.32 V and
        -40 C
    * - parasitics
-     - ``edm_chip.spef``
+     - ``edm_chip.spef`` (1.0, 1.1); ``edm_chip_slow.spef``,
+       ``edm_chip_typ.spef``, ``edm_chip_fast.spef`` (1.2)
      - the final layout's wires
    * - delays
      - ``edm_chip_slow.sdf``, ``edm_chip_fast.sdf``

@@ -3,6 +3,8 @@
 
 spare-check spare-check-bad: $(BUILD_DIR)/place/spare_cells.tsv $(BUILD_DIR)/place/scan_chains.tsv
 
+include eco/bench.mk
+
 # SOURCES
 # rtl/ and tb/ stay as released. Revision 0x02's RTL, model and testbench
 # are its patches applied to a copy, which eco/design.json names.
@@ -16,7 +18,6 @@ $(ECO_SOURCE)/applied.txt: $(ECO_SOURCE)/inputs.sha
 	rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb
 	cp -r rtl tb $(ECO_SOURCE)/
 	for patch in $(ECO_SOURCE_PATCHES); do patch -p1 -d $(ECO_SOURCE) < $$patch || exit 1; done > $@.new
-	grep '^drc_markers' $(ECO_DIR)/splice.txt >> $@.new
 	mv $@.new $@
 	cat $@
 
@@ -27,13 +28,12 @@ $(BUILD_DIR)/synth/inputs.sha bench function: $(ECO_SOURCE)/applied.txt
 # Release 1.1's final DEF and netlist, rebuilt by make RELEASE=1.1, must be
 # the recorded ones before anything is patched.
 $(BASE_DIR)/final/edm_chip.def $(BASE_DIR)/final/edm_chip.v $(BASE_DIR)/final/edm_chip.gds \
-  $(BASE_DIR)/place/scan_chains.tsv $(BASE_DIR)/place/spare_cells.tsv:
+  $(BASE_DIR)/place/scan_chains.tsv $(BASE_DIR)/place/spare_cells.tsv $(BASE_DIR)/synth/edm_chip.v:
 	@echo "Release 1.1's final layout is missing: make RELEASE=1.1 final gds builds it."; exit 1
 
 $(BUILD_DIR)/start/checked.txt: $(BASE_DIR)/final/edm_chip.def $(BASE_DIR)/final/edm_chip.v $(BASE_RECORD)
 	mkdir -p $(dir $@)
 	sha256sum --check $(BASE_RECORD) > $@.new || { cat $@.new; echo "Release 1.1's layout is not the recorded one."; exit 1; }
-	grep '^drc_markers' $(ECO_DIR)/splice.txt >> $@.new
 	mv $@.new $@
 	cat $@
 
@@ -112,8 +112,9 @@ eco-paths: $(ECO_DIR)/paths_slow.tsv $(ECO_DIR)/paths_fast.tsv
 # FIGURES
 $(ECO_DIR)/figures.txt: $(BUILD_DIR)/final/edm_chip.def eco/figures.tcl flow/report_stage.tcl flow/modes.tcl \
   flow/figures.tcl $(CONSTRAINT_FILES)
-	SLOW_LIB_FILES="$(SYNTH_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" PLATFORM_DIR=$(PLATFORM_DIR) DB_IN=$(BUILD_DIR)/final/edm_chip.odb PARASITICS=extracted FIGURES_OUT=$(ECO_DIR)/figures_flow.txt \
-	  ECO_FIGURES=$@.new $(call run_layout_script,eco/figures.tcl,$(ECO_DIR)/figures.log)
+	SLOW_LIB_FILES="$(SYNTH_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  DB_IN=$(BUILD_DIR)/final/edm_chip.odb PARASITICS=extracted FIGURES_OUT=$(ECO_DIR)/figures_flow.txt ECO_FIGURES=$@.new \
+	  $(call run_layout_script,eco/figures.tcl,$(ECO_DIR)/figures.log)
 	grep '^drc_markers' $(ECO_DIR)/splice.txt >> $@.new
 	mv $@.new $@
 	cat $@
