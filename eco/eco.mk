@@ -181,3 +181,8 @@ picture: $(ECO_DIR)/patch.png
 # netlist of the other releases. Sign-off's equiv and rtl prove it again.
 eco-equivalence: $(BUILD_DIR)/final/edm_chip.def $(BUILD_DIR)/synth/edm_chip.v
 	$(call run_equivalence,$(BUILD_DIR)/final/edm_chip.v,$(shell realpath $(BUILD_DIR))/equivalence)
+
+# The layout tool's GDS step reads the flow's configuration, which takes the
+# die from the synthesis folder's outline. Release 1.2's synthesis writes the
+# same die as release 1.1's.
+$(BUILD_DIR)/gds/merged.gds: $(BUILD_DIR)/synth/edm_chip.v
