@@ -31,6 +31,7 @@ include flow/flow.mk
 include sim/sim.mk
 include sim/timed.mk
 include scripts/checks.mk
+include proofs/proofs.mk
 
 
 .PHONY: help ci bench function signoff tools-check
@@ -50,6 +51,8 @@ help:
 	@echo "RELEASE=1.1      any target above for release 1.1 (spare cells), built in build/release_1.1"
 	@echo "RELEASE=1.2      any target above for release 1.2 (revision 0x02, metal-only), built in build/release_1.2"
 	@echo "make spare-check | antenna-strict  (release 1.1) spare clusters; the kit's stricter antenna rules on the GDS"
+	@echo "make eco-checks | eco-paths | eco-masks | eco-equivalence  (release 1.2) the patch, its paths and masks"
+	@echo "make proof-95 | proof-102 | proof-110  property proofs of three mutant survivors (110 is undecided)"
 
 tools-check:
 	@for tool in signoff python3 tclsh openroad verilator; do \
@@ -96,7 +99,7 @@ endif
 ifeq ($(RELEASE),1.2)
 FROZEN_START := RELEASE=1.1 final gds
 RELEASE_CHECKS := spare-check spare-check-bad antenna-strict-bad eco-checks eco-checks-bad revision-0x01-bad \
-  revision-0x01-netlist-bad
+  revision-0x01-netlist-bad proof-95 proof-95-bad proof-102 proof-102-bad
 BACKGROUND_CHECKS := antenna-strict
 BACKGROUND_BUILT := $(BUILD_DIR)/final/edm_chip.gds $(BUILD_DIR)/final/edm_chip.def
 signoff: frozen-start

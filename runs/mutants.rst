@@ -35,37 +35,167 @@ run, so the comparison does see a difference where one reaches a port.
 Why they cannot be seen
 -----------------------
 
-- 95: ``armed`` is read only in the idle state. After a request is taken the
-  register file returns to idle from the answer state once ``req_sync`` is
-  low, and that edge sets ``armed`` in both designs. A core reset clears it
-  in both. An abort comes from the ring reset, which in functional mode also
-  clears the ring's ``req`` at the same instant, and both pass through
-  two-stage synchronizers of equal length, so an abort always meets
-  ``req_sync`` low. A property check of the register file with the clock and
-  reset block, both clocks free and the ring replaced by free inputs that
-  only keep ``req`` low while the ring reset is asserted, proved every output
-  of the register file equal between the real and the mutant design. Dropping
-  that one assumption gave a difference at step 18: a request still high when
-  an abort ends would be carried out twice. The ring never produces it. This
-  proof was run once in a scratch folder and is not one of the repository's
-  make targets. Capture mode was not proved.
-- 102: ``ring_is_ref`` is read only when the read data register loads, three
-  cycles after a ring read is issued. With the mutant it takes the address
-  bit of two cycles later, which differs only if the address register loads
-  in between. That needs the register file's execute state, and a ring read
-  is only issued while the register file is in its memory state, which cannot
-  reach execute in those two cycles. The mutant is equivalent for any input
-  and any clock ratio. This rests on that argument and the simulations, not
-  on a proof.
-- 110: the fit writes one result per candidate, in order 0 to 7. With the
-  mutant, after write k the other seven entries take the new value and entry
-  k keeps the old one, but after write 7 all eight equal ``cand_valid`` in
-  both designs, and ``cand_valid`` changes only during the peak search. In
-  the workload run the entries differ from 1,919 to 7,379 cycles after the
-  frame end, and the first reader, the tracker at the end of the fit, reads
-  them 7,380 cycles after it. The next frame's window opens 12,159 cycles
-  after the frame end at the earliest. This rests on the timeline of the
-  workload run and on that argument, not on a proof.
+Each survivor now has a property check that can be rerun from a clean
+checkout with ``make proof-95``, ``make proof-102`` and ``make proof-110``.
+The checks run on SymbiYosys with Yosys and ABC, and their files are in
+proofs/. Each check builds a miter that holds the real unit and its mutant
+side by side. The mutant is a copy of the RTL file with the patch from
+tests/cases/mutant_N applied under build/proofs, so rtl/ never changes. Both
+copies get the same free inputs, and the miter asserts that their outputs are
+equal in every step. The clocks are free inputs, so every clock ratio and
+phase is covered.
+
+Each check first runs its cover statements, which must show that the miter
+reaches the states that the argument is about. For 95 and 102 this includes
+the mutated register differing from the real one while the resets are
+released, so a proof over a miter that never gets there cannot pass. For 110
+the cover run reaches only the start of a frame and a ring access, because
+its first result write lies too deep for it. The
+proof itself is PDR, after signal correspondence has merged the registers
+that the two copies share. A target passes only on a complete, unbounded
+proof. A timeout or an unknown answer fails the target as undecided.
+
+These rules hold in all three miters:
+
+- Both designs start with their resets asserted in the first step. After
+  that every reset pin is a free input. Registers without a reset start at
+  zero in both designs.
+- Only functional mode is checked, with ``test_mode`` and ``scan_en`` tied
+  low. The mutants check also runs the bench in functional mode.
+- The kit's clock gate and clock mux are behavioural models.
+- The SRAM macros are port models without a bit array, and both designs read
+  the same free data from them. This is sound only while the two copies
+  drive equal pins into each macro, and the miter asserts that too.
+
+The table gives the last runs on this RTL, on one thread each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - miter
+     - result
+     - time
+   * - ``proof-95``
+     - register file with the clock and reset block
+     - proved
+     - 56 s
+   * - ``proof-95-bad``
+     - the same, with ``req`` free during the ring reset
+     - counterexample at step 19
+     - 7 s
+   * - ``proof-102``
+     - accumulator with the register file
+     - proved
+     - 20 s
+   * - ``proof-102-bad``
+     - the same, with the ring reads from free inputs
+     - counterexample at step 8
+     - 7 s
+   * - ``proof-110``
+     - correlator with its nine lanes
+     - undecided at the 20-minute cap
+     - 1,213 s
+
+``make proof-110`` therefore fails, and mutant 110 has no bad case.
+
+Mutant 95
+~~~~~~~~~
+
+``armed`` is read only in the idle state. After a request is taken, the
+register file returns to idle from the answer state only once ``req_sync`` is
+low, and that edge sets ``armed`` in both designs. A core reset clears it in
+both. An abort comes from the ring reset, which also clears the ring's
+``req``. Both pass through two-stage synchronizers of the same length, so an
+abort always meets ``req_sync`` low.
+
+The miter holds the register file with the clock and reset block. Both
+clocks and both reset pins are free. The ring is replaced by free inputs for
+``req`` and the command, which may change in any step rather than only on a
+ring clock edge. The status inputs and the memory answers are free as well.
+We make one assumption: ``req`` is low while the ring reset
+(``ring_reset_n``) is asserted, because the ring's ``req`` register is
+cleared by that reset. The check proved all 25 outputs of the register file
+equal.
+
+.. code-block:: text
+
+   engine_0: Property proved.  Time =    48.90 sec
+   MUTANT 95 PROOF PASS
+
+The bad case drops that assumption. BMC then finds a difference at step 19,
+where a request that is still high when an abort ends is carried out a
+second time by the mutant. The ring never produces it.
+
+Mutant 102
+~~~~~~~~~~
+
+``ring_is_ref`` is read only when the read data register loads, three cycles
+after a ring read is issued. With the mutant it takes the address bit of two
+cycles later, which differs only if the address register loads in between.
+That needs the register file's execute state. A ring read is issued only
+while the register file is in its memory state, and it cannot reach execute
+in those two cycles.
+
+The miter holds the real and the mutant accumulator and one register file,
+which issues the ring reads to both and takes its answers from the real one.
+The proof shows those answers equal to the mutant's, so a second register
+file would behave the same. Every input of the register file is free,
+including its abort input and the answers of the other memories. So is every
+accumulation, processing and BIST input of the accumulator. No assumption is
+made beyond the reset in the first step. The check proved every output of
+the accumulator equal.
+
+.. code-block:: text
+
+   engine_0: Property proved.  Time =     3.28 sec
+   MUTANT 102 PROOF PASS
+
+The bad case drives ``rb_req`` and ``rb_addr`` from free inputs instead of
+the register file. BMC finds a difference at step 8, where the address
+changes in the two cycles after a read is issued.
+
+Mutant 110
+~~~~~~~~~~
+
+The fit writes one result per candidate, in order 0 to 7. With the mutant,
+after write k the other seven entries take the new value and entry k keeps
+the old one. After write 7, all eight equal ``cand_valid`` in both designs.
+
+The miter holds the real and the mutant correlator with their nine lanes,
+the pick unit and the divider. It makes three assumptions besides the reset:
+
+- ``frame_end`` arrives only while the correlator is idle. The capture keeps
+  a frame end only 10,240 cycles or more after the previous one and counts
+  an overrun otherwise, and the fits of a frame end near cycle 7,380.
+- ``cand_valid`` holds still while the fits run. The peak search changes it
+  only before the fit start at cycle 1,088 of the frame.
+- ``res_valid`` is compared only while the correlator is idle or preparing.
+  Every other output is compared in every step. The tracker and the report
+  read ``res_valid`` from ``fit_done`` until the report has gone out near
+  cycle 10,360 of the frame, and the next fits write it near cycle 12,140 at
+  the earliest.
+
+The third rests on the timeline of the tracker and the report, which are not
+part of the miter. PDR did not finish within the 20-minute cap. After the
+merging step the macro pins and every output but ``res_valid`` were equal
+trivially, so the open assertion is the one on ``res_valid``.
+
+.. code-block:: text
+
+   engine_0: Proved output 2 in frame 0 (trivial).
+   DONE (TIMEOUT, rc=8)
+   MUTANT 110 PROOF UNDECIDED (TIMEOUT after 1201 s)
+
+The invariant that PDR needs ties the order of the result writes to the pass
+counters of a fit that runs about 6,270 cycles. It was at frame 46 when the
+cap stopped it. Two earlier runs without the merging step also stopped at
+the cap, and a run with the lanes replaced by free outputs was still adding
+frames after ten minutes. A bad case cannot be shown either, because the
+first result write comes near cycle 1,900 of a frame, about 3,800 steps deep
+with a free clock. A run with ``frame_end`` allowed at any time was still
+searching at the cap. Mutant 110 therefore still rests on the argument above
+and the side-by-side simulations, not on a proof.
 
 Result
 ------
@@ -76,3 +206,9 @@ same verdicts as signoff-3: the control draw 17 of 20 with survivors 95, 102
 and 110, and the draw over all modules 26 of 30 with survivors 0, 11, 19 and
 29, which the README lists with their reasons. Bench time, the sum of the
 eleven runs, stayed within its 40 s budget (20.7 s in signoff-3).
+
+Mutants 95 and 102 are now proved to change no output of their units under
+the stated rules, so they cannot be seen by any test at the ports. Mutant
+110 stays a survivor with its argument, since its proof did not finish.
+Release 1.2's bench adds cases to the triggers and registers runs; the
+mutants check of release 1.2 is in its sign-off record.

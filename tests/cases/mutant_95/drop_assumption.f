@@ -1,0 +1,1 @@
+-G REQ_LOW_IN_RING_RESET=0
