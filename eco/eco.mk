@@ -9,19 +9,20 @@ include eco/bench.mk
 # rtl/ and tb/ stay as released. Revision 0x02's RTL, model and testbench
 # are its patches applied to a copy, which eco/design.json names.
 ECO_SOURCE := $(BUILD_DIR)/source
-ECO_SOURCE_PATCHES := eco/revision_0x02_rtl.patch eco/revision_0x02_tb.patch
+ECO_SOURCE_PATCHES := eco/revision_0x02_rtl.patch eco/revision_0x02_tb.patch eco/revision_0x02_sim.patch
 
 $(ECO_SOURCE)/inputs.sha: flow-stamps
-	$(call content_stamp,$@,$(sort $(wildcard rtl/*.sv tb/*.sv tb/*/*.sv tb/*/*.v)) $(ECO_SOURCE_PATCHES))
+	$(call content_stamp,$@,$(sort $(wildcard rtl/*.sv tb/*.sv tb/*/*.sv tb/*/*.v sim/*.sv)) $(ECO_SOURCE_PATCHES))
 
 $(ECO_SOURCE)/applied.txt: $(ECO_SOURCE)/inputs.sha
-	rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb
-	cp -r rtl tb $(ECO_SOURCE)/
+	rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/sim
+	cp -r rtl tb sim $(ECO_SOURCE)/
 	for patch in $(ECO_SOURCE_PATCHES); do patch -p1 -d $(ECO_SOURCE) < $$patch || exit 1; done > $@.new
 	mv $@.new $@
 	cat $@
 
 eco-sources: $(ECO_SOURCE)/applied.txt
+$(ECO_SOURCE)/sim/startup_tb.sv: $(ECO_SOURCE)/applied.txt ;
 $(BUILD_DIR)/synth/inputs.sha bench function: $(ECO_SOURCE)/applied.txt
 
 # START

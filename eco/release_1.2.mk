@@ -22,6 +22,10 @@ CHECKS_CELLS := $(BASE_DIR)/synth/cell_count.txt
 SPARE_PATCH_ARGS := --patch $(ECO_PATCH)
 SPARES_BAD := tests/cases/spares_patch_bad
 
+# The start-up simulation reads the ID register, whose revision field is
+# patched in its copy too.
+STARTUP_TB := $(BUILD_DIR)/source/sim/startup_tb.sv
+
 # Figures of the patched layout on sign-off's parasitics, as release 1.1's
 # ECO stage takes them.
 CHECKS_FIGURES := $(ECO_DIR)/figures.txt

@@ -65,13 +65,15 @@ scan-edges-bad: $(SIM_NETLIST) $(SIM_CHAINS)
 	  else echo "The edge count did not refuse the open group gates."; exit 1; fi
 
 # START-UP FROM UNKNOWN
-startup-sim: $(SIM_NETLIST)
+STARTUP_TB ?= sim/startup_tb.sv
+
+startup-sim: $(SIM_NETLIST) $(STARTUP_TB)
 	mkdir -p $(SIM_BUILD)/startup
-	$(call simulate,startup_tb,$(KIT_MODELS) $(DESIGN_FILES) sim/startup_tb.sv,,$(SIM_BUILD)/startup/rtl.log) \
+	$(call simulate,startup_tb,$(KIT_MODELS) $(DESIGN_FILES) $(STARTUP_TB),,$(SIM_BUILD)/startup/rtl.log) \
 	  || { tail -20 $(SIM_BUILD)/startup/rtl.log; exit 1; }
 	grep -B1 -Ex 'STARTUP (PASS|FAIL)' $(SIM_BUILD)/startup/rtl.log
 	grep -qx 'STARTUP PASS' $(SIM_BUILD)/startup/rtl.log
-	$(call simulate,startup_tb,$(KIT_MODELS) $(SIM_NETLIST) sim/startup_tb.sv,,$(SIM_BUILD)/startup/netlist.log) \
+	$(call simulate,startup_tb,$(KIT_MODELS) $(SIM_NETLIST) $(STARTUP_TB),,$(SIM_BUILD)/startup/netlist.log) \
 	  || { tail -20 $(SIM_BUILD)/startup/netlist.log; exit 1; }
 	grep -B1 -Ex 'STARTUP (PASS|FAIL)' $(SIM_BUILD)/startup/netlist.log
 	grep -qx 'STARTUP PASS' $(SIM_BUILD)/startup/netlist.log
@@ -81,7 +83,7 @@ startup-sim-bad: $(SIM_NETLIST) $(SIM_CHAINS)
 	mkdir -p $(SIM_BUILD)/startup_bad
 	python3 sim/edit_netlist.py --netlist $(SIM_NETLIST) --chains $(SIM_CHAINS) \
 	  --edits tests/cases/startup_held_valid/edits.tsv --out $(SIM_BUILD)/startup_bad/netlist.v
-	@$(call simulate,startup_tb,$(KIT_MODELS) $(SIM_BUILD)/startup_bad/netlist.v sim/startup_tb.sv,,$(SIM_BUILD)/startup_bad/netlist.log); \
+	@$(call simulate,startup_tb,$(KIT_MODELS) $(SIM_BUILD)/startup_bad/netlist.v $(STARTUP_TB),,$(SIM_BUILD)/startup_bad/netlist.log); \
 	  grep -B1 -Ex 'STARTUP (PASS|FAIL)' $(SIM_BUILD)/startup_bad/netlist.log; \
 	  if grep -qx 'STARTUP FAIL' $(SIM_BUILD)/startup_bad/netlist.log; then echo "The start-up check refused the held register, as it must."; \
 	  else echo "The start-up check did not refuse the held register."; exit 1; fi
