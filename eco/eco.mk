@@ -26,11 +26,12 @@ $(ECO_SOURCE)/sim/startup_tb.sv: $(ECO_SOURCE)/applied.txt ;
 $(BUILD_DIR)/synth/inputs.sha bench function: $(ECO_SOURCE)/applied.txt
 
 # START
-# Release 1.1's final DEF and netlist, rebuilt by make RELEASE=1.1, must be
-# the recorded ones before anything is patched.
+# Release 1.1's final layout is brought up to date by its own make
+# (frozen-start) before it is read, and its DEF and netlist must be the
+# recorded ones before anything is patched.
 $(BASE_DIR)/final/edm_chip.def $(BASE_DIR)/final/edm_chip.v $(BASE_DIR)/final/edm_chip.gds \
-  $(BASE_DIR)/place/scan_chains.tsv $(BASE_DIR)/place/spare_cells.tsv $(BASE_DIR)/synth/edm_chip.v:
-	@echo "Release 1.1's final layout is missing: make RELEASE=1.1 final gds builds it."; exit 1
+  $(BASE_DIR)/place/scan_chains.tsv $(BASE_DIR)/place/spare_cells.tsv $(BASE_DIR)/synth/edm_chip.v \
+  $(BASE_DIR)/synth/outline.mk $(BASE_DIR)/synth/cell_count.txt: | frozen-start
 
 $(BUILD_DIR)/start/checked.txt: $(BASE_DIR)/final/edm_chip.def $(BASE_DIR)/final/edm_chip.v $(BASE_RECORD)
 	mkdir -p $(dir $@)
