@@ -22,9 +22,9 @@ third build in the working tree followed:
    * - file
      - SHA-256, all three builds
    * - 1.1 final DEF
-     - ``d299c9a2...d26cbfd6a01f5e2dcedfcbdbf33d8211c06e6a65841cb57d4da6fa5e96``
+     - ``d299c9a26cbfd6a01f5e2dcedfcbdbf33d8211c06e6a65841cb57d4da6fa5e96``
    * - 1.1 routed netlist
-     - ``f968f5d2...ff8300d6a6131c2806971a414dd93139b05553646cfd939bbac46173``
+     - ``f968f5d2ff8300d6a6131c2806971a414dd93139b05553646cfd939bbac46173``
    * - 1.0 final DEF (on the way)
      - ``2447af2c...deae794bb``, the recorded value
    * - 1.0 routed netlist (on the way)
@@ -181,8 +181,10 @@ net (0). The router's last check reports 47,260 markers across the held
 nets, because their wiring, cut into separate special boxes, breaks the
 minimum-area and notch rules box by box. None names a patched net, and the
 final DEF holds the nets as regular wiring again. The final database, DEF
-and netlist are written from the spliced DEF: final DEF ``d65f80f2...``,
-routed netlist ``12fd3eae...``.
+and netlist are written from the spliced DEF. Three builds (the working
+tree, the trial clone and the clean clone of signoff-9) gave the same final
+DEF, d65f80f24199c7c72217bdf03cc909e23d4ff3225f245f656346df2b62745678, and
+routed netlist, 12fd3eaebe7830cc41ea74c0054f74a4ed9ad77c34508da9e2ba61f0f1a27add.
 
 .. image:: eco_1_2_patch.png
 
@@ -267,9 +269,75 @@ The whole layout's figures on that extraction equal release 1.1's: setup
 +1.336 ns, hold +0.158 ns at the fast corner, since the worst paths lie
 elsewhere.
 
+The sign-off's own timing reports (``timing/MODE/CORNER/sta.tsv`` of
+signoff-9) give the patched registers' worst paths, 1 to 4 ps from the
+patch stage's reading:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - setup, slow (ns)
+     - hold, slow (ns)
+     - hold, typical (ns)
+     - hold, fast (ns)
+   * - ``u_core.u_capture.trig_ignored``
+     - +4.900
+     - +1.082 (shift), +1.083
+     - +0.612
+     - +0.355
+   * - ``u_core.u_regs.rsp_rdata[8]``
+     - +2.719 (func, bist)
+     - +1.183
+     - +0.717
+     - +0.456
+   * - ``u_core.u_regs.rsp_rdata[9]``
+     - +2.811 (func, bist)
+     - +1.181
+     - +0.726
+     - +0.463
+
+The hold figures are the same in all four modes to the picosecond except
+where a mode is named. In shift and capture the setup slack is over 32 ns,
+at the scan clock's period. Every patched path keeps the project's bar of
++0.10 ns at the fast corner with 0.25 ns to spare, so no hold repair was
+made.
+
+Antenna
+-------
+
+The router's check found no violation on the patched layout. The kit's
+stricter rules (``make RELEASE=1.2 antenna-strict``, run in the background
+of the sign-off) found none either, with the same worst gates as release
+1.1 (core 199.4, into an SRAM 191.9, driven by an SRAM 195.8, pad net 194.9
+against 200). The report lists gates from a quarter of each limit up. Of the
+patched nets only the inputs of ``spare_c18_and2_0`` appear, ``_26661_`` and
+``cfg_enable`` at 52.1 on Metal2 (the report names the nearest input pin, so
+both may be one marker). Every other new or patched net stays under 50, a
+quarter of the limit, and its exact ratio was not recorded. No spare diode
+was needed.
+
 Equivalence
 -----------
 
 ``make RELEASE=1.2 eco-equivalence`` proved the patched netlist equal to
 revision 0x02's RTL with ``scan_en`` and ``test_mode`` at 0 (verdict
 EQUIVALENT).
+
+Sign-off
+--------
+
+A trial ``make RELEASE=1.2 signoff SIGNOFF_ARGS=--record`` on a clone at
+commit 931dc02 gave SIGNOFF PASS, 30 passed, but make exited with an error:
+the project's start-up simulation still expected ``ID`` to read
+0xED0A01\ *xx*::
+
+  ID read answered 4000ed0a0209, expected status 01 and ID ED0A01xx
+  STARTUP FAIL
+
+Release 1.2 now runs that simulation from a patched copy of its testbench,
+like the bench. A fresh clone then stopped at once, because make took the
+hand-off's prerequisites ahead of ``frozen-start`` and found release 1.1's
+DEF missing; 1.1's files now depend on ``frozen-start`` themselves. The
+whole run that counts is signoff-9 (run record "Sign-off of the routed
+design", section Release 1.2).

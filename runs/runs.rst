@@ -148,3 +148,12 @@ beside this table.
      - 0
      - 0 router markers; deck: 0
      - 816,406
+   * - eco-1
+     - release 1.2, commit fbbf343: revision 0x02 as a metal-only patch of route-9, 4 spares, 11 nets on Metal1 to Metal3
+     - hand-off, whole sign-off signoff-9 and release run release-3 (make RELEASE=1.2 signoff on a clean clone)
+     - +1.34 (sign-off +1.45)
+     - 0
+     - +0.158 (fast, every mode; sign-off +0.155; patched paths +0.355)
+     - 0 (patched nets only)
+     - 0 router markers on patched nets; deck: 0
+     - 816,406

@@ -443,6 +443,92 @@ signoff-5 wrote::
 The ECO's own reading of hold at the fast corner was +0.158 ns on route-9,
 3 ps above the sign-off's +0.155 ns. On route-8 the two differed by 29 ps.
 
+Release 1.1's start record, and 1.0 and 1.1 at release 1.2
+-------------------------------------------------------------
+
+Release 1.2 patches release 1.1's final layout, so 1.1 needed a checksum
+record first. The build that signoff-5 ran on was gone, so two clean clones
+of commit 9b129a4 built 1.0's final layout and then 1.1's final layout and
+GDS, each on its own (run record of release 1.2, section Start record).
+Their DEF and netlist agreed, their GDS files had no XOR difference on any
+layer, and 1.0's files equalled its record.
+
+With release 1.2's files in place, release 1.1 was signed off again on a
+clean clone of commit f9089f4 by ``make RELEASE=1.1 signoff`` (signoff-8,
+90 minutes on a machine shared with two other sign-off runs). The stricter
+antenna check ran in the background of that same invocation, from the start
+to the end, and passed (worst ratio 199.4 against 200), and make exited
+with 0::
+
+  PASS  frozen       4 of 4 items passed, 222 s
+  PASS  slack        78 of 78 items passed, 241 s
+  PASS  lvs          28 of 28 items passed, 1694 s
+  PASS  drc          3 of 3 items passed, 3681 s
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS edm_chip_1_1: 31 passed; not applicable: rebuilt, levels, faults
+
+Every own check passed and every bad case was refused. The record check
+held the run to the 1.1 rows that signoff-5 wrote. The later commits up to
+fbbf343 change release 1.2's files, the run records, and one line of the
+simulation make include that names the start-up testbench through a
+variable whose default is the file that 1.1 reads.
+
+Release 1.0 was signed off again by ``make signoff`` on a clone at commit
+fbbf343 (signoff-7, 71 minutes beside release 1.2's run). That clone had
+first been built at commit 69cdf6a, where ``make signoff`` also gave
+SIGNOFF PASS, and was then pulled; the layout stages were not redone,
+because none of their inputs' content had changed. The hand-off views,
+simulations, own checks and the whole sign-off ran again::
+
+  PASS  slack        78 of 78 items passed
+  PASS  lvs          28 of 28 items passed, 1542 s
+  PASS  drc          3 of 3 items passed, 3433 s
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS edm_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every own check passed and every bad case was refused, and make exited with
+0. The record check held the run to the 1.0 rows of runs/signoff.csv.
+
+.. list-table:: Final DEF and routed netlist by SHA-256
+   :header-rows: 1
+
+   * - build
+     - 1.0 DEF
+     - 1.0 netlist
+     - 1.1 DEF
+     - 1.1 netlist
+   * - clean clones of 9b129a4 (two), start record
+     - ``2447af2c...deae794bb``
+     - ``ad2edf88...c4de541``
+     - ``d299c9a2...4da6fa5e96`` [#full]_
+     - ``f968f5d2...bac46173``
+   * - clean clone of f9089f4 (signoff-8)
+     - ``2447af2c...deae794bb``
+     - ``ad2edf88...c4de541``
+     - ``d299c9a2...4da6fa5e96``
+     - ``f968f5d2...bac46173``
+   * - clean clone of fbbf343 (signoff-9, 1.1 as the start of 1.2)
+     - not built
+     - not built
+     - ``d299c9a2...4da6fa5e96``
+     - ``f968f5d2...bac46173``
+   * - clone first built at 69cdf6a, signed off at fbbf343 (signoff-7)
+     - ``2447af2c...deae794bb``
+     - ``ad2edf88...c4de541``
+     - not built
+     - not built
+
+.. [#full] 1.1's DEF is
+   d299c9a26cbfd6a01f5e2dcedfcbdbf33d8211c06e6a65841cb57d4da6fa5e96 and its
+   netlist f968f5d2ff8300d6a6131c2806971a414dd93139b05553646cfd939bbac46173.
+
+Release 1.2, signoff-9 and release-3 (eco-1)
+--------------------------------------------
+
+SIGNOFF_12_TEXT
+
 Partial runs on route-3 and route-4
 -----------------------------------
 

@@ -48,13 +48,31 @@ at commit 283645b, then exited cleanly with SIGNOFF PASS, 31 passed, the
 record check included, and every own check and bad case (signoff-6,
 runs/signoff.rst).
 
+**Release 1.2** is revision 0x02, the first change after tape-out, made as
+a metal-only patch of release 1.1's layout with its spare cells.
+`TRIG_IGNORED` now counts only the triggers ignored while `CTRL.enable` is
+1, and `ID` reads revision 0x02 (0xED0A0209). rtl/ and tb/ stay as
+released: the RTL, model and testbench changes are patches in eco/ that make
+applies to a copy, and the layout change is a patch file of 14 pin moves on
+4 spares, routed on Metal1 to Metal3 only. It is built with `make
+RELEASE=1.2 ...` in `build/release_1.2` from release 1.1's final layout,
+whose checksums are now recorded, and its configuration
+(signoff/edm_chip_1_2.toml) holds the base layers, pins, outline and every
+layer from Via3 up to release 1.1's DEF. Only the Metal1, Via1, Metal2,
+Via2 and Metal3 masks change. SIGNOFF_12_RESULT
+
 **RTL freeze** is declared at commit 421a906, and the outline is frozen with
 it: the die of 2,961 x 2,640 um meets the limits' die area goal of
 7,817,040 um2, and the outline script refuses a die that would exceed it.
 `make signoff` still builds and signs off release 1.0: on a clean clone of
 commit e751c15 it gave SIGNOFF PASS again with every own check passing
 (signoff-4), and 1.0's final DEF and routed netlist were equal by SHA-256
-to those built at 9aa1c6b (runs/signoff.rst). Release 1.1 goes beside it.
+to those built at 9aa1c6b (runs/signoff.rst). Releases 1.1 and 1.2 go
+beside it. With release 1.2 in place, `make signoff` gave SIGNOFF PASS
+again at commit fbbf343 (signoff-7) and `make RELEASE=1.1 signoff` on a
+clean clone of f9089f4 (signoff-8), each with the record check, every own
+check and every bad case; 1.0's and 1.1's final DEF and routed netlist were
+equal by SHA-256 to their records in every build (runs/signoff.rst).
 
 Figures of release 1.0 come from commit 9aa1c6b: the layout route-8, the
 whole sign-off signoff-3 and the release run release-1 that ran on it from a
@@ -129,7 +147,7 @@ on a clean clone) and the release run release-2 on the same build.
 |---|---|---|
 | setup and hold in every mode at the slow and fast corners, extracted, 5% OCV | setup +1.454 ns (func and bist, slow); hold +0.417 ns slow, +0.155 ns fast, in every mode | sign-off slack, signoff-5 |
 | port budgets, skew at port registers | pass, port skew 0.11 ns | sign-off sdc, electrical, clocks, signoff-5 |
-| core clock insertion at most 3.5 ns | 2.67 ns (2.33 ns at the port registers by sign-off) | own `check-targets` and sign-off clocks, signoff-5 |
+| core clock insertion at most 3.5 ns | 2.67 ns (2.33 ns at the port registers by sign-off); 0.16 ns of the rise from 1.0's 2.31 ns is the sign-off-like extraction of 1.1's figures, the rest a different tree after a shift of a few microns in placement (runs/clock_arrival.rst) | own `check-targets` and sign-off clocks, signoff-5 |
 | static IR drop at most 2% at 1.25 times peak functional power | 0.17% (limit 1.6%), 32.2 mW | sign-off power and ir, signoff-5 |
 | static IR drop at most 2% at 1.25 times shift power | VDD 0.18%, VSS 0.17% (14.7 mW) | own `ir-shift`, signoff-5 build |
 | hold buffers under 8% of cell area, 3% budget at SRAM inputs | 3.72%, of which 0.83% at SRAM inputs | own `check-targets`, signoff-5 build |
@@ -141,6 +159,51 @@ on a clean clone) and the release run release-2 on the same build.
 | scan flush, start-up, BIST on the final netlist, timed scan and BIST at slow and fast | pass, each bad case refused | own `final-sims` and `timed-sims`, signoff-5 build |
 | DRC clean with seal ring and fill, LVS clean | 0 violations; LVS 28 of 28 | sign-off drc and lvs, signoff-5 |
 | equivalence, crossings, coverage, mutants | pass; 99.4% lines, 99.1% branches; mutants 86.7% and 85% | signoff-5 |
+
+### Release 1.2
+
+Release 1.2 is revision 0x02, built by `make RELEASE=1.2 ...` into
+`build/release_1.2` from release 1.1's final layout; `make RELEASE=1.2
+handoff` writes its views and manifest, with the SPEF, timing models and SDF
+extracted as the sign-off extracts. What changed from 1.1 (runs/eco_1_2.rst):
+- Function: `TRIG_IGNORED` counts only triggers ignored while `CTRL.enable`
+  is 1, and `ID` reads 0xED0A0209. The interface note has a Revisions section
+  for the host, and the integration notes say what firmware must allow for.
+- RTL, model and testbench: patches in eco/ applied to a copy under
+  `build/release_1.2/source`, which eco/design.json names; rtl/ and tb/ are
+  unchanged, so 1.0 and 1.1 rebuild as released. The bench keeps eleven runs:
+  the triggers run checks triggers while disabled, while capture is busy,
+  during BIST with `enable` at 1 and at 0 and around a write-clear, and the
+  registers run checks the ID. `make RELEASE=1.2 revision-0x01-bad` and
+  `revision-0x01-netlist-bad` show that these checks fail on revision 0x01:
+  on the released RTL, and on release 1.1's synthesized and final netlists,
+  only the triggers and registers runs fail, with the expected messages.
+- Layout: eco/revision_0x02.eco moves 14 pins on 4 spares of clusters 17 and
+  18 and names 11 nets. A scripted stage checks 1.1's DEF against its record,
+  applies the patch, routes only those nets on Metal1 to Metal3 with every
+  other net held, and splices them into 1.1's DEF. `cfg_enable` and the
+  ID-read select keep their wiring and gain a branch. No cell is added,
+  removed, moved or resized.
+- Masks: a per-layer XOR of 1.1's and 1.2's GDS finds differences on
+  Metal1, Via1, Metal2, Via2 and Metal3 and the fill of Metal2 and Metal3
+  only; every base layer and every layer from Via3 up is unchanged (`make
+  RELEASE=1.2 eco-masks`).
+
+Figures of release 1.2 come from commit fbbf343: `make RELEASE=1.2 signoff
+SIGNOFF_ARGS=--record` on a clean clone (signoff-9) and the release run on
+the same build (release-3).
+
+| target (specification) | release 1.2 measured | source |
+|---|---|---|
+| setup and hold in every mode at the slow and fast corners, extracted, 5% OCV | setup +1.454 ns; hold +0.417 ns slow, +0.155 ns fast, in every mode | sign-off slack, signoff-9 |
+| patched paths meet setup and hold, fast hold at least +0.10 ns | worst setup +2.719 ns (slow, `rsp_rdata[8]`); worst hold +0.355 ns fast and +1.082 ns slow (`cfg_enable` to `trig_ignored`), every mode | sign-off timing reports, signoff-9; `make RELEASE=1.2 eco-paths` |
+| metal-only: base layers, ports, pins, pin order, outline, and Via3 to TopMetal2 as in 1.1 | 13 of 13 frozen items with 0 changes; cells added, removed, resized, moved 0; nets rerouted 11 of 11 in the patch | sign-off frozen and goals, signoff-9 |
+| equivalence of the patched netlist with revision 0x02 | equiv and rtl pass against the resynthesized revision and its RTL | signoff-9; `make RELEASE=1.2 eco-equivalence` |
+| static IR drop at most 2% at 1.25 times peak functional and shift power | 0.17% (32.2 mW); shift VDD 0.18%, VSS 0.17% | sign-off ir, own `ir-shift`, signoff-9 build |
+| the kit's stricter antenna rules | no violation, worst 199.4 against 200 as in 1.1; new nets under 50 except the patched AND's inputs at 52.1 | own `antenna-strict`, signoff-9 build |
+| scan chains, order and per-edge share as in 1.1 | 892 to 893 a chain, 1,969 of 7,137 (27.6%) on one edge; scan, start-up, BIST and timed runs pass | own `final-sims`, `timed-sims`, `check-targets`, signoff-9 build |
+| DRC clean with seal ring and fill, LVS clean | 0 violations; LVS 28 of 28 | sign-off drc and lvs, signoff-9 |
+| coverage, mutants, bench within 40 s | 99.4% lines, 99.1% branches; mutants 86.7% and 85%; bench 23 to 31 s | signoff-9 |
 
 ### Closed
 - Specification, interface, integration notes with the hand-off, and review
@@ -165,23 +228,44 @@ on a clean clone) and the release run release-2 on the same build.
   sign-off's parasitics, the stricter antenna check on both releases, the
   traces of the off-grid markers and of the hold gap, the survivors of the
   control draw explained, and the sign-off and release run of 1.1.
+- Release 1.2 (revision 0x02) as a metal-only patch of 1.1: the start
+  record of 1.1, the RTL and testbench patches with the bench's new cases
+  failing on revision 0x01, the patch file and its routing below Metal4,
+  the mask XOR, the patched paths, the spare check with used spares, the
+  hand-off on the sign-off's extraction, and its sign-off and release run.
+- Property proofs of mutants 95 and 102 (`make proof-95`, `make proof-102`,
+  each with a bad case), and the trace of the core clock's later arrival in
+  1.1 (runs/clock_arrival.rst).
 
 ### Open
 Nothing is open in sign-off for either release. These weaknesses are known
 and listed:
-- Seven mutants survive, and no testbench run can see them. In the draw over
-  all modules, the shift-slot decode and the test input of the core reset
-  mux act only in test mode, and two BIST registers without reset
-  (`bist_re_q` of the history macro and `bist_mode_q`) are cleared by the
-  clock running through every reset; the netlist scan and BIST simulations
-  cover the test paths. In the control draw, `armed` in the register file
-  inverted after a taken request, `ring_issue` stuck at 1 where it loads
-  `ring_is_ref`, and the inverted candidate compare that writes `res_valid`
-  change internal registers but never a port: side-by-side simulation of all
-  eleven bench runs showed no output difference, and runs/mutants.rst gives
-  the reason for each (for the first a property proof run once outside the
-  make targets, for the other two an argument from the schedule, not a
-  proof).
+- Seven mutants survive in every release, and no testbench run can see
+  them. In the draw over all modules, the shift-slot decode and the test
+  input of the core reset mux act only in test mode, and two BIST registers
+  without reset (`bist_re_q` of the history macro and `bist_mode_q`) are
+  cleared by the clock running through every reset; the netlist scan and
+  BIST simulations cover the test paths. In the control draw, `armed` in the
+  register file inverted after a taken request, `ring_issue` stuck at 1
+  where it loads `ring_is_ref`, and the inverted candidate compare that
+  writes `res_valid` change internal registers but never a port. `make
+  proof-95` and `make proof-102` prove the first two equal to the real
+  design at every output of their units, under stated assumptions, and each
+  bad case finds the difference. `make proof-110` stops undecided at its
+  20-minute cap and fails, so 110 rests on the argument from the schedule
+  and the side-by-side simulations (runs/mutants.rst).
+- Release 1.2's write-clear case assumes that a clear is carried out on the
+  same `adc_clk` edge as a read strobed at the same ring phase, which the
+  specification does not state. The bench measures that edge with reads and
+  then checks that a trigger on it is counted after the clear. A design
+  whose clear lands one edge before its reads would not be caught.
+- Release 1.2's ID-read select (`_05623_`) was found by its function over
+  16,384 random vectors, not by a proof; the equivalence of the patched
+  netlist with revision 0x02's RTL is the proof that the patch is right.
+- The stricter antenna report lists gates from a quarter of the limit up, so
+  of release 1.2's new nets only the two inputs of the patched AND gate
+  appear (52.1 against 200); the others are below 50 and their exact ratios
+  are not recorded.
 - The rtl check proves the final netlist against the RTL only in part: the
   lanes' multiplier products, 202 of its 23,891 compare points in signoff-3
   and 228 in release-1, rest on 64 random runs of 20,000 cycles. The equiv
@@ -195,7 +279,7 @@ and listed:
   database's cut resistance, a tenth of the kit's (runs/hold_trace.rst).
   Release 1.1's ECO judges on the sign-off's parasitics; 1.0 stays as
   released. The route stage's figures, `make hold-paths` and the hand-off
-  views still extract with the database's cut resistance.
+  views of 1.0 and 1.1 still extract with the database's cut resistance.
 - Both IR analyses take each pad cell as an ideal connection between its
   supply pins, so the resistance of the pad ring's own rails is not counted.
 - The stricter antenna rules pass on both releases with no margin: the worst
@@ -207,10 +291,14 @@ and listed:
   kit's output pad clamps and single-port SRAM bit-line drivers; the
   sign-off DRC takes those cells as black boxes. Nothing the flow draws
   raises one (runs/offgrid.rst).
-- The hand-off SPEF, timing models and SDF rest on one extraction with the
-  kit's nominal rules, and the nets between pads and bond pads carry no
-  extracted wire (see tools/README.rst). The timing models cover functional
-  mode only.
+- The hand-off SPEF, timing models and SDF of releases 1.0 and 1.1 rest on
+  one extraction with the database's 2 ohm cuts and nominal capacitance.
+  On release 1.1 they read the ports' hold 30 to 71 ps better and the worst
+  setup 115 ps better than the sign-off-like extraction
+  (runs/handoff_extraction.rst); they stay as released. Release 1.2's views
+  are extracted as the sign-off extracts, one corner a session. In every
+  release the nets between pads and bond pads carry no extracted wire (see
+  tools/README.rst), and the timing models cover functional mode only.
 - The timed simulations carry no OCV derate and no crosstalk, and time the
   macros only at their pins; the scan run is one pattern and one capture at
   the shift period, not at speed.
@@ -228,7 +316,8 @@ mutants, the flow through global placement from a clean build, the
 equivalence check of the placed netlist against the RTL, the early sign-off on
 the placed design, the floorplan and scan check, and the project's own
 simulations on the placed netlist. Each own check is also run on a bad case
-that it must refuse. A clean clone of commit 67e6c03 passed it in 8.4 minutes on this machine (15 cores), with a sign-off run beside it.
+that it must refuse. A clean clone of commit fbbf343 passed `.ci/run` in 10.3 minutes on this
+machine (15 cores), with two whole sign-off runs beside it.
 
 `make signoff` rebuilds everything from a clean checkout: the layout to GDS
 with seal ring and fill and the hand-off views with their manifest, the scan
@@ -243,19 +332,23 @@ them before the sign-off and most of the rest in the sign-off's DRC.
 check, and adds the spare check and the stricter antenna check (about 55
 minutes on one thread, run beside the rest), each with its bad case. It
 took 65 minutes. `make RELEASE=1.1 signoff-release` then runs the release
-bars on that build.
+bars on that build. `make RELEASE=1.2 signoff` builds release 1.1's layout
+and GDS first, then the patch, its GDS and views, and adds to 1.1's checks
+the patched paths, the mask XOR, the patch stage's bad cases, the bench's
+failures on revision 0x01 and the proofs of mutants 95 and 102.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make grt`, `make route`, `make eco`, `make final`, `make gds`,
 `make handoff`, `make picture`, `make equivalence`, `make early`,
 `make check-floorplan`, `make bench`, `make final-sims`, `make timed-sims`,
-`make hold-paths`, `make ir-maps` and `make own-checks`
-(`make help` lists them). The layout stages to the final DEF take about
+`make hold-paths`, `make ir-maps`, `make own-checks`, `make proof-95`,
+`make proof-102` and `make proof-110` (`make help` lists them). The layout stages to the final DEF take about
 three minutes, and the fill of the GDS another nine.
 
 The project needs the machine's `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit in `$PDK_ROOT`,
-OpenROAD, KLayout, Verilator and Python 3. The synthesis, layout, simulation
+OpenROAD, KLayout, Verilator and Python 3, and for the proofs SymbiYosys,
+Yosys with its ABC and the Yices solver. The synthesis, layout, simulation
 and equivalence tools and the step each one runs are listed in
 [tools/README.rst](tools/README.rst). `build/` holds every result; it is not
 committed, and `make` rebuilds it from the committed files.
@@ -273,5 +366,7 @@ committed, and `make` rebuilds it from the committed files.
 | scripts/ | the floorplan and scan check, the own sign-off checks and their make include, the hand-off manifest and the IR drop maps |
 | sim/ | netlist simulations: scan flush with the per-edge clock count, start-up, BIST, lane count, shift power, and the timed scan and BIST runs |
 | signoff/ | sign-off configuration, the specification's limits, open items |
+| eco/ | release 1.2: the RTL, testbench and start-up patches, the patch file, the patch stage and its checks |
+| proofs/ | property proofs of mutant survivors |
 | doc/ | specification and notes |
 | runs/ | run table, records, sign-off figures (signoff.csv) and layout pictures |
