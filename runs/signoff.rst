@@ -527,7 +527,86 @@ Every own check passed and every bad case was refused, and make exited with
 Release 1.2, signoff-9 and release-3 (eco-1)
 --------------------------------------------
 
-SIGNOFF_12_TEXT
+Layout eco-1 is release 1.2: route-9 with the metal-only patch of revision
+0x02 (run record "Release 1.2: revision 0x02 as a metal-only patch"). Its
+configuration (signoff/edm_chip_1_2.toml) has the same limits, names the
+patched copy of the RTL and bench, takes the resynthesized revision as
+files.synth, freezes the base layers, ports, pins, pin order, outline and
+Via3 to TopMetal2 to 1.1's DEF, and sets goals of 0 on cells added, removed,
+resized and moved and of 11 on nets rerouted.
+
+On a clean clone of commit fbbf343, ``make RELEASE=1.2 signoff
+SIGNOFF_ARGS=--record`` built release 1.1's layout and GDS, the patch, its
+GDS and views, ran every own check with its bad case, the stricter antenna
+check in the background, and the whole sign-off, in one invocation of 109
+minutes on a machine shared with release 1.0's run. Make exited with 0::
+
+  PASS  equiv        6 of 6 items passed
+  PASS  frozen       13 of 13 items passed, 176 s
+  PASS  slack        78 of 78 items passed, 520 s
+  PASS  gatesim      22 of 22 items passed, 795 s
+  PASS  rtl          7 of 7 items passed, 950 s
+  PASS  lvs          28 of 28 items passed, 1374 s
+  PASS  mutants      2 of 2 items passed, 1463 s
+  PASS  drc          3 of 3 items passed, 3186 s
+  PASS  goals        9 of 9 items passed, 0 s
+  SIGNOFF PASS edm_chip_1_2: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Frozen figures: cells_added 0, cells_removed 0, cells_resized 0,
+cells_moved 0, nets_rerouted 11. Equiv proved the patched netlist against
+the resynthesized revision 0x02, and rtl against its RTL. Gatesim ran the
+patched bench on both netlists from four starts. Every own check passed and
+every bad case was refused: the final-netlist and timed simulations, the
+hand-off manifest, shift IR (VDD 0.18%, VSS 0.17% at 1.25 times 14.7 mW),
+the targets (insertion 2.67 ns, hold buffers 3.72%, chains 892 to 893,
+group share 27.6%), the spare check with the patch's spares, the patched
+paths, the mask XOR, the patch stage's four bad cases, the bench's failures
+on revision 0x01 (RTL and 1.1's netlists), the proofs of mutants 95 and 102
+with their bad cases, and the stricter antenna check (no violation) with its
+bad case. runs/signoff.csv gained the edm_chip_1_2 rows from this run. Its
+final DEF equals the working tree's and the trial clone's.
+
+RELEASE_3_TEXT
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signoff-5 (1.1)
+     - signoff-9 (1.2)
+   * - setup slack, slow (ns)
+     - +1.454
+     - +1.454
+   * - hold slack, fast, every mode (ns)
+     - +0.155
+     - +0.155
+   * - hold slack, slow (ns)
+     - +0.417
+     - +0.417
+   * - core clock arrival at the port registers, slow (ns)
+     - 2.33
+     - 2.33
+   * - power in the workload's peak window (mW)
+     - 32.2
+     - 32.2
+   * - static IR drop (% of the supply)
+     - 0.17
+     - 0.17
+   * - cell area (um2)
+     - 816,406
+     - 816,406
+   * - DRC violations, LVS items
+     - 0, 28 of 28
+     - 0, 28 of 28
+   * - coverage, lines and branches (%)
+     - 99.4, 99.1
+     - 99.4, 99.1
+   * - mutants, all and control (%)
+     - 86.7, 85
+     - 86.7, 85
+
+The patch moves no worst path: the patched registers' worst paths
+(+2.719 ns setup, +0.355 ns fast hold) lie well inside the layout's.
 
 Partial runs on route-3 and route-4
 -----------------------------------

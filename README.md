@@ -59,7 +59,11 @@ RELEASE=1.2 ...` in `build/release_1.2` from release 1.1's final layout,
 whose checksums are now recorded, and its configuration
 (signoff/edm_chip_1_2.toml) holds the base layers, pins, outline and every
 layer from Via3 up to release 1.1's DEF. Only the Metal1, Via1, Metal2,
-Via2 and Metal3 masks change. SIGNOFF_12_RESULT
+Via2 and Metal3 masks change. `make RELEASE=1.2 signoff SIGNOFF_ARGS=--record`
+on a clean clone of commit fbbf343 gave **SIGNOFF PASS** (signoff-9) in
+one invocation that exited with 0, with every own check passing and every
+bad case refused, the stricter antenna check beside it included; the
+release run on the same build RELEASE_3_README.
 
 **RTL freeze** is declared at commit 421a906, and the outline is frozen with
 it: the die of 2,961 x 2,640 um meets the limits' die area goal of
@@ -203,7 +207,7 @@ the same build (release-3).
 | the kit's stricter antenna rules | no violation, worst 199.4 against 200 as in 1.1; new nets under 50 except the patched AND's inputs at 52.1 | own `antenna-strict`, signoff-9 build |
 | scan chains, order and per-edge share as in 1.1 | 892 to 893 a chain, 1,969 of 7,137 (27.6%) on one edge; scan, start-up, BIST and timed runs pass | own `final-sims`, `timed-sims`, `check-targets`, signoff-9 build |
 | DRC clean with seal ring and fill, LVS clean | 0 violations; LVS 28 of 28 | sign-off drc and lvs, signoff-9 |
-| coverage, mutants, bench within 40 s | 99.4% lines, 99.1% branches; mutants 86.7% and 85%; bench 23 to 31 s | signoff-9 |
+| coverage, mutants, bench within 40 s | 99.4% lines, 99.1% branches; mutants 86.7% and 85%; bench 23 s alone, 31.7 s in signoff-9 on the shared machine | signoff-9 |
 
 ### Closed
 - Specification, interface, integration notes with the hand-off, and review
