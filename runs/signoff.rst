@@ -566,7 +566,15 @@ with their bad cases, and the stricter antenna check (no violation) with its
 bad case. runs/signoff.csv gained the edm_chip_1_2 rows from this run. Its
 final DEF equals the working tree's and the trial clone's.
 
-RELEASE_3_TEXT
+The release run, ``make RELEASE=1.2 signoff-release``, on the same build
+took about 45 minutes and passed, the record check holding it to the rows
+that signoff-9 wrote (release-3)::
+
+  PASS  lvs          28 of 28 items passed, 1244 s
+  PASS  drc          3 of 3 items passed, 1564 s
+  PASS  goals        9 of 9 items passed, 0 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS edm_chip_1_2: 31 passed; not applicable: rebuilt, levels, faults
 
 .. list-table::
    :header-rows: 1

@@ -63,7 +63,8 @@ Via2 and Metal3 masks change. `make RELEASE=1.2 signoff SIGNOFF_ARGS=--record`
 on a clean clone of commit fbbf343 gave **SIGNOFF PASS** (signoff-9) in
 one invocation that exited with 0, with every own check passing and every
 bad case refused, the stricter antenna check beside it included; the
-release run on the same build RELEASE_3_README.
+release run on the same build passed as well, 31 passed with the record
+check (release-3).
 
 **RTL freeze** is declared at commit 421a906, and the outline is frozen with
 it: the die of 2,961 x 2,640 um meets the limits' die area goal of
