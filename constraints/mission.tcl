@@ -1,5 +1,14 @@
+# CORE PERIOD
+# One setting for the core clock and every bound of one core period. The
+# speed grade of release 1.3 sets 8.0 through CORE_PERIOD, every other
+# release runs at 10.0.
+set core_period 10.0
+if {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+}
+
 # CORE CLOCK
-create_clock -name adc_clk -period 10.0 [get_ports adc_clk]
+create_clock -name adc_clk -period $core_period [get_ports adc_clk]
 
 # REGISTER RING CLOCK
 create_clock -name ring_clk -period 50.0 [get_ports ring_clk]
@@ -52,16 +61,16 @@ set async_inputs [get_ports {laser_trig rst_n ring_rst_n}]
 set_input_delay -clock adc_clk 0.0 $async_inputs
 # The trigger and both resets are taken through two-stage synchronizers, so
 # only their delay to the first stage is bounded, to one core period.
-set_max_delay -ignore_clock_latency 10.0 -from $async_inputs
+set_max_delay -ignore_clock_latency $core_period -from $async_inputs
 # Their arrival is unrelated to any clock edge, so hold does not apply.
 set_false_path -hold -from $async_inputs
 
 # CLOCK CROSSINGS
 # Ring requests and answers cross through synchronizers between the two
 # unrelated clocks. The data delay is held to one core period.
-set_max_delay -ignore_clock_latency 10.0 -from [get_clocks adc_clk] -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks adc_clk] -to [get_clocks ring_clk]
 # Same crossing in the other direction.
-set_max_delay -ignore_clock_latency 10.0 -from [get_clocks ring_clk] -to [get_clocks adc_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks ring_clk] -to [get_clocks adc_clk]
 # The clocks have no fixed phase, so no hold relation exists between them.
 set_false_path -hold -from [get_clocks adc_clk] -to [get_clocks ring_clk]
 # Same for the other direction.

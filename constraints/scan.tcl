@@ -1,3 +1,11 @@
+# CORE PERIOD
+# The asynchronous inputs keep the functional modes' bound of one core
+# period, which the speed grade of release 1.3 sets through CORE_PERIOD.
+set core_period 10.0
+if {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+}
+
 # SCAN CLOCK
 create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
 
@@ -17,6 +25,6 @@ set async_inputs [get_ports {laser_trig rst_n ring_rst_n}]
 set_input_delay -clock scan_clk 0.0 $async_inputs
 # The reset synchronizers are bypassed in test mode and the trigger is
 # synchronized, so these are bounded to one core period from the pad.
-set_max_delay -ignore_clock_latency 10.0 -from $async_inputs
+set_max_delay -ignore_clock_latency $core_period -from $async_inputs
 # The tester changes them with the scan clock stopped, so hold does not apply.
 set_false_path -hold -from $async_inputs
