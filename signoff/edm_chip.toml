@@ -120,3 +120,10 @@ scheme = "other"
 from = ["rst_n", "ring_rst_n", "laser_trig"]
 modes = ["capture", "shift"]
 reason = "in test mode the tester drives the resets straight past their synchronizers and holds them, with laser_trig, steady while it pulses scan_clk"
+
+# POWER
+# Power and IR drop are taken in the workload's peak window, while both
+# channels accumulate and a fit runs. The workload run prints its edges.
+[power]
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
