@@ -9,7 +9,8 @@ export TMPDIR := /tmp
 # (make RELEASE=1.1 ...) adds spare cells and antenna repair, and is built in
 # a folder of its own with its own sign-off configuration. Release 1.2 is
 # revision 0x02, a metal-only change of release 1.1's layout, with its RTL
-# and testbench patched in a copy.
+# and testbench patched in a copy. Release 1.3 is the 125 MHz speed grade of
+# revision 0x02, a new layout of every mask.
 RELEASE ?= 1.0
 ifeq ($(RELEASE),1.0)
 BUILD_DIR := build
@@ -21,10 +22,24 @@ else ifeq ($(RELEASE),1.2)
 BUILD_DIR := build/release_1.2
 SIGNOFF_NAME := edm_chip_1_2
 DESIGN_JSON := eco/design.json
+else ifeq ($(RELEASE),1.3)
+BUILD_DIR := build/release_1.3
+SIGNOFF_NAME := edm_chip_1_3
+DESIGN_JSON := grade/design.json
 else
-$(error RELEASE must be 1.0, 1.1 or 1.2)
+$(error RELEASE must be 1.0, 1.1, 1.2 or 1.3)
 endif
 export RELEASE BUILD_DIR
+
+# CORE PERIOD
+# The constraints take the core clock's period and every bound of one core
+# period from CORE_PERIOD: 8.0 ns in the speed grade of release 1.3, 10.0 ns
+# in the others.
+ifeq ($(RELEASE),1.3)
+export CORE_PERIOD := 8.0
+else
+export CORE_PERIOD := 10.0
+endif
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 
 include flow/flow.mk
@@ -50,6 +65,7 @@ help:
 	@echo "make signoff-release  the release run of the sign-off on the build that make signoff left"
 	@echo "RELEASE=1.1      any target above for release 1.1 (spare cells), built in build/release_1.1"
 	@echo "RELEASE=1.2      any target above for release 1.2 (revision 0x02, metal-only), built in build/release_1.2"
+	@echo "RELEASE=1.3      any target above for release 1.3 (revision 0x02 at 125 MHz, every mask), built in build/release_1.3"
 	@echo "make spare-check | antenna-strict  (release 1.1) spare clusters; the kit's stricter antenna rules on the GDS"
 	@echo "make eco-checks | eco-paths | eco-masks | eco-equivalence  (release 1.2) the patch, its paths and masks"
 	@echo "make proof-95 | proof-102 | proof-110  property proofs of three mutant survivors (110 is undecided)"
@@ -100,6 +116,17 @@ ifeq ($(RELEASE),1.2)
 FROZEN_START := RELEASE=1.1 final gds
 RELEASE_CHECKS := spare-check spare-check-bad antenna-strict-bad eco-checks eco-checks-bad revision-0x01-bad \
   revision-0x01-netlist-bad proof-95 proof-95-bad proof-102 proof-102-bad
+BACKGROUND_CHECKS := antenna-strict
+BACKGROUND_BUILT := $(BUILD_DIR)/final/edm_chip.gds $(BUILD_DIR)/final/edm_chip.def
+signoff: frozen-start
+endif
+
+# Release 1.3 is a new layout of revision 0x02 at 8 ns with the spare
+# clusters of release 1.1. Its sign-off holds the pins and outline to release
+# 1.0's final layout, which is built first.
+ifeq ($(RELEASE),1.3)
+FROZEN_START := RELEASE=1.0 final
+RELEASE_CHECKS := spare-check spare-check-bad antenna-strict-bad
 BACKGROUND_CHECKS := antenna-strict
 BACKGROUND_BUILT := $(BUILD_DIR)/final/edm_chip.gds $(BUILD_DIR)/final/edm_chip.def
 signoff: frozen-start

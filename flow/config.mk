@@ -54,3 +54,8 @@ include flow/backend.mk
 ifeq ($(RELEASE),1.1)
 include flow/release_1.1.mk
 endif
+
+# RELEASE 1.3
+ifeq ($(RELEASE),1.3)
+include grade/release_1.3.mk
+endif

@@ -74,21 +74,33 @@ foreach mode $::flow_modes {
   }
 }
 
+# RELEASE EDITS
+# A release may add edits of its own (ECO_EDIT_TCL), made ahead of the
+# repair in the same round.
+set release_edits 0
+if {[info exists ::env(ECO_EDIT_TCL)] && $::env(ECO_EDIT_TCL) ne ""} {
+  source $::env(ECO_EDIT_TCL)
+  set release_edits [release_edit_count]
+}
+
 # REPAIR
-if {$setup_miss || $hold_miss} {
+if {$setup_miss || $hold_miss || $release_edits} {
   remove_fillers
   global_route -start_incremental
+  if {$release_edits} {
+    release_edit
+  }
   repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
   detailed_placement
   global_route -end_incremental
 }
 set added [expr {[logic_cells $block] - $cells_before}]
-utl::info FLW 970 "ECO: setup miss $setup_miss, hold miss $hold_miss, $added cells added."
+utl::info FLW 970 "ECO: setup miss $setup_miss, hold miss $hold_miss, $added cells added, $release_edits release edits."
 
 # ROUTING
 # Only the nets that the edits touched are routed again, and antennas are
 # checked on them before the fillers go back.
-if {$added != 0 || $setup_miss || $hold_miss} {
+if {$added != 0 || $setup_miss || $hold_miss || $release_edits} {
   detailed_route -output_drc $::env(ECO_MARKERS) -droute_end_iter 64 -verbose 1
   if {[check_antennas]} {
     repair_antennas

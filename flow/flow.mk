@@ -7,6 +7,9 @@ endif
 ifeq ($(RELEASE),1.2)
 include eco/release_1.2.mk
 endif
+ifeq ($(RELEASE),1.3)
+include grade/release_1.3.mk
+endif
 
 # DESIGN
 DESIGN_TOP := edm_chip
@@ -26,6 +29,9 @@ RELEASE_1.1_SCRIPTS := flow/global_place_1.1.tcl flow/spare_cells.tcl
 FLOW_SETTINGS := flow/config.mk flow/sram.mk $(filter-out $(BACKEND_SCRIPTS) $(RELEASE_1.1_SCRIPTS),$(wildcard flow/*.tcl))
 ifeq ($(RELEASE),1.1)
 FLOW_SETTINGS += flow/release_1.1.mk $(filter-out $(BACKEND_SCRIPTS),$(RELEASE_1.1_SCRIPTS))
+endif
+ifeq ($(RELEASE),1.3)
+FLOW_SETTINGS += flow/release_1.1.mk $(filter-out $(BACKEND_SCRIPTS),$(RELEASE_1.1_SCRIPTS)) $(GRADE_SETTINGS)
 endif
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -66,13 +72,17 @@ endef
 flow-stamps:
 
 # SYNTHESIS
+# The outline is computed from this synthesis' cell area, or from another's
+# where a release keeps the released outline (OUTLINE_CELLS).
+OUTLINE_CELLS ?= $(BUILD_DIR)/synth/cell_count.txt
+
 $(BUILD_DIR)/synth/inputs.sha: flow-stamps
-	$(call content_stamp,$@,$(DESIGN_FILES) $(CONSTRAINT_FILES) tools/synth.tcl flow/outline.tcl $(OUTLINE_LIMITS))
+	$(call content_stamp,$@,$(DESIGN_FILES) $(CONSTRAINT_FILES) tools/synth.tcl flow/outline.tcl $(OUTLINE_LIMITS) $(SYNTH_EXTRA_INPUTS))
 
 $(BUILD_DIR)/synth/edm_chip.v: $(BUILD_DIR)/synth/inputs.sha
 	@test -n "$(DESIGN_FILES)" || { echo "No design files: design.json is missing or empty."; exit 1; }
 	$(call run_synthesis,$(BUILD_DIR)/synth)
-	tclsh flow/outline.tcl $(BUILD_DIR)/synth/cell_count.txt $(OUTLINE_LIMITS) > $(BUILD_DIR)/synth/outline.mk
+	tclsh flow/outline.tcl $(OUTLINE_CELLS) $(OUTLINE_LIMITS) > $(BUILD_DIR)/synth/outline.mk
 	cat $(BUILD_DIR)/synth/cell_count.txt $(BUILD_DIR)/synth/outline.mk
 
 synth: $(BUILD_DIR)/synth/edm_chip.v
@@ -101,7 +111,7 @@ floorplan: $(BUILD_DIR)/floorplan/floorplan.def
 # PLACEMENT
 # Tables that the placement stage writes for the checks.
 PLACE_TABLES := scan_chains.tsv
-ifeq ($(RELEASE),1.1)
+ifneq ($(filter $(RELEASE),1.1 1.3),)
 PLACE_TABLES += spare_cells.tsv
 endif
 
@@ -181,11 +191,14 @@ route: $(BUILD_DIR)/route/figures.txt
 ECO_VARIABLES := FLOW_MODES ECO_SETUP_MARGIN ECO_HOLD_MARGIN FILL_CELLS ECO_PARASITICS ECO_CUT_RESISTANCE ECO_CAP_SCALE
 
 $(BUILD_DIR)/eco/inputs.sha: flow-stamps $(BUILD_DIR)/route/figures.txt
-	$(call stage_stamp,$@,$(LAYOUT_RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/report_stage.tcl $(TIMING_SCRIPTS),$(ECO_VARIABLES))
+	$(call stage_stamp,$@,$(LAYOUT_RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/report_stage.tcl $(TIMING_SCRIPTS) $(ECO_EXTRA_INPUTS),$(ECO_VARIABLES))
 
+# A release may prepare edits of its own (ECO_PREPARE) for the ECO's script
+# to make (ECO_EDIT_TCL).
 $(BUILD_DIR)/eco/figures.txt: $(BUILD_DIR)/eco/inputs.sha
 	rm -f $(BUILD_DIR)/eco/markers.rpt
-	$(STAGE_REPORT_ENV) DB_IN=$(LAYOUT_RESULTS)/5_3_fillcell.odb DB_OUT=$(LAYOUT_RESULTS)/5_route.odb PARASITICS=extracted \
+	$(ECO_PREPARE)
+	$(STAGE_REPORT_ENV) $(ECO_EDIT_ENV) DB_IN=$(LAYOUT_RESULTS)/5_3_fillcell.odb DB_OUT=$(LAYOUT_RESULTS)/5_route.odb PARASITICS=extracted \
 	  FIGURES_OUT=$(BUILD_DIR)/eco/before.txt ECO_AFTER=$(BUILD_DIR)/eco/after.txt ECO_MARKERS=$(BUILD_DIR)/eco/markers.rpt \
 	  $(call run_layout_script,flow/eco.tcl,$(BUILD_DIR)/eco/eco.log)
 	cp $(LAYOUT_RESULTS)/5_1_grt.sdc $(LAYOUT_RESULTS)/5_route.sdc
@@ -303,4 +316,9 @@ check-floorplan-bad:
 # RELEASE 1.2
 ifeq ($(RELEASE),1.2)
 include eco/eco.mk
+endif
+
+# RELEASE 1.3
+ifeq ($(RELEASE),1.3)
+include grade/grade.mk
 endif

@@ -30,3 +30,8 @@ proc scene_name {mode corner} {
   if {$mode eq [lindex $::flow_modes 0]} { return $corner }
   return ${mode}_$corner
 }
+
+# A release may add flow-only settings to the modes (FLOW_MODES_EXTRA).
+if {[info exists ::env(FLOW_MODES_EXTRA)] && $::env(FLOW_MODES_EXTRA) ne ""} {
+  source $::env(FLOW_MODES_EXTRA)
+}

@@ -1,0 +1,2 @@
+source flow/cts_offset.tcl
+source grade/host_delay.tcl
