@@ -2,10 +2,24 @@ module bist_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam real CORE_PERIOD_NS = 10.0;
   localparam real RING_PERIOD_NS = 50.0;
   localparam int  RESET_CYCLES = 20;
+  localparam int  RING_RESET_CYCLES = 4;
   localparam int  RUN_LIMIT = 12000;      // cycles, about 10,300 expected
+
+  // CORE PERIOD
+  // 10 ns unless +core_period_ns gives another. It is read in a variable
+  // initializer, which runs before every initial block, so the clock and the
+  // reset length start from the same value.
+  function automatic real core_period_arg();
+    real period;
+    if (!$value$plusargs("core_period_ns=%f", period)) begin
+      period = 10.0;
+    end
+    return period;
+  endfunction
+
+  real core_period_ns = core_period_arg();
 
   // PINS
   logic        adc_clk;
@@ -31,9 +45,13 @@ module bist_tb;
   // CLOCKS
   initial begin
     adc_clk = 1'b0;
+    $display("core period %0.3f ns", core_period_ns);
+    if (core_period_ns <= 0.0) begin
+      $fatal(1, "core period must be positive");
+    end
     forever begin
-      #(CORE_PERIOD_NS / 2.0) adc_clk = 1'b1;
-      #(CORE_PERIOD_NS / 2.0) adc_clk = 1'b0;
+      #(core_period_ns / 2.0) adc_clk = 1'b1;
+      #(core_period_ns / 2.0) adc_clk = 1'b0;
     end
   end
 
@@ -51,6 +69,7 @@ module bist_tb;
   int flag;
   int errors;
   int cycles;
+  int reset_cycles;
   bit busy_seen;
 
   initial begin
@@ -72,7 +91,13 @@ module bist_tb;
       $display("expected fail flags %b", expected_fail);
     end
 
-    repeat (RESET_CYCLES) @(posedge adc_clk);
+    // Both resets stay low for the longer of their minimum times. Below a
+    // 10 ns core period the ring reset's four ring cycles are the longer.
+    reset_cycles = $rtoi($ceil(RING_RESET_CYCLES * RING_PERIOD_NS / core_period_ns));
+    if (reset_cycles < RESET_CYCLES) begin
+      reset_cycles = RESET_CYCLES;
+    end
+    repeat (reset_cycles) @(posedge adc_clk);
     @(negedge adc_clk);
     rst_n = 1'b1;
     ring_rst_n = 1'b1;

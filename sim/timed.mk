@@ -9,12 +9,17 @@ TIMED_CHAINS ?= $(BUILD_DIR)/place/scan_chains.tsv
 TIMED_CORNERS := slow fast
 TIMED_BAD_CASE := tests/cases/timed_sdf_stretched
 
-.PHONY: timed-sims timed-sims-bad
+# The core period of the timed BIST runs, which a speed grade sets, and the
+# bad cases that only a shorter period can refuse.
+TIMED_PERIOD_NS ?= 10.0
+TIMED_PERIOD_BAD ?=
+
+.PHONY: timed-sims timed-sims-bad timed-bist-period-bad
 .PHONY: $(foreach corner,$(TIMED_CORNERS),timed-scan-$(corner) timed-bist-$(corner))
-.PHONY: $(foreach corner,$(TIMED_CORNERS),timed-scan-bad-$(corner) timed-bist-bad-$(corner))
+.PHONY: $(foreach corner,$(TIMED_CORNERS),timed-scan-bad-$(corner) timed-bist-bad-$(corner) timed-bist-period-bad-$(corner))
 
 timed-sims: $(foreach corner,$(TIMED_CORNERS),timed-scan-$(corner) timed-bist-$(corner))
-timed-sims-bad: $(foreach corner,$(TIMED_CORNERS),timed-scan-bad-$(corner) timed-bist-bad-$(corner))
+timed-sims-bad: $(foreach corner,$(TIMED_CORNERS),timed-scan-bad-$(corner) timed-bist-bad-$(corner)) $(TIMED_PERIOD_BAD)
 
 # DELAYS
 # One layout session a corner, with that corner's libraries alone, on the
@@ -85,24 +90,34 @@ $(foreach corner,$(TIMED_CORNERS),timed-scan-bad-$(corner)): timed-scan-bad-%: $
 # simulator times each macro at its pins from the SDF: the clock-to-output
 # time and the checks of the Liberty view, nothing more.
 #
-# The testbench holds both resets for its first 20 core cycles. Timing checks
-# before then come from the inputs settling from time zero, so they are left
-# out.
+# The testbench holds both resets for their first 200 ns, which is 20 core
+# cycles at 10 ns and the ring reset's four ring cycles at any shorter period.
+# Timing checks before then come from the inputs settling from time zero, so
+# they are left out.
 TIMED_BIST_FROM_NS := 200
+
+# The testbench prints the core period it ran at. A run at any other period
+# than the one asked for fails.
+# $(call check_core_period,LOG,PERIOD_NS)
+check_core_period = awk -v period=$(2) '/^core period / { lines++; print; if (($$3 - period) ^ 2 > 1e-8) bad = 1 } \
+  END { if (lines != 1) { print lines + 0, "core period lines in the log"; bad = 1 } \
+    if (bad) print "the run did not use the core period of", period, "ns"; exit bad }' $(1)
 
 $(foreach corner,$(TIMED_CORNERS),timed-bist-$(corner)): timed-bist-%: $(SDF_DIR)/edm_chip_%.sdf $(STUCK_MACRO_MODELS)
 	mkdir -p $(TIMED_BUILD)/bist
-	$(call simulate_timed,bist_tb,$(KIT_MODELS) $(TIMED_NETLIST) sim/bist_tb.sv,,$(TIMED_BUILD)/bist/$*_clean.log,$<,$*,$(TIMED_BUILD)/bist/$*_clean_violations.tsv) \
+	$(call simulate_timed,bist_tb,$(KIT_MODELS) $(TIMED_NETLIST) sim/bist_tb.sv,+core_period_ns=$(TIMED_PERIOD_NS),$(TIMED_BUILD)/bist/$*_clean.log,$<,$*,$(TIMED_BUILD)/bist/$*_clean_violations.tsv) \
 	  || { tail -20 $(TIMED_BUILD)/bist/$*_clean.log; exit 1; }
 	$(call check_sdf_annotation,$(TIMED_BUILD)/bist/$*_clean.log,$<)
+	$(call check_core_period,$(TIMED_BUILD)/bist/$*_clean.log,$(TIMED_PERIOD_NS))
 	grep 'BIST done' $(TIMED_BUILD)/bist/$*_clean.log
 	$(call check_timing_violations,$(TIMED_BUILD)/bist/$*_clean.log,$(TIMED_BUILD)/bist/$*_clean_violations.tsv,$(TIMED_BIST_FROM_NS))
 	grep -qx 'BIST PASS' $(TIMED_BUILD)/bist/$*_clean.log
 	flag=0; for macro in $(BIST_FLAGS); do \
 	  log=$(TIMED_BUILD)/bist/$*_stuck_$$macro.log; \
-	  $(call simulate_timed,bist_tb,$(STUCK_MODELS) $(TIMED_NETLIST) sim/bist_tb.sv,+stuck_macro=$$macro +expect_flag=$$flag,$$log,$<,$*,$${log%.log}_violations.tsv) \
+	  $(call simulate_timed,bist_tb,$(STUCK_MODELS) $(TIMED_NETLIST) sim/bist_tb.sv,+core_period_ns=$(TIMED_PERIOD_NS) +stuck_macro=$$macro +expect_flag=$$flag,$$log,$<,$*,$${log%.log}_violations.tsv) \
 	    || { tail -20 $$log; exit 1; }; \
 	  $(call check_sdf_annotation,$$log,$<) > $$log.checks || { cat $$log.checks; exit 1; }; \
+	  $(call check_core_period,$$log,$(TIMED_PERIOD_NS)) >> $$log.checks || { cat $$log.checks; exit 1; }; \
 	  echo "$$macro: $$(grep 'BIST done' $$log)"; \
 	  $(call check_timing_violations,$$log,$${log%.log}_violations.tsv,$(TIMED_BIST_FROM_NS)) >> $$log.checks \
 	    || { cat $$log.checks; exit 1; }; \
@@ -117,8 +132,46 @@ $(foreach corner,$(TIMED_CORNERS),timed-bist-bad-$(corner)): timed-bist-bad-%: $
 	mkdir -p $(TIMED_BUILD)/bist_bad
 	python3 sim/edit_sdf.py --sdf $< --chains $(TIMED_CHAINS) --edits $(TIMED_BAD_CASE)/macro_access.tsv \
 	  --out $(TIMED_BUILD)/bist_bad/$*.sdf
-	@$(call simulate_timed,bist_tb,$(KIT_MODELS) $(TIMED_NETLIST) sim/bist_tb.sv,,$(TIMED_BUILD)/bist_bad/$*.log,$(TIMED_BUILD)/bist_bad/$*.sdf,$*,$(TIMED_BUILD)/bist_bad/$*_violations.tsv); \
+	@$(call simulate_timed,bist_tb,$(KIT_MODELS) $(TIMED_NETLIST) sim/bist_tb.sv,+core_period_ns=$(TIMED_PERIOD_NS),$(TIMED_BUILD)/bist_bad/$*.log,$(TIMED_BUILD)/bist_bad/$*.sdf,$*,$(TIMED_BUILD)/bist_bad/$*_violations.tsv); \
 	  $(call check_sdf_annotation,$(TIMED_BUILD)/bist_bad/$*.log,$(TIMED_BUILD)/bist_bad/$*.sdf) || exit 1; \
+	  $(call check_core_period,$(TIMED_BUILD)/bist_bad/$*.log,$(TIMED_PERIOD_NS)) || exit 1; \
 	  grep -E 'BIST done|expected' $(TIMED_BUILD)/bist_bad/$*.log; \
 	  if grep -qx 'BIST FAIL' $(TIMED_BUILD)/bist_bad/$*.log; then echo "The timed BIST run at $* refused the slow macro, as it must."; \
 	  else echo "The timed BIST run at $* did not refuse the slow macro."; exit 1; fi
+
+# In the copy of the SDF, one measurement macro reads in 9 ns. That fits a
+# 10.0 ns core period and not 8.0 ns, so the run at 10.0 must pass and the run
+# at 8.0 must show that macro's flag. A bench that kept its own period would
+# pass both.
+TIMED_PERIOD_CASE := $(TIMED_BAD_CASE)/macro_read_9ns.tsv
+TIMED_PERIOD_PASS_NS := 10.0
+TIMED_PERIOD_FAIL_NS := 8.0
+
+timed-bist-period-bad: $(foreach corner,$(TIMED_CORNERS),timed-bist-period-bad-$(corner))
+
+$(foreach corner,$(TIMED_CORNERS),timed-bist-period-bad-$(corner)): timed-bist-period-bad-%: $(SDF_DIR)/edm_chip_%.sdf
+	mkdir -p $(TIMED_BUILD)/bist_period_bad
+	python3 sim/edit_sdf.py --sdf $< --chains $(TIMED_CHAINS) --edits $(TIMED_PERIOD_CASE) \
+	  --out $(TIMED_BUILD)/bist_period_bad/$*.sdf
+	@macro=$$(awk -F'\t' '$$1 == "iopath" { count = split($$2, path, "."); print path[count - 1] }' $(TIMED_PERIOD_CASE)); \
+	  flag=-1; position=0; for name in $(BIST_FLAGS); do \
+	    if [ "$$name" = "$$macro" ]; then flag=$$position; fi; position=$$((position + 1)); done; \
+	  if [ $$flag -lt 0 ]; then echo "$(TIMED_PERIOD_CASE) names no macro of the BIST"; exit 1; fi; \
+	  sdf=$(TIMED_BUILD)/bist_period_bad/$*.sdf; \
+	  log=$(TIMED_BUILD)/bist_period_bad/$*_$(TIMED_PERIOD_PASS_NS).log; \
+	  $(call simulate_timed,bist_tb,$(KIT_MODELS) $(TIMED_NETLIST) sim/bist_tb.sv,+core_period_ns=$(TIMED_PERIOD_PASS_NS),$$log,$$sdf,$*,$${log%.log}_violations.tsv); \
+	  $(call check_sdf_annotation,$$log,$$sdf) || exit 1; \
+	  $(call check_core_period,$$log,$(TIMED_PERIOD_PASS_NS)) || exit 1; \
+	  grep 'BIST done' $$log; \
+	  $(call check_timing_violations,$$log,$${log%.log}_violations.tsv,$(TIMED_BIST_FROM_NS)) \
+	    || { echo "The timed BIST run at $* and $(TIMED_PERIOD_PASS_NS) ns did not meet the timing checks."; exit 1; }; \
+	  grep -qx 'BIST PASS' $$log || { echo "The timed BIST run at $* and $(TIMED_PERIOD_PASS_NS) ns refused the 9 ns read of $$macro."; exit 1; }; \
+	  log=$(TIMED_BUILD)/bist_period_bad/$*_$(TIMED_PERIOD_FAIL_NS).log; \
+	  $(call simulate_timed,bist_tb,$(KIT_MODELS) $(TIMED_NETLIST) sim/bist_tb.sv,+core_period_ns=$(TIMED_PERIOD_FAIL_NS),$$log,$$sdf,$*,$${log%.log}_violations.tsv); \
+	  $(call check_sdf_annotation,$$log,$$sdf) || exit 1; \
+	  $(call check_core_period,$$log,$(TIMED_PERIOD_FAIL_NS)) || exit 1; \
+	  grep -E 'BIST done|expected' $$log; \
+	  flags=$$(sed -n 's/^BIST done .*fail flags \([01xz]*\)$$/\1/p' $$log); \
+	  if grep -qx 'BIST FAIL' $$log && [ $${#flags} -eq 9 ] && [ "$${flags:$$((8 - flag)):1}" = 1 ]; then \
+	    echo "The timed BIST run at $* and $(TIMED_PERIOD_FAIL_NS) ns refused the 9 ns read of $$macro, as it must."; \
+	  else echo "The timed BIST run at $* and $(TIMED_PERIOD_FAIL_NS) ns did not flag the 9 ns read of $$macro."; exit 1; fi
