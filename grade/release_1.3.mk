@@ -42,3 +42,7 @@ export SRAM_CLOCK_ADVANCE = 0.9
 # repairs leave their paths alone (grade/modes.tcl).
 export PRE_CTS_TCL = grade/pre_cts.tcl
 export FLOW_MODES_EXTRA = grade/modes.tcl
+
+# The timed BIST's bad case with a read of 9 ns, which the 10 ns period
+# passes and the grade's 8 ns must refuse.
+TIMED_PERIOD_BAD := timed-bist-period-bad

@@ -20,6 +20,21 @@ start = "build/final/edm_chip.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "release 1.3 is a speed grade of release 1.0 for the same package and board"
 
+# Targets of the speed grade beside the locked limits: the core period, the
+# one-period bound on crossings and asynchronous inputs, and the project's
+# hold bar at the fast corner.
+[[goal]]
+figure = "period_ns"
+max = 8.0
+
+[[goal]]
+figure = "max_delays_ns"
+max = 8.0
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.10
+
 # The final DEF places pad and bond pad cells, whose views are read with the
 # technology and the standard cells.
 [platform]
