@@ -664,11 +664,45 @@ Static IR drop must stay at or below 2% of the supply per rail at 1.25 times
 the peak functional power. Because the drop scales with the current, we hold
 it to 1.6% at the peak itself. The peak is both channels accumulating while a
 fit runs. The sustained workload prints the start and end of an interval in
-which both windows are open during a fit, and the sign-off power window is set
-to that interval, so the drop is computed from the peak and not from an
-average. The same 1.6% applies at shift power with random fill, which a project
-script measures from a shift simulation of the final netlist. The chip is
-flat, so the whole budget belongs to this one level.
+which both windows are open during a fit (``peak_start_ns`` and
+``peak_end_ns``, 255 core cycles), and the sign-off takes power and IR drop
+over that interval only, so the drop is computed from the peak and not from
+an average. The same 1.6% applies at shift power with random fill, which a
+project script measures from a shift simulation of the final netlist. The
+chip is flat, so the whole budget belongs to this one level.
+
+Releases 1.0, 1.1 and 1.2 were signed off before the window was set. Their
+released functional figures were therefore taken over the whole workload run
+and are run averages. We ran the sign-off's power and ir groups again in the
+peak window on the released layouts, whose final DEF and netlist are equal by
+SHA-256 to the release records. The drop below is the worse of VDD and VSS,
+against the 1.6% limit at the peak.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - run average as released
+     - peak window
+     - peak window run (``--only power,ir``)
+   * - 1.0
+     - 31.9 mW, 0.16% (signoff-3)
+     - 50.3 mW, 0.32%
+     - ``build/signoff/power_window``
+   * - 1.1
+     - 32.2 mW, 0.17% (signoff-5)
+     - 50.7 mW, 0.32%
+     - ``build/release_1.1/signoff/power_window``
+   * - 1.2
+     - 32.2 mW, 0.17% (signoff-9)
+     - 50.7 mW, 0.32%
+     - ``build/release_1.2/signoff/power_window``
+
+The peak draws about 1.6 times the run average, and the drop at the peak is
+about twice the released figure. At 1.25 times the peak power it is at most
+0.40%, against the limit of 2%. The run record "Static IR drop, functional
+and shift" (section Peak window) gives the commands, each rail and the parts
+of the power.
 
 Hold buffers
 ------------

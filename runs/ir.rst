@@ -4,8 +4,10 @@ Static IR drop, functional and shift
 Both analyses below ran on the route-8 layout at the typical corner, with
 each core rail at 1.2 V nominal. Each one is static, with every VDD and VSS
 cell pin solved for its voltage. The functional drop comes from the ir group
-of the whole sign-off signoff-3, with the activity of the workload's peak
-window (both channels accumulating while a fit runs). The shift-mode drop
+of the whole sign-off signoff-3, which took the activity of the whole
+workload run, so its figures are run averages. The drop in the workload's
+peak window (both channels accumulating while a fit runs) is given in section
+Peak window for every release. The shift-mode drop
 comes from the own check ``ir-shift``, with the activity of a shift
 simulation of the final netlist with random fill at a 40 ns scan clock. Both
 feed each rail at the bond pads of its six supply pads, three on the north
@@ -27,9 +29,9 @@ and its VDD report::
   Worstcase IR drop: 1.90e-03 V
   Percentage drop  : 0.16 %
 
-The 15.5 mW on the core rails is the 31.9 mW of the peak window less the
-16.4 mW that the pad cells draw. The sign-off holds the drop at the peak to
-1.6%, which is the specification's 2% at 1.25 times the peak power.
+The 15.5 mW on the core rails is the run average of 31.9 mW less the
+16.4 mW that the pad cells draw. The sign-off holds the functional drop to
+1.6%, which is the specification's 2% at 1.25 times the power.
 
 The own check ``ir-shift`` on route-8 scales the drop by 1.25 itself and
 holds it to 2%::
@@ -69,14 +71,14 @@ them, and the sign-off may name another one nearby.
      - at 1.25 times the power
      - worst point (um)
      - pin
-   * - functional, signoff-3
+   * - functional, run average, signoff-3
      - VDD
      - 1.903
      - 0.159%
      - 0.198%
      - (1510.6, 1285.2)
      - ``FILLER_234_2353``, one of 13 pins at that value
-   * - functional, signoff-3
+   * - functional, run average, signoff-3
      - VSS
      - 1.928
      - 0.161%
@@ -98,9 +100,9 @@ them, and the sign-off may name another one nearby.
      - (1501.2, 1288.6)
      - ``clkbuf_2_0_0__00511_``
 
-Every rail is about ten times below its limit. The functional drop was
-0.26% in signoff-1 on route-5, and 0.16% in signoff-2 on route-7, which had
-1,231 fewer hold buffers.
+Every rail is about ten times below its limit. The functional run average
+was 0.26% in signoff-1 on route-5, and 0.16% in signoff-2 on route-7, which
+had 1,231 fewer hold buffers.
 
 .. image:: ir_func.png
 
@@ -114,7 +116,8 @@ of it. In shift the drop is spread more evenly over the channel, and the
 worst VDD pin is a clock buffer between ``u_history`` and ``u_template``.
 
 The pictures were made by ``make ir-maps``, which ``make signoff`` runs
-after the sign-off, from the ir folder of signoff-3's output and the
+after the sign-off, from the ir folder of signoff-3's output (the run
+average, not the peak window) and the
 ``checks/ir_shift`` folder of the same build (a clean clone of commit
 9aa1c6b). The target writes ``build/ir_maps/ir_func.png`` and
 ``build/ir_maps/ir_shift.png``, and the files here are copies. Each panel
@@ -122,6 +125,124 @@ tiles the die in 30 um squares, colored by the largest drop of the cell pins
 inside, on one scale for both rails. White squares hold no cell pin (macros
 and the space between core and pads). ``make ir-maps-bad`` shows that the
 script refuses a voltage file cut off inside a row and an empty one.
+
+Peak window
+-----------
+
+Releases 1.0, 1.1 and 1.2 took functional power and IR drop over the whole
+workload run (1.47 ms), so every released functional figure is a run
+average. The sign-off configuration of each release now sets the power
+window to the interval that the workload prints as ``peak_start_ns`` and
+``peak_end_ns``. It runs from 730,865 to 733,415 ns (255 core cycles), while
+both channels accumulate and frame 1 is fitted. We ran only the power and ir
+groups on the released layouts, one release at a time, from the repository
+root::
+
+  signoff run signoff/edm_chip.toml --only power,ir --record -j 4 --out build/signoff/power_window
+  signoff run signoff/edm_chip_1_1.toml --only power,ir --record -j 4 --out build/release_1.1/signoff/power_window
+  signoff run signoff/edm_chip_1_2.toml --only power,ir --record -j 4 --out build/release_1.2/signoff/power_window
+
+Nothing was rebuilt. The final DEF and netlist of each release were equal by
+SHA-256 to their records in eco/ (``sha256sum -c``) before the first run and
+after the last. Each run ended in SIGNOFF PARTIAL, as ``--only`` does, with
+both groups passing. Release 1.0 printed::
+
+  PASS  power        4 of 4 items passed, 220 s
+    note: activity is counted from 730865 to 733415 ns of the run's 1.47034e+06
+  PASS  ir           2 of 2 items passed, 317 s
+    drop/VDD  0.31175 % (at most 1.6), 3.74 mV at _38284_ (1203.32, 1420.88)
+    drop/VSS  0.32292 % (at most 1.6), 3.88 mV at rebuffer6577 (1203.24, 1424.68)
+
+and releases 1.1 and 1.2 printed the same two drops::
+
+  drop/VDD  0.31567 % (at most 1.6), 3.79 mV at clkbuf_leaf_1__00511_ (1222.32, 1398.09)
+  drop/VSS  0.31533 % (at most 1.6), 3.78 mV at _38304_ (1189.52, 1402.71)
+
+The released drops of 1.1 and 1.2 were recorded only as the worse rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - power, run average as released (mW)
+     - power, peak window (mW)
+     - drop VDD / VSS, run average as released
+     - drop VDD / VSS, peak window
+     - worse rail at 1.25 times the peak
+   * - 1.0
+     - 31.9 (signoff-3)
+     - 50.3
+     - 0.159% / 0.161% (signoff-3)
+     - 0.312% / 0.323%
+     - 0.40%
+   * - 1.1
+     - 32.2 (signoff-5)
+     - 50.7
+     - 0.17% (signoff-5)
+     - 0.316% / 0.315%
+     - 0.39%
+   * - 1.2
+     - 32.2 (signoff-9)
+     - 50.7
+     - 0.17% (signoff-9)
+     - 0.316% / 0.315%
+     - 0.39%
+
+The limit is 1.6% at the peak, which is the specification's 2% at 1.25 times
+the peak power. Every rail of every release stays about five times below it.
+The peak figures come from ``build/signoff/power_window`` (1.0),
+``build/release_1.1/signoff/power_window`` (1.1) and
+``build/release_1.2/signoff/power_window`` (1.2).
+
+The peak draws 1.6 times the run average. The pad cells draw about the same
+in both (16.1 mW at the peak against 16.4 mW), so the core rails carry
+34.2 mW (1.0) and 34.5 mW (1.1, 1.2) at the peak against 15.5 mW, and the
+drop about doubles. The worst points of both rails lie within about 35 um
+of signoff-3's worst VSS point (1199.6, 1424.7), in the channel between the
+macro strips. The parts of the peak power, from each run's report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part (mW)
+     - 1.0
+     - 1.1
+     - 1.2
+   * - clock
+     - 6.47
+     - 6.75
+     - 6.75
+   * - sequential
+     - 13.06
+     - 13.08
+     - 13.08
+   * - combinational
+     - 3.54
+     - 3.62
+     - 3.62
+   * - macros
+     - 11.09
+     - 11.09
+     - 11.09
+   * - pads
+     - 16.14
+     - 16.14
+     - 16.14
+   * - internal / switching / leakage
+     - 31.78 / 18.51 / 0.013
+     - 31.97 / 18.69 / 0.014
+     - 31.97 / 18.69 / 0.014
+   * - total
+     - 50.30
+     - 50.67
+     - 50.67
+
+The ``--record`` option renewed the ``power_mw`` row of each release in
+runs/signoff.csv with the peak figure (50.3019, 50.6735 and 50.6738 mW). The
+drop is not a recorded figure. The shift-mode drop and the maps above were
+not run again. ``ir-shift`` has its own shift simulation and does not use
+the power window, and the functional map still shows signoff-3's run
+average.
 
 Not covered
 -----------

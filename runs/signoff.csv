@@ -11,7 +11,7 @@ edm_chip,exceptions,20
 edm_chip,hold_slack_ns,0.131158
 edm_chip,max_delays_ns,10
 edm_chip,period_ns,10
-edm_chip,power_mw,31.8875
+edm_chip,power_mw,50.3019
 edm_chip,report_latency_spread,0
 edm_chip,setup_slack_ns,1.39624
 edm_chip,synth_cells,33893
@@ -29,7 +29,7 @@ edm_chip_1_1,exceptions,20
 edm_chip_1_1,hold_slack_ns,0.154915
 edm_chip_1_1,max_delays_ns,10
 edm_chip_1_1,period_ns,10
-edm_chip_1_1,power_mw,32.1535
+edm_chip_1_1,power_mw,50.6735
 edm_chip_1_1,report_latency_spread,0
 edm_chip_1_1,setup_slack_ns,1.45386
 edm_chip_1_1,synth_cells,33893
@@ -47,7 +47,7 @@ edm_chip_1_2,exceptions,20
 edm_chip_1_2,hold_slack_ns,0.154915
 edm_chip_1_2,max_delays_ns,10
 edm_chip_1_2,period_ns,10
-edm_chip_1_2,power_mw,32.1537
+edm_chip_1_2,power_mw,50.6738
 edm_chip_1_2,report_latency_spread,0
 edm_chip_1_2,setup_slack_ns,1.45386
 edm_chip_1_2,synth_cells,33847

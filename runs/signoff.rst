@@ -50,7 +50,7 @@ for the first time and passed. The figures of the run:
      - +0.004 (fast, ``adc_meas[0]`` as scan input to the first register of a chain)
    * - core clock arrival at the port registers, slow (ns)
      - 2.31
-   * - power in the workload's peak window (mW)
+   * - power over the whole workload run (mW; the peak window is in runs/ir.rst)
      - 32.5
    * - static IR drop (% of the supply)
      - 0.26
@@ -128,7 +128,7 @@ coverage, macros, rtl, goals) pass too. The run's main figures are in
    * - clock skew at port registers (ns)
      -
      - 0.10
-   * - power in the workload's peak window (mW)
+   * - power over the whole workload run (mW; the peak window is in runs/ir.rst)
      - 32.5
      - 31.8 (16.4 of it in the pads)
    * - static IR drop, functional (% of the supply)
@@ -227,7 +227,7 @@ release run, which holds its figures to that record, came second.
    * - clock skew at port registers (ns)
      - 0.10
      - 0.10
-   * - power in the workload's peak window (mW)
+   * - power over the whole workload run (mW; the peak window is in runs/ir.rst)
      - 31.8
      - 31.9 (16.4 of it in the pads)
    * - static IR drop, functional (% of the supply)
@@ -424,7 +424,7 @@ signoff-5 wrote::
    * - port skew (ns)
      - 0.10
      - 0.11
-   * - power in the workload's peak window (mW)
+   * - power over the whole workload run (mW; the peak window is in runs/ir.rst)
      - 31.9
      - 32.2
    * - static IR drop (% of the supply)
@@ -594,7 +594,7 @@ that signoff-9 wrote (release-3)::
    * - core clock arrival at the port registers, slow (ns)
      - 2.33
      - 2.33
-   * - power in the workload's peak window (mW)
+   * - power over the whole workload run (mW; the peak window is in runs/ir.rst)
      - 32.2
      - 32.2
    * - static IR drop (% of the supply)
