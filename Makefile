@@ -155,4 +155,9 @@ signoff-release:
 	signoff run $(SIGNOFF_CONFIG) -j 8 --release --out $(BUILD_DIR)/signoff/release
 
 # CONTINUOUS INTEGRATION
-ci: function place equivalence early check-floorplan check-floorplan-bad outline-bad sim-checks sim-checks-bad
+# The speed grade's testbench also runs at its 8 ns core period.
+.PHONY: ci-grade
+ci: function place equivalence early check-floorplan check-floorplan-bad outline-bad sim-checks sim-checks-bad ci-grade
+
+ci-grade:
+	$(MAKE) --no-print-directory RELEASE=1.3 bench

@@ -8,9 +8,9 @@ import sys
 # CLASSES
 # The first rule that matches a path's endpoint or startpoint names its class.
 UNITS = [
-    ("fraction divider", "u_frac_div."),
-    ("tracker", "u_tracker."),
     ("peak search", "u_peak."),
+    ("correlator divider", "u_corr.u_frac_div."),
+    ("tracker", "u_tracker."),
     ("pick", "u_pick."),
     ("correlator scale", "u_scale."),
     ("correlator stream", "u_stream."),
