@@ -7,7 +7,8 @@ concrete case. Rows DR-1 to DR-11 come from the review of the first plan, and
 rows SR-1 to SR-5 from a second review of the revised plan. Rows LR-1 and
 LR-2 come from a review of the signed-off layout route-7, and rows RR-1 to
 RR-11 from a review of release 1.0's hand-off and of the plan for release
-1.1, whose layout is route-9. Each fault was
+1.1, whose layout is route-9. Rows RR-12 to RR-16 review the plan of release
+1.2, and rows R13-1 to R13-6 the plan of release 1.3, the 125 MHz grade. Each fault was
 fixed in the plan, the specification or the flow. A bench run is a run of the
 top-level testbench, which the sign-off bench check runs on the RTL. Rows
 marked layout name the routed layout run that checked them (records in runs/);
@@ -349,3 +350,67 @@ route-8 passed the whole sign-off signoff-3 and the release run release-1.
        runs, and the bench stays at eleven runs.
      - sign-off bench of release 1.2; the bad cases on revision 0x01 RTL and
        on release 1.1's netlist
+   * - R13-1
+     - The core period and every one-period bound were written as 10.0 in
+       constraint files that every release reads. Left alone, release 1.3
+       is laid out and timed at 10 ns; edited in place, releases 1.0 to 1.2
+       no longer rebuild as recorded and 1.2 is timed at 8 ns.
+     - high
+     - One setting, ``CORE_PERIOD`` (10.0 by default), gives the core clock
+       and each one-period bound, in the functional and the scan modes.
+       Release 1.3 sets 8.0 in its flow and in its modes' variables. The
+       scan tester budgets stay a quarter of 40 ns.
+     - release 1.0 rebuilt with equal SHA-256 after the change; 1.1 and 1.2
+       rebuilt on a clean clone with equal SHA-256 and 1.2 signed off again
+       (signoff-10); sign-off sdc of 1.3, max_delays_ns 8 (signoff-11)
+   * - R13-2
+     - The timed BIST fixed its period at 10 ns, so a run "at 8 ns" ran at 10
+       and passed, and its bad case (15 ns) fails at either period.
+     - high
+     - The period is a simulation argument, 10.0 by default and checked
+       against the period that the run prints. Release 1.3 runs it at 8.0
+       at both corners. A new bad case reads one measurement macro in 9 ns,
+       which passes at 10.0 and must fail at 8.0.
+     - ``make RELEASE=1.3 timed-sims timed-sims-bad`` (in signoff-11);
+       release 1.2's timed BIST at 10 ns unchanged
+   * - R13-3
+     - No sign-off configuration set a power window, so power and IR drop
+       were taken over the whole workload run while the specification names
+       the peak interval.
+     - medium
+     - Every configuration sets ``from_ns`` and ``to_ns`` to the workload's
+       ``peak_start_ns`` and ``peak_end_ns``. Power and IR were run again on
+       the released layouts, and the records say which figure is which.
+     - ``--only power,ir --record`` on releases 1.0 to 1.2 (runs/ir.rst);
+       sign-off power and ir of 1.3 (signoff-11)
+   * - R13-4
+     - The plan allowed a missed target on the pending list and then asked
+       for the release run on the same build, which fails while anything is
+       open.
+     - medium
+     - The release run is made only when nothing is open. With a listed
+       miss, release 1.3 ends at its recorded sign-off and is not called
+       released.
+     - run record of release 1.3 (runs/grade_125.rst)
+   * - R13-5
+     - The outline is frozen and the starting utilization held to 52.0%
+       within half a point, so an 8 ns synthesis has about 20,000 um2 to
+       grow, and an outline computed from a larger synthesis changes the
+       frozen core area.
+     - medium
+     - The outline is computed from release 1.0's synthesis. The 8 ns
+       synthesis is held to the 52% bar, and upsizing is left to placement
+       repair.
+     - own check start_utilization of 1.3 (52.0%, 1,620 um2 over 1.0's
+       synthesis); sign-off frozen outline (signoff-11)
+   * - R13-6
+     - The mutant draw caught 26 of 30 against a bar of 85%, so one new
+       survivor fails the release, and RTL patches move the draw while the
+       bench is locked.
+     - medium
+     - RTL is patched only for a timing report's path, and each patch is
+       judged with the draw first. Synthesis, floorplan, placement and clock
+       came first, and closed 8 ns with no RTL patch, so the draw is
+       revision 0x02's.
+     - sign-off mutants of 1.3 (signoff-11); bench at 8 ns in 32 s against
+       40 s

@@ -604,6 +604,27 @@ Only the masks of Metal1, Via1, Metal2, Via2 and Metal3 differ from release
 1.1, with the fill on those metals. The base layers and Via3 to TopMetal2
 are those of release 1.1.
 
+Speed grade at 125 MHz
+----------------------
+
+Release 1.3 is revision 0x02 laid out for a 125 MHz core clock, for the
+125 MSPS version of the ADC. It is a new layout of every mask, with release
+1.0's pinout, pin shapes and outline, so the same package and board take it.
+
+- ``adc_clk`` runs at 8.0 ns and ``host_clk`` follows it. The board keeps
+  the same budgets in nanoseconds: the ADC bus is valid 4.5 ns after
+  ``adc_clk`` at the pad, the host samples 5.0 ns before the next
+  ``host_clk`` edge, and the ring keeps 20 ns each way at 20 MHz. Scan
+  shifts at 25 MHz as before.
+- Everything counted in core cycles is 20% shorter. A frame's report leaves
+  10,240 cycles after its last sample, 81.92 us at 125 MHz against 102.4 us
+  at 100 MHz, and the servo must use the grade's figure.
+- Every register, field and reset value is the same. ``ID`` reads
+  0xED0A0209 in both grades, so the grade cannot be read from the chip. The
+  board must record which grade it carries.
+- Power rises with the clock (the release record gives the figures at both
+  rates).
+
 Hand-off
 --------
 
@@ -623,7 +644,10 @@ and ``edm_chip_fast.spef``, and its timing models and SDF rest on the same
 extraction. The views of releases 1.0 and 1.1 stay as they were released,
 with the database's 2 ohm cuts and nominal capacitance. On release 1.1 they
 read the ports' hold 30 to 71 ps better than sign-off's extraction does (run
-record "Hand-off views on sign-off's extraction").
+record "Hand-off views on sign-off's extraction"). ``make RELEASE=1.3
+handoff`` writes release 1.3's views into ``build/release_1.3/handoff``,
+extracted as release 1.2's are, with every constraint at the 8.0 ns core
+period.
 
 .. list-table::
    :header-rows: 1
@@ -649,7 +673,7 @@ record "Hand-off views on sign-off's extraction").
        -40 C
    * - parasitics
      - ``edm_chip.spef`` (1.0, 1.1); ``edm_chip_slow.spef``,
-       ``edm_chip_typ.spef``, ``edm_chip_fast.spef`` (1.2)
+       ``edm_chip_typ.spef``, ``edm_chip_fast.spef`` (1.2, 1.3)
      - the final layout's wires
    * - delays
      - ``edm_chip_slow.sdf``, ``edm_chip_fast.sdf``
@@ -686,8 +710,10 @@ checks:
   repeated with the SDF at the slow and the fast corner, and the scan unload
   matched the run without delays bit for bit. The macro models have no
   timing inside, so the macros are timed only at their pins from the SDF.
-- The static IR drop is 0.16% of the supply at the workload's peak power
-  (limit 1.6%) and at most 0.19% at 1.25 times the shift power (limit 2%).
+- The static IR drop is 0.16% of the supply at the workload run's average
+  power and 0.32% in its peak window (limit 1.6%, run record "Static IR
+  drop, functional and shift"), and at most 0.19% at 1.25 times the shift
+  power (limit 2%).
   The run record "Static IR drop, functional and shift" has the maps.
 
 Release 1.1's views come from route-9, on which its whole sign-off

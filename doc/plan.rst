@@ -640,6 +640,74 @@ netlist. Every patched net lies on Metal1 to Metal3, so Via3 and every
 layer above it, and all base layers, stay as in release 1.1. The patch file
 lists every pin that the fix moves, one line a pin, with its old and new net.
 
+Speed grade at 125 MHz
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 is revision 0x02 for the 125 MSPS version of the instrument's
+ADC. ``adc_clk`` and the forwarded ``host_clk`` run at 8.0 ns in ``func`` and
+``bist``. The function is revision 0x02's cycle for cycle, and ``ID`` reads
+0xED0A0209 in both grades, so software cannot tell the grades apart. The
+pads and their order, the outline, the nine macros, the nine lanes, the ring
+at 20 MHz and scan shift at 25 MHz are those of the other releases. Only
+times counted in core cycles change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 100 MHz grade
+     - 125 MHz grade
+   * - report latency, 10,240 cycles
+     - 102.4 us
+     - 81.92 us
+   * - fit of a frame, 6,240 cycles
+     - 62.4 us
+     - 49.92 us
+   * - crossings and asynchronous inputs, one core period
+     - 10.0 ns
+     - 8.0 ns
+   * - ADC input and host output budgets
+     - 4.5 ns and 5.0 ns
+     - 4.5 ns and 5.0 ns
+
+The constraints take the core period from one setting, ``CORE_PERIOD``
+(10.0 by default). The core clock and each bound of one core period derive
+from it, and the scan tester budgets (a quarter of 40 ns) do not.
+
+At 8 ns every path has 7.7 ns after the 0.3 ns uncertainty, less 5% OCV.
+The macros set the clock offset:
+
+- Read. The two-port 1024x32's clock-to-output is up to 7.71 ns at the slow
+  corner, 8.10 ns with the late derate. With 0.1 ns of register setup and
+  the uncertainty the read needs 8.50 ns, so the macros must be clocked at
+  least 0.5 ns ahead of their read registers, and about 0.6 ns once the wire
+  and the OCV of the unshared clock branches are counted.
+- Write. A macro input needs up to 1.27 ns of setup. A register launching
+  into it has 8.0 - 0.3 - 1.27 - 0.40 = 6.0 ns less the offset for wire, and
+  the write paths have no logic. The offset may grow to about 5 ns before a
+  write is short.
+- Hold. The data and mask pins need about 1.05 ns of hold after the
+  register's clock. A 0.9 ns offset leaves 0.15 ns, which the register's own
+  clock-to-output covers. A read's hold at the fast corner has the macro's
+  2.63 ns clock-to-output, 2.50 ns with the early derate, against the offset.
+
+The macros are asked for 0.9 ns ahead of the registers. That keeps about
+0.3 ns on the read, needs no delay on the data pins, and leaves the write
+side over 5 ns. After the tree the offsets lie between 0.84 and 0.98 ns.
+
+The host outputs have a narrow window. The data leave through an output pad
+of about 4.2 ns at 10 pF and the slow corner, beside the forwarded clock's
+pad. Setup at the slow corner allows 8.0 - 5.0 - 0.3 = 2.7 ns between the
+two, and 5% OCV on the two pads takes about 0.4 ns of it. Hold at the fast
+corner must keep the project's 0.10 ns bar, and a falling data pad is 0.5 ns
+faster there than the rising clock pad. Each host output therefore gets
+about 0.45 ns of delay at the fast corner, in three delay cells, and the
+window left is some 0.1 ns at the fast corner. The cells go in before the
+clock tree, and the ECO sets each output's three cells from one-corner
+timing of the routed layout. The flow's own repairs leave these paths out,
+because with both corners in one session the forwarded clock's latency
+mixes the corners.
+
 Power
 -----
 
