@@ -40,14 +40,17 @@ def matching_instances(text, reference):
 
 def find_instance(text, name):
     # A name ending in "$*" is a register by its RTL name, whatever cell
-    # suffix synthesis gave it. Escaped names end with a space, plain ones
-    # may not.
+    # suffix synthesis gave it, so only flip-flop and latch cells match it: the
+    # tie cell of a register's unused reset takes the register's name with a
+    # number appended. Escaped names end with a space, plain ones may not.
+    master = r"\w+"
     if name.endswith("$*"):
         patterns = [re.escape("\\" + name[:-1]) + r"\S*\s"]
+        master = r"sg13g2_(?:s?df|dl)\w*"
     else:
         patterns = [re.escape(written) for written in ("\\" + name + " ", name + " ")]
     for pattern in patterns:
-        matches = list(re.finditer(r"\n\s*\w+\s+" + pattern + r"\s*\(", text))
+        matches = list(re.finditer(r"\n\s*" + master + r"\s+" + pattern + r"\s*\(", text))
         if len(matches) > 1:
             sys.exit(f"instance {name} is ambiguous")
         if matches:
