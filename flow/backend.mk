@@ -2,6 +2,11 @@
 # From the clock tree on, every mode of the sign-off configuration is timed
 # at both corners, and every repair works on all of them at once.
 export FLOW_MODES = func shift capture bist
+# Flow-only additions to the modes, which a release may name. It is set here
+# so that a release built from another's make, such as release 1.0 built as
+# release 1.3's frozen start, does not take that release's file from the
+# environment.
+export FLOW_MODES_EXTRA =
 
 # CLOCK TREE
 # The macros are clocked 0.5 to 0.8 ns ahead of the registers that feed
