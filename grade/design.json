@@ -77,6 +77,7 @@
       "+test=track",
       "+test=edges",
       "+test=phase",
+      "+test=close_echoes",
       "+test=core_reset",
       "+test=ring_reset",
       "+test=reset_sweep +ring_period_ns=50.13",
