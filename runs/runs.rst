@@ -157,3 +157,31 @@ beside this table.
      - 0 (patched nets only)
      - 0 router markers on patched nets; deck: 0
      - 816,406
+   * - grade-1
+     - release 1.3, commit e107c51 in progress: synthesis and placement at 8 ns on release 1.0's outline (ideal clocks)
+     - global placement
+     - -0.44 (macro reads, ideal clocks)
+     - -64.2
+     - -0.27 (fast, macro writes, no tree)
+     - not routed
+     - not routed
+     - 605,389 (synthesis)
+   * - grade-2
+     - release 1.3: macros 0.9 ns ahead, host outputs with two delay cells and left out of the flow's repairs
+     - ECO and final; sign-off timing
+     - +0.107 (ECO); sign-off: host outputs -0.063
+     - -0.15 (sign-off, 3 host outputs)
+     - +0.162 (fast); sign-off: host outputs -0.041
+     - 0
+     - 0 router markers
+     - 811,109
+   * - grade-3
+     - release 1.3, commit e107c51: three delay cells on each host output, set by the ECO from one-corner timing
+     - ECO and final; sign-off timing, then the whole sign-off (signoff-11)
+     - +0.085 (ECO); sign-off +0.052 (host_data[15])
+     - 0
+     - +0.157 (fast); sign-off +0.104 (host_data[3], fast)
+     - 0
+     - 0 router markers
+     - 811,033
+

@@ -53,3 +53,21 @@ edm_chip_1_2,setup_slack_ns,1.45386
 edm_chip_1_2,synth_cells,33847
 edm_chip_1_2,timed_endpoints,89837
 edm_chip_1_2,wire_length_um,3.06239e+06
+edm_chip_1_3,bench_fit_cycles,6240
+edm_chip_1_3,bench_peak_end_ns,688652
+edm_chip_1_3,bench_peak_start_ns,686612
+edm_chip_1_3,bench_report_latency_cycles,10240
+edm_chip_1_3,cell_area_um2,811033
+edm_chip_1_3,core_area_um2,4.06712e+06
+edm_chip_1_3,die_area_um2,7.81704e+06
+edm_chip_1_3,excepted_endpoints,30004
+edm_chip_1_3,exceptions,20
+edm_chip_1_3,hold_slack_ns,0.103592
+edm_chip_1_3,max_delays_ns,8
+edm_chip_1_3,period_ns,8
+edm_chip_1_3,power_mw,62.7634
+edm_chip_1_3,report_latency_spread,0
+edm_chip_1_3,setup_slack_ns,0.051582
+edm_chip_1_3,synth_cells,34073
+edm_chip_1_3,timed_endpoints,89810
+edm_chip_1_3,wire_length_um,2.99989e+06

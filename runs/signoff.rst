@@ -616,6 +616,162 @@ that signoff-9 wrote (release-3)::
 The patch moves no worst path: the patched registers' worst paths
 (+2.719 ns setup, +0.355 ns fast hold) lie well inside the layout's.
 
+Releases 1.0 to 1.2 after the core-period setting, signoff-10
+-------------------------------------------------------------
+
+The constraints take the core period from one setting since commit 74adf26,
+and every configuration takes power in the workload's peak window since
+commit 59065e6. Release 1.2 was signed off again on a clean clone of commit
+7455877 by ``make RELEASE=1.2 signoff SIGNOFF_ARGS=--record``, which built
+release 1.1's layout and GDS, the patch and its views, ran every own check
+with its bad case, the stricter antenna check in the background, and the
+whole sign-off with the locked testbench, in one invocation of 108 minutes
+beside release 1.3's run. Make exited with 0::
+
+  PASS  frozen       13 of 13 items passed, 246 s
+  PASS  bench        16 of 16 items passed, 421 s
+  PASS  slack        78 of 78 items passed, 511 s
+  PASS  power        4 of 4 items passed, 902 s
+  PASS  ir           2 of 2 items passed, 1026 s
+  PASS  lvs          28 of 28 items passed, 1510 s
+  PASS  mutants      2 of 2 items passed, 1571 s
+  PASS  drc          3 of 3 items passed, 3214 s
+  PASS  goals        9 of 9 items passed, 0 s
+  SIGNOFF PASS edm_chip_1_2: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+As for signoff-11, the lock group found no locked files beside the clone;
+it passed in the working tree. The figures are those of signoff-9 at 10 ns
+(setup +1.454 ns, hold +0.155 ns fast, mutants 86.7% and 85%), and power
+is now taken in the peak window: 50.67 mW and 0.32% of IR drop, the rows
+that the peak-window run of the released layout had written, so
+``--record`` left runs/signoff.csv as it was. The same clone then built
+release 1.0's final layout with ``make final``, and all six files equal
+their records::
+
+  build/final/edm_chip.def: OK
+  build/final/edm_chip.v: OK
+  build/release_1.1/final/edm_chip.def: OK
+  build/release_1.1/final/edm_chip.v: OK
+  build/release_1.2/final/edm_chip.def: OK
+  build/release_1.2/final/edm_chip.v: OK
+
+Release 1.0's final DEF and netlist built in signoff-11's clone, as 1.3's
+frozen start, also equal the record.
+
+Release 1.3, signoff-11 and release-4 (grade-3)
+-----------------------------------------------
+
+Release 1.3 is the 125 MHz speed grade of revision 0x02, laid out afresh on
+release 1.0's outline and pins (run record "Speed grade at 125 MHz (release
+1.3)"). Its configuration (signoff/edm_chip_1_3.toml) has the same limits,
+times ``adc_clk`` at 8.0 ns through grade/design.json and the modes'
+``CORE_PERIOD``, freezes the ports, pins, pin order and outline to 1.0's
+final DEF, and adds goals of 8 ns on the period and on every one-period
+bound and of +0.10 ns on hold.
+
+On a clean clone of commit 7455877, ``make RELEASE=1.3 signoff
+SIGNOFF_ARGS=--record`` built release 1.0's final layout for the frozen
+check and release 1.3's layout, GDS and views, ran every own check with its
+bad case and the stricter antenna check in the background, and the whole
+sign-off, in one invocation of 85 minutes on a machine shared with release
+1.2's run. Make exited with 0::
+
+  PASS  bench        16 of 16 items passed, 227 s
+  PASS  frozen       4 of 4 items passed, 195 s
+  PASS  power        4 of 4 items passed, 497 s
+  PASS  slack        78 of 78 items passed, 501 s
+  PASS  ir           2 of 2 items passed, 928 s
+  PASS  lvs          28 of 28 items passed, 1514 s
+  PASS  mutants      2 of 2 items passed, 1659 s
+  PASS  drc          3 of 3 items passed, 3296 s
+  PASS  goals        7 of 7 items passed, 0 s
+  SIGNOFF PASS edm_chip_1_3: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+The lock group was not applicable in that clone, which had no copy of the
+locked files beside it. In the working tree, ``signoff lock`` and ``--only
+lock`` of all four configurations passed on the same commit. The final DEF
+(``d40bda68...``) and netlist (``923509fc...``) equal those of the trial
+builds of grade-3, and the frozen start, 1.0's final DEF and netlist, equals
+release 1.0's record.
+
+The worst paths, all at 8.0 ns with 5% OCV and the sign-off's extraction::
+
+  output_setup/func/slow_1p08V_125C  0.051582 ns, u_core.u_report.host_data[15]$_SDFF_PP0_/Q to host_data[15]
+  setup/func/slow_1p08V_125C         0.086739 ns, adc_meas[10] to u_core.u_capture.pad_meas[10]$_DFF_PN0_/D
+  output_hold/func/fast_1p32V_m40C   0.10359 ns, u_core.u_report.host_data[3]$_SDFF_PP0_/Q to host_data[3]
+  hold/func/fast_1p32V_m40C          0.15026 ns, u_core.u_report.u_history.wdata_q[44]$_DFF_PN0_/Q to u_core.u_report.u_history.u_macro/A_DIN[44]
+
+Every own check passed and every bad case was refused: the final-netlist
+and timed simulations (timed BIST at 8.0 ns at slow and fast, and the 9 ns
+read refused at 8.0), the hand-off manifest, shift IR (VDD 0.18%, VSS 0.18%
+at 1.25 times 15.4 mW), the targets (insertion 2.76 ns, hold buffers 3.35%
+with 0.45% at SRAM inputs, starting utilization 52.0%, chains 892 to 893,
+group share 27.6%), the spare check (40 clusters, 760 cells, 1.24% of the
+cell area, farthest register 188 um, tie fanout 8) and the stricter antenna
+check (no violation, worst 199.8 against 200) with its bad case.
+runs/signoff.csv gained the edm_chip_1_3 rows from this run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signoff-9 (1.2, 10 ns)
+     - signoff-11 (1.3, 8 ns)
+   * - setup slack, slow (ns)
+     - +1.454
+     - +0.052
+   * - hold slack, fast, every mode (ns)
+     - +0.155
+     - +0.104 at the host port (func, bist); +0.150 in the core and in shift and capture
+   * - hold slack, slow (ns)
+     - +0.417
+     - +0.378
+   * - core clock arrival at the port registers, slow (ns)
+     - 2.33
+     - 2.37
+   * - port skew (ns)
+     - 0.11
+     - 0.10
+   * - power in the workload's peak window (mW)
+     - 50.7 (runs/ir.rst)
+     - 62.8
+   * - static IR drop in the peak window (% of the supply)
+     - 0.32
+     - 0.40
+   * - cell area (um2)
+     - 816,406
+     - 811,033
+   * - DRC violations, LVS items
+     - 0, 28 of 28
+     - 0, 28 of 28
+   * - coverage, lines and branches (%)
+     - 99.4, 99.1
+     - 99.4, 99.1
+   * - mutants, all and control (%)
+     - 86.7, 85
+     - 86.7, 75
+
+The release run, ``make RELEASE=1.3 signoff-release``, on the same build
+with the locked files beside the clone, took 32 minutes and passed, the
+record check holding it to the rows that signoff-11 wrote (release-4)::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  mutants      2 of 2 items passed, 1383 s
+  PASS  lvs          28 of 28 items passed, 1528 s
+  PASS  drc          3 of 3 items passed, 1919 s
+  PASS  goals        7 of 7 items passed, 0 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS edm_chip_1_3: 31 passed; not applicable: rebuilt, levels, faults
+
+The control draw is the same 20 mutants as release 1.2's, but two that the
+bench catches at 10 ns survive at 8 ns: 91 (the divider's zero flag not set
+on a start), which test=edges catches at 10 ns, and 105 (a measurement
+taken twice in one association scan), which test=track catches at 10 ns.
+The bar of 14 of 20 holds with 15. The release 1.3 bench patch
+adds a run that catches both at any period (commit 98f62b5, run record of
+release 1.3, section Mutants at 8 ns), and signoff-12 signs off the layout
+again with it.
+
 Partial runs on route-3 and route-4
 -----------------------------------
 
@@ -641,7 +797,8 @@ and the worst hold is into the correlation macro at the fast corner, in
 every mode::
 
   hold/func/fast_1p32V_m40C 0.052473 ns (at least 0), u_core.u_corr.u_corr.wdata_q[3]$_DFF_PP0_/Q to u_core.u_corr.u_corr.u_macro/A_DIN[3]
- The core clock arrives at the port
+
+The core clock arrives at the port
 registers 2.23 ns after its pad at the slow corner, the registers on port
 paths lie within 0.13 ns of their mean, and the clock slew is at most 110 ps.
 
