@@ -411,6 +411,9 @@ route-8 passed the whole sign-off signoff-3 and the release run release-1.
      - RTL is patched only for a timing report's path, and each patch is
        judged with the draw first. Synthesis, floorplan, placement and clock
        came first, and closed 8 ns with no RTL patch, so the draw is
-       revision 0x02's.
-     - sign-off mutants of 1.3 (signoff-11); bench at 8 ns in 32 s against
-       40 s
+       revision 0x02's. Two control mutants that the bench catches at 10 ns
+       survived at 8 ns, and release 1.3's own bench patch, which only adds
+       lines, gives a twelfth run that catches both at any period.
+     - sign-off mutants of 1.3: 15 of 20 control in signoff-11, 17 of 20
+       with the new run (signoff-12); bench at 8 ns in 32.6 s against
+       40 s (runs/grade_125.rst, section Mutants at 8 ns)

@@ -622,8 +622,11 @@ Release 1.3 is revision 0x02 laid out for a 125 MHz core clock, for the
 - Every register, field and reset value is the same. ``ID`` reads
   0xED0A0209 in both grades, so the grade cannot be read from the chip. The
   board must record which grade it carries.
-- Power rises with the clock (the release record gives the figures at both
-  rates).
+- Power rises with the clock. In the workload's peak window, both channels
+  accumulating while a fit runs, the core and pads take 62.8 mW at 125 MHz
+  against 50.7 mW at 100 MHz (typical corner, 1.2 V and 25 C). The energy
+  per core cycle is the same, so the supply must carry 24% more current at
+  the peak. The static IR drop inside the die stays at 0.40% of the supply.
 
 Hand-off
 --------

@@ -708,6 +708,13 @@ timing of the routed layout. The flow's own repairs leave these paths out,
 because with both corners in one session the forwarded clock's latency
 mixes the corners.
 
+The ring keeps its 50 ns period, so at 8 ns a ring access lasts more core
+cycles and the bench's noisy frames fall differently. Release 1.3's
+testbench adds one run, ``close_echoes``, whose measurement channel has no
+noise, so that its frames are the same at any core period. It checks that a
+measurement taken by one track is not taken by a second, and that a
+candidate whose best lag is at the end of the search reports a fraction of 0.
+
 Power
 -----
 
