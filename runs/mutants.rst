@@ -212,3 +212,14 @@ the stated rules, so they cannot be seen by any test at the ports. Mutant
 110 stays a survivor with its argument, since its proof did not finish.
 Release 1.2's bench adds cases to the triggers and registers runs; the
 mutants check of release 1.2 is in its sign-off record.
+
+Release 1.3 at 8 ns
+-------------------
+
+Release 1.3 draws the same mutants from the same RTL, but its bench runs at
+8 ns. There the noisy frames of the edges and track runs fall differently,
+since the ring keeps its 50 ns period, and control mutants 91 and 105
+survived signoff-11 (15 of 20, within the bar of 14). Release 1.3's bench
+patch adds the noise-free run ``close_echoes``, which catches both; the draw
+is then 17 of 20 with the survivors above (run record of release 1.3,
+section Mutants at 8 ns).
