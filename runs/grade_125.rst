@@ -326,7 +326,8 @@ fraction, recovered from the reported range, bin and lag, must be 0 in both
 frames. A hand-typed copy of each mutant outside the repository failed the
 run at 8, 9, 10 and 12.5 ns, and the unmutated RTL passed at 8 and 10 ns.
 The sign-off's own mutant run (``--only coverage,mutants``) then caught
-both, each in the new run:
+both, each in the new run, and the whole sign-off at commit 98f62b5
+(signoff-12) gave the same verdicts:
 
 .. list-table::
    :header-rows: 1
@@ -351,7 +352,7 @@ both, each in the new run:
      - 99.38, 99.07
    * - bench runs, simulation time
      - 11, 29.6 s
-     - 12, 32.6 s (43.2 s in one run under a load of 10)
+     - 12, 32.6 s (27.5 s in signoff-12, 43.2 s in one run under a load of 10)
 
 No mutant caught before was lost, and the survivors are again 0, 11, 19, 29,
 95, 102 and 110, explained in the mutant record. The bench now has twelve
@@ -367,7 +368,10 @@ SIGNOFF PASS in one invocation that exited with 0 (signoff-11, section
 +0.052 ns at ``host_data[15]`` and its worst hold slack +0.104 ns at
 ``host_data[3]`` at the fast corner, so the Fmax of release 1.3 is
 1 / (8.0 - 0.052) ns = 125.8 MHz, against 117.0 MHz for release 1.2's
-layout. The release run on the same build passed as well (release-4).
+layout. The release run on the same build passed as well (release-4). With
+the bench patch, the whole sign-off on a clean clone of commit 98f62b5 built
+the same layout and passed again (signoff-12),
+and so did its release run (release-5).
 
 .. image:: edm_chip_1_3.png
    :alt: release 1.3, routed

@@ -176,8 +176,8 @@ beside this table.
      - 0 router markers
      - 811,109
    * - grade-3
-     - release 1.3, commit e107c51: three delay cells on each host output, set by the ECO from one-corner timing
-     - ECO and final; sign-off timing, then the whole sign-off (signoff-11)
+     - release 1.3, commit e107c51: three delay cells on each host output, set by the ECO from one-corner timing; signed off at 7455877 and 98f62b5
+     - ECO and final; sign-off timing, then the whole sign-off (signoff-11, signoff-12)
      - +0.085 (ECO); sign-off +0.052 (host_data[15])
      - 0
      - +0.157 (fast); sign-off +0.104 (host_data[3], fast)

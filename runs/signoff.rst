@@ -9,7 +9,10 @@ SIGNOFF PASS. The third (signoff-3) on route-8, whose ECO widens hold at the
 fast corner, gave SIGNOFF PASS too, and so did the release run release-1 on
 the same build. Release 1.0 rebuilt unchanged at a later commit passed again
 (signoff-4), and release 1.1 on route-9 passed its own whole run
-(signoff-5) and release run (release-2).
+(signoff-5) and release run (release-2). Release 1.2 passed signoff-9 and
+release-3, and signoff-10 after the core-period setting. Release 1.3, the
+125 MHz grade, passed signoff-11 and release-4 on layout grade-3, and
+signoff-12 and release-5 with its bench patch.
 
 Whole run signoff-1 (route-5)
 -----------------------------
@@ -769,8 +772,45 @@ on a start), which test=edges catches at 10 ns, and 105 (a measurement
 taken twice in one association scan), which test=track catches at 10 ns.
 The bar of 14 of 20 holds with 15. The release 1.3 bench patch
 adds a run that catches both at any period (commit 98f62b5, run record of
-release 1.3, section Mutants at 8 ns), and signoff-12 signs off the layout
+release 1.3, section Mutants at 8 ns), and signoff-12 signed off the layout
 again with it.
+
+Release 1.3 with its bench patch, signoff-12 and release-5 (grade-3)
+--------------------------------------------------------------------
+
+Commit 98f62b5 adds release 1.3's bench patch with the run
+``close_echoes``. On a clean clone of it, with the locked files beside the
+clone, ``make RELEASE=1.3 signoff SIGNOFF_ARGS=--record`` built the same
+layout again (final DEF ``d40bda68...``, netlist ``923509fc...``, and 1.0's
+frozen start equal to its record), ran every own check with its bad case
+and the stricter antenna check, and the whole sign-off, in one invocation
+of about 90 minutes. Make exited with 0::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  frozen       4 of 4 items passed, 168 s
+  PASS  bench        17 of 17 items passed, 237 s
+  PASS  slack        78 of 78 items passed, 755 s
+  PASS  gatesim      24 of 24 items passed, 933 s
+  PASS  mutants      2 of 2 items passed, 1846 s
+  PASS  drc          3 of 3 items passed, 3699 s
+  PASS  goals        7 of 7 items passed, 0 s
+  SIGNOFF PASS edm_chip_1_3: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The twelve runs took 27.5 s of simulation. The control draw caught 17 of
+20 and the draw over all modules 26 of 30, with survivors 0, 11, 19, 29,
+95, 102 and 110; 91 and 105 fell to ``close_echoes``. Coverage stayed at
+99.4% of lines and 99.1% of branches. Every other figure equals
+signoff-11's, and ``--record`` wrote the same edm_chip_1_3 rows.
+
+The release run on the same build took 36 minutes and passed, the record
+check holding it to the rows that signoff-12 wrote (release-5)::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  lvs          28 of 28 items passed, 1686 s
+  PASS  drc          3 of 3 items passed, 2123 s
+  PASS  goals        7 of 7 items passed, 0 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS edm_chip_1_3: 31 passed; not applicable: rebuilt, levels, faults
 
 Partial runs on route-3 and route-4
 -----------------------------------

@@ -66,6 +66,23 @@ bad case refused, the stricter antenna check beside it included; the
 release run on the same build passed as well, 31 passed with the record
 check (release-3).
 
+**Release 1.3** is the 125 MHz speed grade of revision 0x02: the same
+function cycle for cycle, pads, outline, macros and limits, laid out afresh
+with `adc_clk` and `host_clk` at 8.0 ns. It is built with `make RELEASE=1.3
+...` in `build/release_1.3`, with its own configuration
+(signoff/edm_chip_1_3.toml) and design file (grade/design.json). `make
+RELEASE=1.3 signoff SIGNOFF_ARGS=--record` on a clean clone of commit
+7455877 gave **SIGNOFF PASS** (signoff-11) in one invocation that exited
+with 0, every own check passing and every bad case refused, and the release
+run on the same build passed, 31 passed with the lock and record checks
+(release-4). Setup is met by +0.052 ns and fast hold by +0.104 ns, so the
+layout runs to 125.8 MHz. That run's mutant draw kept two control mutants
+that the bench catches at 10 ns, within the bar; release 1.3's own bench
+patch adds a run that catches both (commit 98f62b5). On a clean clone of
+that commit the same layout gave **SIGNOFF PASS** again, 30 passed with the
+lock check and 17 of 20 control mutants (signoff-12), and the release run
+on the same build passed, 31 passed (release-5).
+
 **RTL freeze** is declared at commit 421a906, and the outline is frozen with
 it: the die of 2,961 x 2,640 um meets the limits' die area goal of
 7,817,040 um2, and the outline script refuses a die that would exceed it.
@@ -82,6 +99,11 @@ equal by SHA-256 to their records in every build (runs/signoff.rst).
 Figures of release 1.0 come from commit 9aa1c6b: the layout route-8, the
 whole sign-off signoff-3 and the release run release-1 that ran on it from a
 clean clone.
+The functional power and IR figures of all three releases were first taken
+over the whole workload run (run averages). They were measured again in the
+workload's peak window on the released layouts, at commit 59065e6
+(runs/ir.rst): 50.3 mW (1.0) and 50.7 mW (1.1, 1.2), with at most 0.32%
+drop, 0.40% at 1.25 times the peak.
 
 | target (specification) | measured | source |
 |---|---|---|
@@ -94,7 +116,7 @@ clean clone.
 | macros clocked 0.5 to 0.8 ns before their registers | 0.55 to 0.65 ns at the slow corner | ECO stage figures, route-8 |
 | report latency at most 10,240 cycles, the same for every frame | 10,240 in every report, spread 0 | sign-off bench and goals, signoff-3 |
 | fit time within 8,192 cycles | 6,240 cycles at 9 lanes, 7,800 at 7 lanes | sign-off bench (workload run), `make lanes7` in CI |
-| static IR drop at most 2% per rail at 1.25 times peak functional power | 0.16% at the peak (limit 1.6%), 31.9 mW | sign-off power and ir, signoff-3 |
+| static IR drop at most 2% per rail at 1.25 times peak functional power | VDD 0.31%, VSS 0.32% in the workload's peak window (limit 1.6%), 50.3 mW; released as 0.16% at the run average of 31.9 mW (signoff-3) | sign-off power and ir (`--only power,ir`, build/signoff/power_window) on the released layout |
 | static IR drop at most 2% per rail at 1.25 times shift power with random fill | VDD 0.19%, VSS 0.17% (14.5 mW) | own `ir-shift`, signoff-3 build |
 | hold buffers under 8% of cell area, 3% budget at SRAM inputs | 2.68%, of which 0.89% at SRAM inputs | own `check-targets`, signoff-3 build |
 | 52% starting utilization | 52.0% (56.7% final) | own `check-targets`, signoff-3 build |
@@ -153,7 +175,7 @@ on a clean clone) and the release run release-2 on the same build.
 | setup and hold in every mode at the slow and fast corners, extracted, 5% OCV | setup +1.454 ns (func and bist, slow); hold +0.417 ns slow, +0.155 ns fast, in every mode | sign-off slack, signoff-5 |
 | port budgets, skew at port registers | pass, port skew 0.11 ns | sign-off sdc, electrical, clocks, signoff-5 |
 | core clock insertion at most 3.5 ns | 2.67 ns (2.33 ns at the port registers by sign-off); 0.16 ns of the rise from 1.0's 2.31 ns is the sign-off-like extraction of 1.1's figures, the rest a different tree after a shift of a few microns in placement (runs/clock_arrival.rst) | own `check-targets` and sign-off clocks, signoff-5 |
-| static IR drop at most 2% at 1.25 times peak functional power | 0.17% (limit 1.6%), 32.2 mW | sign-off power and ir, signoff-5 |
+| static IR drop at most 2% at 1.25 times peak functional power | VDD 0.32%, VSS 0.32% in the peak window (limit 1.6%), 50.7 mW; released as 0.17% at the run average of 32.2 mW (signoff-5) | sign-off power and ir (`--only power,ir`, build/release_1.1/signoff/power_window) on the released layout |
 | static IR drop at most 2% at 1.25 times shift power | VDD 0.18%, VSS 0.17% (14.7 mW) | own `ir-shift`, signoff-5 build |
 | hold buffers under 8% of cell area, 3% budget at SRAM inputs | 3.72%, of which 0.83% at SRAM inputs | own `check-targets`, signoff-5 build |
 | 52% starting utilization | 52.0% of synthesized logic, 52.2% with spares (57.2% final) | own `check-targets` and `spare-check`, signoff-5 build |
@@ -204,11 +226,70 @@ the same build (release-3).
 | patched paths meet setup and hold, fast hold at least +0.10 ns | worst setup +2.719 ns (slow, `rsp_rdata[8]`); worst hold +0.355 ns fast and +1.082 ns slow (`cfg_enable` to `trig_ignored`), every mode | sign-off timing reports, signoff-9; `make RELEASE=1.2 eco-paths` |
 | metal-only: base layers, ports, pins, pin order, outline, and Via3 to TopMetal2 as in 1.1 | 13 of 13 frozen items with 0 changes; cells added, removed, resized, moved 0; nets rerouted 11 of 11 in the patch | sign-off frozen and goals, signoff-9 |
 | equivalence of the patched netlist with revision 0x02 | equiv and rtl pass against the resynthesized revision and its RTL | signoff-9; `make RELEASE=1.2 eco-equivalence` |
-| static IR drop at most 2% at 1.25 times peak functional and shift power | 0.17% (32.2 mW); shift VDD 0.18%, VSS 0.17% | sign-off ir, own `ir-shift`, signoff-9 build |
+| static IR drop at most 2% at 1.25 times peak functional and shift power | peak window VDD 0.32%, VSS 0.32% (50.7 mW; released as 0.17% at the run average of 32.2 mW, signoff-9); shift VDD 0.18%, VSS 0.17% | sign-off power and ir (`--only power,ir`, build/release_1.2/signoff/power_window), own `ir-shift`, signoff-9 build |
 | the kit's stricter antenna rules | no violation, worst 199.4 against 200 as in 1.1; new nets under 50 except the patched AND's inputs at 52.1 | own `antenna-strict`, signoff-9 build |
 | scan chains, order and per-edge share as in 1.1 | 892 to 893 a chain, 1,969 of 7,137 (27.6%) on one edge; scan, start-up, BIST and timed runs pass | own `final-sims`, `timed-sims`, `check-targets`, signoff-9 build |
 | DRC clean with seal ring and fill, LVS clean | 0 violations; LVS 28 of 28 | sign-off drc and lvs, signoff-9 |
 | coverage, mutants, bench within 40 s | 99.4% lines, 99.1% branches; mutants 86.7% and 85%; bench 23 s alone, 31.7 s in signoff-9 on the shared machine | signoff-9 |
+
+### Release 1.3
+
+Release 1.3 is built by `make RELEASE=1.3 ...` into `build/release_1.3`
+from revision 0x02's RTL, synthesized at 8.0 ns and placed on release 1.0's
+outline, pads and pins; `make RELEASE=1.3 handoff` writes its views with
+every constraint at 8.0 ns, extracted as the sign-off extracts. The run
+record is runs/grade_125.rst. What changed from 1.2:
+- Constraints: one setting, `CORE_PERIOD` (10.0 by default), gives the core
+  clock and every bound of one core period, in both crossing directions and
+  on the asynchronous inputs, in every mode that has them. Release 1.3 sets
+  8.0 in its flow and in its modes' variables. Releases 1.0 to 1.2 are timed
+  at 10 ns as before, and their final DEF and netlist still equal their
+  records (signoff-10).
+- Clock: the macros are clocked 0.9 ns ahead of their registers (0.84 to
+  0.98 ns after the tree), an offset that the specification derives from
+  the 1024x32 read, the macro input setup and the write hold.
+- Host outputs: each carries three delay cells, and the ECO chooses their
+  masters from one-corner timing of the routed layout on the sign-off's
+  parasitics. The flow's own repairs leave these paths out, because with
+  both corners in one session the forwarded clock's latency mixes the
+  corners. The sign-off and the hand-off SDC time them as every other path.
+- Spare clusters as in 1.1, and no RTL patch: synthesis, the clock offset
+  and the port delays closed 8 ns.
+- Bench: the locked testbench with revision 0x02's patch, and a patch of
+  release 1.3 that only adds the run `close_echoes`, which catches two
+  control mutants that the noisy runs miss at 8 ns (runs/grade_125.rst,
+  section Mutants at 8 ns).
+- Timed BIST takes the period as a simulation argument and runs at 8.0 ns
+  at slow and fast; a macro read stretched to 9 ns must fail there.
+- Every configuration takes power and IR drop in the workload's peak window.
+
+Figures of release 1.3 come from commit 7455877, layout grade-3: `make
+RELEASE=1.3 signoff SIGNOFF_ARGS=--record` on a clean clone (signoff-11) and
+the release run on the same build (release-4). The bench, coverage and
+mutant figures come from commit 98f62b5, where the same layout was signed
+off again with release 1.3's bench patch (signoff-12) and its release run
+(release-5).
+
+| target (release 1.3) | measured | source |
+|---|---|---|
+| setup at 8.0 ns, func and bist, slow corner, extracted, 5% OCV, 300 ps | +0.052 ns (`host_data[15]`); core +0.087 ns (`adc_meas[10]` to its register); Fmax 125.8 MHz against 117.0 MHz for 1.2's layout | sign-off slack, signoff-11 |
+| hold in every mode, fast and slow, 50 ps; project bar +0.10 ns fast | +0.104 ns fast (`host_data[3]`, func and bist), +0.150 ns in the core and in shift and capture; +0.378 ns slow | sign-off slack and goals, signoff-11 |
+| shift and capture at 40 ns | setup +2.13 ns slow, hold as above | sign-off slack, signoff-11 |
+| crossings and asynchronous inputs bounded to 8.0 ns | every bound 8 ns (max_delays_ns 8), crossings 13 of 13 | sign-off sdc, crossings and goals, signoff-11 |
+| ports: ADC 4.5 ns, host 5.0 ns, ring 20 ns, 10 pF; skew at port registers | pass; port skew 0.10 ns | sign-off sdc, electrical, clocks, signoff-11 |
+| core clock insertion at most 3.5 ns | 2.76 ns (2.37 ns at the port registers by sign-off) | own `check-targets` and sign-off clocks, signoff-11 |
+| report latency 10,240 cycles (81.92 us), fit at most 8,192 | 10,240 in every report, spread 0; fit 6,240 cycles | sign-off bench and goals, signoff-11 |
+| static IR drop in the peak window at 125 MHz, 1.6% (2% at 1.25 times) | 0.40% at 62.8 mW | sign-off power and ir, signoff-11 |
+| static IR drop at 1.25 times shift power | VDD 0.18%, VSS 0.18% (15.4 mW) | own `ir-shift`, signoff-11 build |
+| starting utilization 52% +/- 0.5% on the released outline; die area | 52.0% (52.3% with spares, 57.1% final); die 7,817,040 um2 | own `check-targets`, sign-off goals, signoff-11 |
+| hold buffers under 8% of cell area, 3% at SRAM inputs | 3.35%, of which 0.45% at SRAM inputs | own `check-targets`, signoff-11 build |
+| eight chains within 5%, at most 30% on one shift edge | 892 to 893 a chain; 1,969 of 7,137 (27.6%) | own `check-targets` and `final-sims`, signoff-11 build |
+| spare clusters 1 to 2%, every register within 200 um, tie fanout 8 | 40 clusters, 760 cells, 1.24%; farthest register 188 um; tie fanout 8; bad rows refused | own `spare-check`, signoff-11 build |
+| Metal1 to TopMetal1, no overflow; DRC with seal ring and fill; LVS; stricter antenna rules | overflow 0, router markers 0; DRC 0; LVS 28 of 28; no antenna violation, worst 199.8 against 200 | grade-3, sign-off routing, drc, lvs, signoff-11; own `antenna-strict` |
+| pin for pin with release 1.0 | ports, pins, pin order and outline, 0 changes each | sign-off frozen, signoff-11 |
+| coverage 90%; mutants 85% of 30, 70% of 20; bench within 40 s | 99.4% lines, 99.1% branches; mutants 86.7% (26 of 30) and 85% (17 of 20), against 75% in signoff-11 before the run `close_echoes`; 12 runs in 27.5 s (32.6 s and once 43.2 s in other runs on the loaded machine) | sign-off coverage, mutants and bench, signoff-12 |
+| scan, start-up, BIST on the final netlist; timed scan at 40 ns and timed BIST at 8.0 ns, slow and fast | pass, each bad case refused, the 9 ns read refused at 8.0 ns | own `final-sims` and `timed-sims`, signoff-11 build |
+| power at 100 and 125 MHz (peak window, typical corner) | 50.7 mW (1.2, signoff-10) and 62.8 mW (1.3) | sign-off power, signoff-10 and signoff-11 |
 
 ### Closed
 - Specification, interface, integration notes with the hand-off, and review
@@ -238,13 +319,41 @@ the same build (release-3).
   failing on revision 0x01, the patch file and its routing below Metal4,
   the mask XOR, the patched paths, the spare check with used spares, the
   hand-off on the sign-off's extraction, and its sign-off and release run.
+- Release 1.3, the 125 MHz grade of revision 0x02: the core-period
+  setting, with 1.0 to 1.2 rebuilt equal to their records and 1.2 signed
+  off again with the locked bench and the power window; the start figure of
+  1.2's layout at 8 ns; synthesis and layout at 8 ns on 1.0's outline; the
+  macros' clock offset; the host outputs balanced by the ECO; the timed
+  BIST at 8 ns with its 9 ns bad case; the power window in every
+  configuration; the bench run that catches the mutants surviving at 8 ns;
+  the hand-off; its sign-off and release run.
 - Property proofs of mutants 95 and 102 (`make proof-95`, `make proof-102`,
   each with a bad case), and the trace of the core clock's later arrival in
   1.1 (runs/clock_arrival.rst).
 
 ### Open
-Nothing is open in sign-off for either release. These weaknesses are known
+Nothing is open in sign-off for any release. These weaknesses are known
 and listed:
+- Release 1.3's fast hold at the host outputs is +0.104 ns against the
+  project's bar of +0.10 ns. The ECO predicts each output's slack from the
+  kit's delay tables at one load, and the prediction was off by up to 22 ps
+  on hold, so the margin over the bar is smaller than that error; it rests
+  on the sign-off's extraction, with no crosstalk analysis.
+- The locked bench's noisy runs depend on the core period, since the ring
+  keeps 50 ns. At 8 ns they missed control mutants 91 and 105, which they
+  catch at 10 ns. Release 1.3's run `close_echoes` catches both; releases
+  1.0 to 1.2 keep the locked bench, which catches them at their 10 ns.
+- Release 1.3's bench has twelve runs, the sign-off's maximum, in 27.5 s of
+  simulation in signoff-12; one run on a machine with every core busy took
+  43.2 s, over the 40 s bar.
+- The whole runs signoff-10 and signoff-11 ran in clean clones with no
+  locked files beside them, so their lock group was not applicable. The
+  lock check passed in the working tree for all four configurations at the
+  same commit, and in the release run release-4.
+- A trial build of 1.3 at commit eec87f7 exported 1.3's flow modes hook
+  into its build of release 1.0, the frozen start, whose DEF then differed
+  from 1.0's record. Commit 7455877 fixed it, and signoff-11's frozen start
+  equals the record.
 - Seven mutants survive in every release, and no testbench run can see
   them. In the draw over all modules, the shift-slot decode and the test
   input of the core reset mux act only in test mode, and two BIST registers
@@ -320,9 +429,11 @@ It runs the sign-off command's groups lock, design, bench, coverage and
 mutants, the flow through global placement from a clean build, the
 equivalence check of the placed netlist against the RTL, the early sign-off on
 the placed design, the floorplan and scan check, and the project's own
-simulations on the placed netlist. Each own check is also run on a bad case
-that it must refuse. A clean clone of commit fbbf343 passed `.ci/run` in 10.3 minutes on this
-machine (15 cores), with two whole sign-off runs beside it.
+simulations on the placed netlist, and release 1.3's bench at 8 ns (the
+lock, design and bench groups of its configuration). Each own check is also
+run on a bad case that it must refuse. A clean clone of commit c0ec048
+passed `.ci/run` in 10.7 minutes on this machine (15 cores), with a whole
+sign-off run beside it.
 
 `make signoff` rebuilds everything from a clean checkout: the layout to GDS
 with seal ring and fill and the hand-off views with their manifest, the scan
@@ -340,7 +451,13 @@ took 65 minutes. `make RELEASE=1.1 signoff-release` then runs the release
 bars on that build. `make RELEASE=1.2 signoff` builds release 1.1's layout
 and GDS first, then the patch, its GDS and views, and adds to 1.1's checks
 the patched paths, the mask XOR, the patch stage's bad cases, the bench's
-failures on revision 0x01 and the proofs of mutants 95 and 102.
+failures on revision 0x01 and the proofs of mutants 95 and 102. `make
+RELEASE=1.3 signoff` builds release 1.0's final layout for the frozen check
+and release 1.3's layout, GDS and views at 8 ns, and runs the same checks
+as 1.1's with the timed BIST at 8.0 ns and its 9 ns bad case; it took 85
+minutes in signoff-11. `make RELEASE=1.3 grade-start` times release 1.2's
+layout at 8 ns, and `make RELEASE=1.3 grade-paths` sorts a layout's
+endpoints by unit.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make grt`, `make route`, `make eco`, `make final`, `make gds`,
@@ -372,6 +489,7 @@ committed, and `make` rebuilds it from the committed files.
 | sim/ | netlist simulations: scan flush with the per-edge clock count, start-up, BIST, lane count, shift power, and the timed scan and BIST runs |
 | signoff/ | sign-off configuration, the specification's limits, open items |
 | eco/ | release 1.2: the RTL, testbench and start-up patches, the patch file, the patch stage and its checks |
+| grade/ | release 1.3: design file, settings, host output delays and their balance in the ECO, endpoint classes, and the bench patch |
 | proofs/ | property proofs of mutant survivors |
 | doc/ | specification and notes |
 | runs/ | run table, records, sign-off figures (signoff.csv) and layout pictures |
