@@ -10,7 +10,8 @@ export TMPDIR := /tmp
 # a folder of its own with its own sign-off configuration. Release 1.2 is
 # revision 0x02, a metal-only change of release 1.1's layout, with its RTL
 # and testbench patched in a copy. Release 1.3 is the 125 MHz speed grade of
-# revision 0x02, a new layout of every mask.
+# revision 0x02, a new layout of every mask. Release 1.4 is the low-power
+# layout of revision 0x02 at 100 MHz, again a new layout of every mask.
 RELEASE ?= 1.0
 ifeq ($(RELEASE),1.0)
 BUILD_DIR := build
@@ -26,8 +27,12 @@ else ifeq ($(RELEASE),1.3)
 BUILD_DIR := build/release_1.3
 SIGNOFF_NAME := edm_chip_1_3
 DESIGN_JSON := grade/design.json
+else ifeq ($(RELEASE),1.4)
+BUILD_DIR := build/release_1.4
+SIGNOFF_NAME := edm_chip_1_4
+DESIGN_JSON := lowpower/design.json
 else
-$(error RELEASE must be 1.0, 1.1, 1.2 or 1.3)
+$(error RELEASE must be 1.0, 1.1, 1.2, 1.3 or 1.4)
 endif
 export RELEASE BUILD_DIR
 
@@ -66,6 +71,7 @@ help:
 	@echo "RELEASE=1.1      any target above for release 1.1 (spare cells), built in build/release_1.1"
 	@echo "RELEASE=1.2      any target above for release 1.2 (revision 0x02, metal-only), built in build/release_1.2"
 	@echo "RELEASE=1.3      any target above for release 1.3 (revision 0x02 at 125 MHz, every mask), built in build/release_1.3"
+	@echo "RELEASE=1.4      any target above for release 1.4 (revision 0x02 at low power, every mask), built in build/release_1.4"
 	@echo "make spare-check | antenna-strict  (release 1.1) spare clusters; the kit's stricter antenna rules on the GDS"
 	@echo "make eco-checks | eco-paths | eco-masks | eco-equivalence  (release 1.2) the patch, its paths and masks"
 	@echo "make proof-95 | proof-102 | proof-110  property proofs of three mutant survivors (110 is undecided)"
@@ -132,6 +138,16 @@ BACKGROUND_BUILT := $(BUILD_DIR)/final/edm_chip.gds $(BUILD_DIR)/final/edm_chip.
 signoff: frozen-start
 endif
 
+# Release 1.4 is a new layout of revision 0x02 at 10 ns for low power, with
+# the spare clusters of release 1.1 and the same frozen start.
+ifeq ($(RELEASE),1.4)
+FROZEN_START := RELEASE=1.0 final
+RELEASE_CHECKS := spare-check spare-check-bad antenna-strict-bad
+BACKGROUND_CHECKS := antenna-strict
+BACKGROUND_BUILT := $(BUILD_DIR)/final/edm_chip.gds $(BUILD_DIR)/final/edm_chip.def
+signoff: frozen-start
+endif
+
 .PHONY: frozen-start signoff-release
 frozen-start:
 	$(MAKE) --no-print-directory $(FROZEN_START)
@@ -154,10 +170,31 @@ signoff: handoff picture bench-models
 signoff-release:
 	signoff run $(SIGNOFF_CONFIG) -j 8 --release --out $(BUILD_DIR)/signoff/release
 
+# RELEASE RECORDS
+# The final DEF and netlist of each release are held to their SHA-256
+# records. The GDS's bytes follow the fill's threads and the write date, so
+# release 1.3's is held to a digest of its content (scripts/gds_digest.py),
+# which must tell the filled GDS from the unfilled merge.
+.PHONY: records-check records-check-bad
+RELEASE_RECORDS := eco/release_1.0.sha256 eco/release_1.1.sha256 eco/release_1.2.sha256 grade/release_1.3.sha256
+
+records-check:
+	status=0; for record in $(RELEASE_RECORDS); do sha256sum --check $$record || status=1; done; \
+	python3 scripts/gds_digest.py build/release_1.3/final/edm_chip.gds | diff - grade/release_1.3_gds.sha256 || status=1; \
+	exit $$status
+
+records-check-bad:
+	@if python3 scripts/gds_digest.py build/release_1.3/gds/merged.gds | sed 's#gds/merged.gds#final/edm_chip.gds#' \
+	  | diff -q - grade/release_1.3_gds.sha256 > /dev/null; then \
+	  echo "The GDS digest did not tell the unfilled merge from the record."; exit 1; \
+	else echo "The GDS digest told the unfilled merge from the record, as it must."; fi
+
 # CONTINUOUS INTEGRATION
-# The speed grade's testbench also runs at its 8 ns core period.
+# The speed grade's testbench also runs at its 8 ns core period, and the
+# low-power release's with its own patch.
 .PHONY: ci-grade
 ci: function place equivalence early check-floorplan check-floorplan-bad outline-bad sim-checks sim-checks-bad ci-grade
 
 ci-grade:
 	$(MAKE) --no-print-directory RELEASE=1.3 bench
+	$(MAKE) --no-print-directory RELEASE=1.4 bench

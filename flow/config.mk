@@ -59,3 +59,8 @@ endif
 ifeq ($(RELEASE),1.3)
 include grade/release_1.3.mk
 endif
+
+# RELEASE 1.4
+ifeq ($(RELEASE),1.4)
+include lowpower/release_1.4.mk
+endif

@@ -10,6 +10,9 @@ endif
 ifeq ($(RELEASE),1.3)
 include grade/release_1.3.mk
 endif
+ifeq ($(RELEASE),1.4)
+include lowpower/release_1.4.mk
+endif
 
 # DESIGN
 DESIGN_TOP := edm_chip
@@ -32,6 +35,9 @@ FLOW_SETTINGS += flow/release_1.1.mk $(filter-out $(BACKEND_SCRIPTS),$(RELEASE_1
 endif
 ifeq ($(RELEASE),1.3)
 FLOW_SETTINGS += flow/release_1.1.mk $(filter-out $(BACKEND_SCRIPTS),$(RELEASE_1.1_SCRIPTS)) $(GRADE_SETTINGS)
+endif
+ifeq ($(RELEASE),1.4)
+FLOW_SETTINGS += flow/release_1.1.mk $(filter-out $(BACKEND_SCRIPTS),$(RELEASE_1.1_SCRIPTS)) $(LOWPOWER_SETTINGS)
 endif
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -111,7 +117,7 @@ floorplan: $(BUILD_DIR)/floorplan/floorplan.def
 # PLACEMENT
 # Tables that the placement stage writes for the checks.
 PLACE_TABLES := scan_chains.tsv
-ifneq ($(filter $(RELEASE),1.1 1.3),)
+ifneq ($(filter $(RELEASE),1.1 1.3 1.4),)
 PLACE_TABLES += spare_cells.tsv
 endif
 
@@ -318,7 +324,13 @@ ifeq ($(RELEASE),1.2)
 include eco/eco.mk
 endif
 
-# RELEASE 1.3
+# RELEASES 1.3 AND 1.4
+ifneq ($(filter $(RELEASE),1.3 1.4),)
+include flow/release_sources.mk
+endif
 ifeq ($(RELEASE),1.3)
 include grade/grade.mk
+endif
+ifeq ($(RELEASE),1.4)
+include lowpower/lowpower.mk
 endif

@@ -1,33 +1,7 @@
 # RELEASE 1.3 STAGES
-.PHONY: grade-sources grade-start grade-paths outline-start
+.PHONY: grade-start grade-paths
 
 spare-check spare-check-bad: $(BUILD_DIR)/place/spare_cells.tsv $(BUILD_DIR)/place/scan_chains.tsv
-
-# SOURCES
-GRADE_SOURCE := $(BUILD_DIR)/source
-
-$(GRADE_SOURCE)/inputs.sha: flow-stamps
-	$(call content_stamp,$@,$(sort $(wildcard rtl/*.sv tb/*.sv tb/*/*.sv tb/*/*.v sim/*.sv)) $(GRADE_SOURCE_PATCHES))
-
-$(GRADE_SOURCE)/applied.txt: $(GRADE_SOURCE)/inputs.sha
-	rm -rf $(GRADE_SOURCE)/rtl $(GRADE_SOURCE)/tb $(GRADE_SOURCE)/sim
-	cp -r rtl tb sim $(GRADE_SOURCE)/
-	for patch in $(GRADE_SOURCE_PATCHES); do patch -p1 -d $(GRADE_SOURCE) < $$patch || exit 1; done > $@.new
-	mv $@.new $@
-	cat $@
-
-grade-sources: $(GRADE_SOURCE)/applied.txt
-$(GRADE_SOURCE)/sim/startup_tb.sv: $(GRADE_SOURCE)/applied.txt ;
-$(BUILD_DIR)/synth/inputs.sha bench function: $(GRADE_SOURCE)/applied.txt
-
-# OUTLINE
-# Release 1.0's synthesis is brought up to date by its own make before its
-# cell area gives the outline.
-outline-start:
-	$(MAKE) --no-print-directory RELEASE=1.0 synth
-
-$(OUTLINE_CELLS): | outline-start
-$(BUILD_DIR)/synth/edm_chip.v: $(OUTLINE_CELLS)
 
 # START FIGURE
 # Release 1.2's final layout timed by the sign-off at this grade's period.

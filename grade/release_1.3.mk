@@ -8,7 +8,7 @@ include flow/release_1.1.mk
 # SOURCES
 # rtl/ and tb/ stay as released. Revision 0x02's patches and this grade's
 # own are applied to a copy, which grade/design.json names.
-GRADE_SOURCE_PATCHES := eco/revision_0x02_rtl.patch eco/revision_0x02_tb.patch eco/revision_0x02_sim.patch grade/release_1.3_tb.patch
+RELEASE_SOURCE_PATCHES := eco/revision_0x02_rtl.patch eco/revision_0x02_tb.patch eco/revision_0x02_sim.patch grade/release_1.3_tb.patch
 
 # OUTLINE
 # The die, core and rows are release 1.0's, computed from release 1.0's

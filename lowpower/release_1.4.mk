@@ -1,0 +1,30 @@
+# RELEASE 1.4
+# Settings that set release 1.4 apart: revision 0x02 at 100 MHz, laid out
+# afresh for low power on release 1.0's outline and pins, with release 1.1's
+# spare clusters. Its stages and checks beyond the flow's own are in
+# lowpower/lowpower.mk.
+include flow/release_1.1.mk
+
+# SOURCES
+# rtl/ and tb/ stay as released. Revision 0x02's patches and this release's
+# own are applied to a copy, which lowpower/design.json names.
+RELEASE_SOURCE_PATCHES := eco/revision_0x02_rtl.patch eco/revision_0x02_tb.patch eco/revision_0x02_sim.patch \
+  lowpower/release_1.4_tb.patch
+
+# OUTLINE
+# The die, core and rows are release 1.0's, so that the frozen outline holds.
+OUTLINE_CELLS := build/synth/cell_count.txt
+
+# SETTINGS
+# Files that only release 1.4 reads, so that a change to them restarts its
+# layout and no other.
+LOWPOWER_SETTINGS := lowpower/release_1.4.mk
+
+# The start-up simulation reads the ID register, whose revision field is
+# patched in its copy too.
+STARTUP_TB := $(BUILD_DIR)/source/sim/startup_tb.sv
+
+# HAND-OFF
+# The views' parasitics are extracted as sign-off extracts them, one corner
+# a session.
+HANDOFF_PARASITICS := signoff
