@@ -67,3 +67,7 @@ define check_timing_violations
 	    END { if (!header) { print "no timing check report"; exit 1 } \
 	      print count + 0, "timing violations from", from, "ns on"; exit (count > 0) }' $(2)
 endef
+
+# TRACES
+# Unpacked arrays go into a trace only with this run option.
+SIM_TRACE_ARRAYS := +vcd_arrays
