@@ -43,6 +43,13 @@ min = 0.30
 figure = "hold_slack_ns"
 min = 0.10
 
+# Release 1.2's layout in this window (start figure, runs/power_1_4.rst):
+# 57.589 mW, of which clock 6.909, registers 13.993 and logic 4.493. The
+# goal is that figure less 10% of those three parts, 2.540 mW, rounded down.
+[[goal]]
+figure = "power_mw"
+max = 55.04
+
 # The final DEF places pad and bond pad cells, whose views are read with the
 # technology and the standard cells.
 [platform]
