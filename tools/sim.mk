@@ -71,3 +71,11 @@ endef
 # TRACES
 # Unpacked arrays go into a trace only with this run option.
 SIM_TRACE_ARRAYS := +vcd_arrays
+
+# PORT TRACE
+# The testbench of release 1.4 under its port recorder, built once for all
+# runs. The kit's pad models need the simulator's own front end.
+# $(call port_trace_build,OBJ_DIR,FILES,LOG)
+port_trace_build = $(POPPY) verilate --binary --timing --timescale 1ns/1ps --threads 1 -j $(PORT_TRACE_JOBS) \
+  -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --x-initial unique --x-assign unique \
+  --top-module port_trace_top --Mdir $(1) -o port_trace $(2) > $(3) 2>&1
