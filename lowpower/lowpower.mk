@@ -1,5 +1,6 @@
 # RELEASE 1.4 STAGES
 include lowpower/activity.mk
+include lowpower/port_trace.mk
 
 .PHONY: power-start power-windows power-units power-units-bad
 
