@@ -153,10 +153,10 @@ $(BUILD_DIR)/cts/figures.txt: $(BUILD_DIR)/cts/inputs.sha
 cts: $(BUILD_DIR)/cts/figures.txt
 
 # GLOBAL ROUTE
-GRT_VARIABLES := FLOW_MODES PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL GLOBAL_ROUTE_ARGS MAX_REPAIR_ANTENNAS_ITER_GRT
+GRT_VARIABLES := FLOW_MODES PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL GLOBAL_ROUTE_ARGS MAX_REPAIR_ANTENNAS_ITER_GRT $(GRT_EXTRA_VARIABLES)
 
 $(BUILD_DIR)/grt/inputs.sha: flow-stamps $(BUILD_DIR)/cts/figures.txt
-	$(call stage_stamp,$@,$(LAYOUT_RESULTS)/4_cts.odb $(TIMING_SCRIPTS) flow/grt_setup.tcl flow/grt_check.tcl,$(GRT_VARIABLES))
+	$(call stage_stamp,$@,$(LAYOUT_RESULTS)/4_cts.odb $(TIMING_SCRIPTS) flow/grt_setup.tcl flow/grt_check.tcl $(GRT_EXTRA_INPUTS),$(GRT_VARIABLES))
 
 $(BUILD_DIR)/grt/figures.txt: $(BUILD_DIR)/grt/inputs.sha
 	$(LAYOUT_MAKE) do-grt

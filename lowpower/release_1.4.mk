@@ -28,3 +28,17 @@ STARTUP_TB := $(BUILD_DIR)/source/sim/startup_tb.sv
 # The views' parasitics are extracted as sign-off extracts them, one corner
 # a session.
 HANDOFF_PARASITICS := signoff
+
+# GLOBAL ROUTE
+# Power recovery on global routes keeps every path at least this much above
+# zero: the 0.30 ns setup bar plus up to 0.18 ns that routing and extraction
+# took from release 1.3's paths after global route.
+export POST_GLOBAL_ROUTE_TCL = lowpower/grt_recover.tcl
+export RECOVER_SETUP_FLOOR = 0.5
+GRT_EXTRA_INPUTS := lowpower/grt_recover.tcl
+GRT_EXTRA_VARIABLES := RECOVER_SETUP_FLOOR
+
+# ECO
+# The ECO on the sign-off's parasitics brings any path under the setup bar
+# back to it.
+export ECO_SETUP_MARGIN = 0.30
