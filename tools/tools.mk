@@ -46,10 +46,12 @@ endif
 
 # GLOBAL ROUTE
 # The router reports overflow after each global route (GRT-9010); the last
-# report holds. No report means no overflow.
+# report holds. No report means no overflow, and a later route that stored
+# no congestion markers (GRT-1279) ended without overflow.
 # $(call global_route_overflow,LOG) prints "overflow N".
 define global_route_overflow
 	awk '/GRT-9010/ && match($$0, /by [0-9]+ tracks/) { tracks = substr($$0, RSTART + 3, RLENGTH - 10) } \
+	  /GRT-1279/ { tracks = 0 } \
 	  END { print "overflow", tracks + 0 }' $(1)
 endef
 
