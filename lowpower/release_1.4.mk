@@ -9,7 +9,7 @@ include flow/release_1.1.mk
 # rtl/ and tb/ stay as released. Revision 0x02's patches and this release's
 # own are applied to a copy, which lowpower/design.json names.
 RELEASE_SOURCE_PATCHES := eco/revision_0x02_rtl.patch eco/revision_0x02_tb.patch eco/revision_0x02_sim.patch \
-  lowpower/release_1.4_tb.patch
+  lowpower/release_1.4_tb.patch lowpower/release_1.4_rtl.patch
 
 # OUTLINE
 # The die, core and rows are release 1.0's, so that the frozen outline holds.
