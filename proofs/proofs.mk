@@ -50,3 +50,43 @@ $(PROOF_NUMBERS:%=proof-%): proof-%: $(PROOF_BUILD)/mutant_%/sources.f
 # lies some 3,800 steps deep, beyond the reach of the time cap.
 $(PROOF_BAD_NUMBERS:%=proof-%-bad): proof-%-bad: $(PROOF_BUILD)/mutant_%/sources.f
 	proofs/run_proof.sh $(PROOF_BUILD)/mutant_$* $* bad
+
+# RELEASE 1.4
+# Mutant 29 of release 1.4's draw lies in the BIST sequencer as the release
+# patches it, so its miter takes the RTL from the release's patched copy. The
+# unit's own gate checks are cut from both copies, because the SystemVerilog
+# reader does not take their implication. They drive no logic.
+PROOF_29_UNIT := edm_bist
+PROOF_29_RTL := edm_bist edm_clock_gate edm_sync
+PROOF_29_SOURCE := $(BUILD_DIR)/source/rtl
+
+.PHONY: proof-29 proof-29-bad
+
+ifeq ($(RELEASE),1.4)
+$(PROOF_BUILD)/mutant_29/sources.f: tests/cases/mutant_29/mutant.patch tests/cases/mutant_29/free_bist_mode.f \
+    proofs/miter_29.sv proofs/mutant_29.sby proofs/cells.sv proofs/proofs.mk $(BUILD_DIR)/source/applied.txt
+	rm -rf $(@D)
+	mkdir -p $(@D)/rtl
+	cp $(PROOF_29_RTL:%=$(PROOF_29_SOURCE)/%.sv) proofs/cells.sv proofs/miter_29.sv proofs/mutant_29.sby \
+	  tests/cases/mutant_29/free_bist_mode.f $(@D)/
+	cp $(PROOF_29_SOURCE)/$(PROOF_29_UNIT).sv $(@D)/rtl/
+	patch -p1 -F 0 -s --no-backup-if-mismatch -d $(@D) < tests/cases/mutant_29/mutant.patch
+	sed 's/^module $(PROOF_29_UNIT) /module $(PROOF_29_UNIT)_mutant /' $(@D)/rtl/$(PROOF_29_UNIT).sv \
+	  > $(@D)/$(PROOF_29_UNIT)_mutant.sv
+	grep -q '^module $(PROOF_29_UNIT)_mutant ' $(@D)/$(PROOF_29_UNIT)_mutant.sv
+	! cmp -s $(PROOF_29_SOURCE)/$(PROOF_29_UNIT).sv $(@D)/rtl/$(PROOF_29_UNIT).sv
+	sed -i '/^  \/\/ GATE CHECKS$$/,/^endmodule/{/^endmodule/!d}' $(@D)/$(PROOF_29_UNIT).sv $(@D)/$(PROOF_29_UNIT)_mutant.sv
+	! grep -q 'assert property' $(@D)/$(PROOF_29_UNIT).sv $(@D)/$(PROOF_29_UNIT)_mutant.sv
+	cd $(@D) && ls *.sv > sources.f.tmp && mv sources.f.tmp sources.f
+
+proof-29: $(PROOF_BUILD)/mutant_29/sources.f
+	proofs/run_proof.sh $(PROOF_BUILD)/mutant_29 29 reach
+	proofs/run_proof.sh $(PROOF_BUILD)/mutant_29 29 proof
+
+proof-29-bad: $(PROOF_BUILD)/mutant_29/sources.f
+	proofs/run_proof.sh $(PROOF_BUILD)/mutant_29 29 bad
+else
+proof-29 proof-29-bad:
+	@echo "Mutant 29 lies in release 1.4's RTL, so it runs as make RELEASE=1.4 $@."
+	@exit 1
+endif

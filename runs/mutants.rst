@@ -223,3 +223,32 @@ survived signoff-11 (15 of 20, within the bar of 14). Release 1.3's bench
 patch adds the noise-free run ``close_echoes``, which catches both; the draw
 is then 17 of 20 with the survivors above (run record of release 1.3,
 section Mutants at 8 ns).
+
+Release 1.4
+-----------
+
+Release 1.4's RTL patch (new clock gates) was judged with the draw before it
+was adopted (``signoff run signoff/edm_chip_1_4.toml --only
+mutants,coverage``, commit 5753d3b with the patch applied): the draw over
+all modules caught 27 of 30 (bar 85%) and the control draw 17 of 20 (bar
+70%). The survivors are the released ones: 0, 19 and 29 over all modules,
+and 95, 102 and 109 in the control draw, where 109 is the inverted candidate
+compare that writes ``res_valid`` (110 in the released draw). Mutant 11,
+``bist_re_q`` of the history macro without reset, is caught now, since that
+register moved behind the macro's BIST gate.
+
+Survivor 29 removes the reset of ``bist_mode_q`` in the BIST sequencer,
+which in release 1.4 sits behind a gate that opens when ``bist_mode``
+differs from it. ``make RELEASE=1.4 proof-29`` runs the sequencer from
+release 1.4's patched RTL against its mutant, with both units powering up
+free. Reset is asserted in the first step and free after it, ``bist_mode``
+comes from the core's synchronizer, ``bist_fail`` is low while the gate is
+shut (the wrappers raise it four cycles after a BIST read, and reads end
+before DRAIN), and ``scan_en`` is low. The proof found every output equal in
+9 s. Each of these assumptions is needed: dropped one at a time, each gave a
+difference within 2 s. ``make RELEASE=1.4 proof-29-bad`` takes
+``bist_mode`` straight from a free input, and the check then finds a
+difference at step 2, where a reset without a clock edge leaves the mutant's
+register high and a start from the pin is missed. The unit's own gate
+assertions are taken out of both copies for the proof, because the proof's
+reader does not take their ``|->``; they drive no logic.

@@ -1,0 +1,1 @@
+-G BIST_MODE_SYNCHRONIZED=0
