@@ -75,6 +75,7 @@ help:
 	@echo "make spare-check | antenna-strict  (release 1.1) spare clusters; the kit's stricter antenna rules on the GDS"
 	@echo "make eco-checks | eco-paths | eco-masks | eco-equivalence  (release 1.2) the patch, its paths and masks"
 	@echo "make proof-95 | proof-102 | proof-110  property proofs of three mutant survivors (110 is undecided)"
+	@echo "make RELEASE=1.4 proof-29  property proof of a survivor of release 1.4's draw"
 
 tools-check:
 	@for tool in signoff python3 tclsh openroad verilator; do \
@@ -139,10 +140,13 @@ signoff: frozen-start
 endif
 
 # Release 1.4 is a new layout of revision 0x02 at 10 ns for low power, with
-# the spare clusters of release 1.1 and the same frozen start.
+# the spare clusters of release 1.1 and the same frozen start. Its checks
+# add the port trace against revision 0x02, the proof of mutant 29 and the
+# bad cases of its power tables.
 ifeq ($(RELEASE),1.4)
 FROZEN_START := RELEASE=1.0 final
-RELEASE_CHECKS := spare-check spare-check-bad antenna-strict-bad
+RELEASE_CHECKS := spare-check spare-check-bad antenna-strict-bad port-trace port-trace-bad proof-29 proof-29-bad \
+  power-units-bad power-activity-bad
 BACKGROUND_CHECKS := antenna-strict
 BACKGROUND_BUILT := $(BUILD_DIR)/final/edm_chip.gds $(BUILD_DIR)/final/edm_chip.def
 signoff: frozen-start
@@ -191,10 +195,11 @@ records-check-bad:
 
 # CONTINUOUS INTEGRATION
 # The speed grade's testbench also runs at its 8 ns core period, and the
-# low-power release's with its own patch.
+# low-power release's with its own patches, with its port trace against
+# revision 0x02 and the bad cases of its power tables.
 .PHONY: ci-grade
 ci: function place equivalence early check-floorplan check-floorplan-bad outline-bad sim-checks sim-checks-bad ci-grade
 
 ci-grade:
 	$(MAKE) --no-print-directory RELEASE=1.3 bench
-	$(MAKE) --no-print-directory RELEASE=1.4 bench
+	$(MAKE) --no-print-directory RELEASE=1.4 bench port-trace port-trace-bad power-units-bad power-activity-bad

@@ -8,7 +8,8 @@ rows SR-1 to SR-5 from a second review of the revised plan. Rows LR-1 and
 LR-2 come from a review of the signed-off layout route-7, and rows RR-1 to
 RR-11 from a review of release 1.0's hand-off and of the plan for release
 1.1, whose layout is route-9. Rows RR-12 to RR-16 review the plan of release
-1.2, and rows R13-1 to R13-6 the plan of release 1.3, the 125 MHz grade. Each fault was
+1.2, rows R13-1 to R13-6 the plan of release 1.3, the 125 MHz grade, and
+rows R14-1 to R14-5 the plan of release 1.4, the low-power part. Each fault was
 fixed in the plan, the specification or the flow. A bench run is a run of the
 top-level testbench, which the sign-off bench check runs on the RTL. Rows
 marked layout name the routed layout run that checked them (records in runs/);
@@ -417,3 +418,68 @@ route-8 passed the whole sign-off signoff-3 and the release run release-1.
      - sign-off mutants of 1.3: 15 of 20 control in signoff-11, 17 of 20
        with the new run (signoff-12); bench at 8 ns in 32.6 s against
        40 s (runs/grade_125.rst, section Mutants at 8 ns)
+   * - R14-1
+     - The workload's window is frame 2's first shot, where the
+       accumulators only write their bins. Every later shot also reads each
+       bin, about 7 mW more in the macros, so a target or a peak figure taken
+       there describes neither the peak nor normal accumulation.
+     - high
+     - Release 1.4's bench patch prints the same 255 cycles of frame 2's
+       second shot, with the same inside-a-fit check, and 1.4's power goal,
+       power and IR use it. Release 1.2 was measured in both windows and over
+       the run. The specification, the IR record, the integration notes and
+       the README say which window each released figure is taken in. The
+       released configurations stay.
+     - start figure: release 1.2 at 57.6 mW in the second shot against
+       50.7 mW in the first (runs/power_1_4.rst); make RELEASE=1.4 bench
+       (the window lies inside the fits)
+   * - R14-2
+     - The plan read the registers' 13 mW as idle clock pins. Every register
+       is already behind a gate with its functional enable, only the twenty
+       gates tied open clock their registers in every cycle (about 1,000 of
+       7,137), and most register power is data switching of the working
+       units, so gating gives 1 to 2 mW, not the 15% cut planned.
+     - high
+     - The goal is 10% of release 1.2's clock, register and logic power in
+       the same window, 2.54 mW, from a measured start figure. Each class of
+       fix was estimated from the start figure and the clock-gate activity
+       before it was made.
+     - start figure and attempts lp-0 to lp-7 (runs/power_1_4.rst); make
+       RELEASE=1.4 power-activity (23 gates open in every cycle with their
+       registers changing in under half, 482 bits)
+   * - R14-3
+     - Power recovery with no slack floor on estimated wires, routing then
+       costs slack (about 0.18 ns in release 1.3), and the ECO repairs only
+       below 0, so recovered paths reach sign-off under the 0.30 ns bar.
+     - medium
+     - Recovery runs on global routes with a floor of 0.5 ns (the bar plus
+       the routing loss), and release 1.4's ECO aims at 0.30 ns on the
+       sign-off's parasitics.
+     - lowpower/grt_recover.tcl and ECO_SETUP_MARGIN in
+       lowpower/release_1.4.mk; goal setup_slack_ns at least 0.30 in the
+       sign-off of release 1.4
+   * - R14-4
+     - A mutant that holds a new gate open changes no port, so no functional
+       run sees it, and the draw over all modules sits at its bar (26 of 30),
+       so one such survivor leaves the release open.
+     - medium
+     - The specification states each new gate's closing condition, and each
+       gate's RTL asserts it, written apart from the enable. The bench may
+       not reach inside the design, so the assertions, which every bench run
+       evaluates, stand in for a check in the bench patch. The patch was
+       judged with the draw before it was adopted.
+     - draw on the patched RTL: 27 of 30 and 17 of 20, no new survivor, and
+       survivor 29 proved equal (make RELEASE=1.4 proof-29, runs/mutants.rst);
+       port trace of every bench run against revision 0x02 (make RELEASE=1.4
+       port-trace, with its bad case)
+   * - R14-5
+     - The final netlist is flat: logic, tree and repair cells are numbered,
+       so grouping instance power by name leaves the logic and most of the
+       clock network in no unit.
+     - low
+     - Each numbered cell is given to the unit of the registers, gates or
+       macros that its output reaches, shared in proportion where it reaches
+       several, the tree above the gates is a root row, and what stays
+       unattributed is listed. The parts must equal the sign-off's figures.
+     - make RELEASE=1.4 power-units and power-units-bad; tables in
+       runs/power_1_4.rst (unattributed: fill cells only, 0 mW)

@@ -715,6 +715,146 @@ noise, so that its frames are the same at any core period. It checks that a
 measurement taken by one track is not taken by a second, and that a
 candidate whose best lag is at the end of the search reports a fraction of 0.
 
+Low-power part
+~~~~~~~~~~~~~~
+
+Release 1.4 is revision 0x02 laid out afresh for battery-powered
+instruments. Its function is revision 0x02's cycle for cycle at every port,
+and ``ID`` reads 0xED0A0209, as in releases 1.2 and 1.3. ``adc_clk`` and
+``host_clk`` run at 10.0 ns. The pads and their order, the outline, the nine
+macros, the nine lanes, the ring at 20 MHz, scan shift at 25 MHz and
+release 1.1's spare clusters are unchanged.
+
+Release 1.4 is judged in frame 2's second shot (section Power), where both
+channels read, add and write every bin while frame 1 is fitted. Its goal is
+release 1.2's power in that window less 10% of release 1.2's clock, register
+and logic power there: 57.589 - 2.540 = 55.049 mW, held as 55.04 mW. Setup
+keeps at least 0.30 ns at the slow corner, and hold the project's 0.10 ns at
+the fast corner.
+
+The layout saves power in three ways, each measured in the run record "Power
+recovery of the 100 MHz part":
+
+- The clock tree's leaves aim at 0.2 ns of slew at the slow corner in place
+  of the libraries' 84 ps. That is 106 ps at the typical corner, against the
+  150 ps limit, and takes about 260 cells out of the tree.
+- On global routes, cells on paths with slack are made smaller and buffers
+  that do not pay are taken out, down to a floor of 0.5 ns of setup slack.
+  The floor is the 0.30 ns bar plus the 0.18 ns that routing and extraction
+  took from release 1.3's paths after global route. The ECO on the
+  sign-off's parasitics then aims at 0.30 ns, so that a path that routing
+  brought under the bar is repaired back to it.
+- Registers that revision 0x02 clocks on every edge, although they change
+  only around a ring write, a BIST run or a frame, move behind clock gates
+  that open only then.
+
+Release 1.4 puts more of revision 0x02's registers behind clock gates.
+In revision 0x02 the configuration registers, the event counters, the BIST
+controller, the peak search control and the report's word sequence are
+clocked on every core edge, although they change only around a ring write,
+a BIST run or a frame. Release 1.4 stops their clock while they are idle.
+The function at every port is revision 0x02's, cycle for cycle, in every
+mode and in reset.
+
+Each new gate is an ``edm_clock_gate`` of its unit's shift-clock group and,
+like the tied gate that clocked these registers before, opens while the core
+reset is asserted. Scan shift, the group sizes and every reset value are
+therefore unchanged. Each register keeps its own load condition behind the
+gate, so an edge is removed only in a cycle in which the register would have
+kept its value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - registers
+     - bits
+     - open in a cycle in which
+   * - ``u_regs.u_gate_config`` (new)
+     - ``cfg_enable``, ``cfg_shots``, ``cfg_meas_delay``, ``cfg_ref_delay``,
+       ``cfg_meas_offset``, ``cfg_ref_offset``, ``cfg_threshold``,
+       ``cfg_gate``, ``cfg_alpha``, ``cfg_beta``
+     - 134
+     - the register file executes a ring write to ``CTRL`` or to ``SHOTS``
+       up to ``GAINS`` (0x01 and 0x03 to 0x0A) and the ring is out of reset
+   * - ``u_regs.u_gate_counters`` (new)
+     - ``trig_ignored_count``, ``overrun_count``
+     - 32
+     - ``trig_ignored`` or ``overrun`` is high, or the register file executes
+       a ring write to ``TRIG_IGNORED`` or ``OVERRUNS`` with the ring out of
+       reset
+   * - ``u_bist.u_gate_ctrl`` (was tied open)
+     - every register of the BIST controller
+     - 47
+     - the BIST is busy, ``start`` is high, or the synchronized ``bist_mode``
+       differs from ``bist_mode_q``
+   * - ``u_peak.u_gate_ctrl`` (was tied open)
+     - sequencing, read addresses, read and result valids
+     - 61
+     - ``frame_end``, ``busy`` or ``peak_done`` is high
+   * - ``u_report.u_gate_sequence`` (new)
+     - ``sequence_active``, ``section``, ``record``, ``field``, ``frames``
+     - 26
+     - the release count has reached 0 (``waiting`` with ``wait_count`` 0),
+       ``sequence_active`` is high, or ``stage2_last`` is high
+   * - ``u_gate_bist`` of each of the nine SRAM wrappers (unchanged)
+     - ``bist_en_q``, ``bist_we_q`` and ``bist_re_q``, moved from the
+       wrapper's tied gate
+     - 27 (3 each)
+     - ``bist_en`` or ``bist_en_q`` is high
+
+In all, 327 register bits leave a clock that ran on every edge. At about
+4.5 uW for each register clocked at 100 MHz, that is an estimated 1.5 mW
+while all of them are idle, as in the power window, where a fit runs and
+both channels accumulate.
+
+Closing conditions
+^^^^^^^^^^^^^^^^^^
+
+For the configuration registers, the counters and the report sequence the
+enable is the register's own load condition, so a shut gate never removes
+an edge, whatever the state. The other gates rest on the order of events:
+
+- The BIST raises ``bist_we`` and ``bist_re`` only while ``bist_en`` is high,
+  and its wrappers' copies follow one cycle later, so the copies change only
+  while ``bist_en`` or ``bist_en_q`` is high.
+- A wrapper's fail pulse follows the BIST's last read strobe by four cycles,
+  and the controller takes it one cycle later. DRAIN lasts nine cycles, so
+  every pulse arrives while the controller is busy.
+- Every read request, pipeline stage and divider step of a peak search ends
+  before the later of ``meas_done`` and ``ref_done`` is set. ``peak_done``
+  falls one cycle after ``busy``, which is why it holds the gate open.
+- A saturated counter is still clocked at each further event and keeps its
+  value. The saturation compare is left out of the enable to keep it short.
+
+In scan capture every gate follows its enable, and the registers behind a
+shut gate hold. From a scanned-in state that the function never reaches
+(for example the BIST idle with a write strobe set), a register behind the
+BIST, peak or wrapper gates keeps a value that the tied gate would have
+replaced. Test patterns are generated from the gated netlist, so this only
+changes the expected capture of such states.
+
+Checks
+^^^^^^
+
+Each unit states its gate's enable again in a concurrent assertion beside
+the gate, written from the conditions above and not from the net that drives
+the gate. The assertions are disabled while the core reset or ``scan_en`` is
+asserted. A gate that is held open, or that opens a cycle early or late,
+fails them. Where the enable rests on the order of events (BIST, peak
+search, SRAM wrappers), a second assertion checks that a shut gate finds
+those registers at rest. Every run of the testbench evaluates them in the
+simulator, and synthesis reads past them.
+
+The testbench may not reach inside the design, so release 1.4's bench patch
+cannot watch a gated clock itself. The assertions stand in for that check,
+and every bench run, the workload among them, evaluates them, so a gate that
+stays open when the table says it shuts fails the bench. ``make RELEASE=1.4
+port-trace`` runs the eleven bench runs on revision 0x02's RTL and on
+release 1.4's and compares every output port at every change. A copy whose
+report sequence gate shuts a cycle early, with its assertion changed to
+match, must differ (``port-trace-bad``).
+
 Power
 -----
 
@@ -740,9 +880,20 @@ the peak functional power. Because the drop scales with the current, we hold
 it to 1.6% at the peak itself. The peak is both channels accumulating while a
 fit runs. The sustained workload prints the start and end of an interval in
 which both windows are open during a fit (``peak_start_ns`` and
-``peak_end_ns``, 255 core cycles), and the sign-off takes power and IR drop
-over that interval only, so the drop is computed from the peak and not from
-an average. The same 1.6% applies at shift power with random fill, which a
+``peak_end_ns``, 255 core cycles), and the sign-off of releases 1.0 to 1.3
+takes power and IR drop over that interval only.
+
+That interval is frame 2's first shot. On a frame's first shot the
+accumulators only write their bins (``meas_first`` and ``ref_first``), and
+every later shot also reads each bin before writing it, so the released
+window is not the peak. Release 1.4's bench also prints the same 255 cycles of
+frame 2's second shot (``second_start_ns`` and ``second_end_ns``), again
+inside the fits of frame 1, and release 1.4 is judged there. Release 1.2's
+layout draws 57.6 mW in the second shot against 50.7 mW in the first, with a
+drop of 0.35% against 0.32% (run record "Power recovery of the 100 MHz part",
+section Start figure). At 1.25 times that power the drop is 0.43%, against
+the limit of 2%. The configurations of releases 1.0 to 1.3 keep the first
+shot. The same 1.6% applies at shift power with random fill, which a
 project script measures from a shift simulation of the final netlist. The
 chip is flat, so the whole budget belongs to this one level.
 
@@ -758,8 +909,8 @@ against the 1.6% limit at the peak.
 
    * - release
      - run average as released
-     - peak window
-     - peak window run (``--only power,ir``)
+     - first-shot window
+     - first-shot window run (``--only power,ir``)
    * - 1.0
      - 31.9 mW, 0.16% (signoff-3)
      - 50.3 mW, 0.32%
@@ -773,9 +924,10 @@ against the 1.6% limit at the peak.
      - 50.7 mW, 0.32%
      - ``build/release_1.2/signoff/power_window``
 
-The peak draws about 1.6 times the run average, and the drop at the peak is
-about twice the released figure. At 1.25 times the peak power it is at most
-0.40%, against the limit of 2%. The run record "Static IR drop, functional
+The first shot draws about 1.6 times the run average, and its drop is about
+twice the released figure. At 1.25 times that power it is at most 0.40%,
+against the limit of 2%. In the second shot, release 1.2 draws 57.6 mW with
+a drop of 0.35%. The run record "Static IR drop, functional
 and shift" (section Peak window) gives the commands, each rail and the parts
 of the power.
 

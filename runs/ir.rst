@@ -6,8 +6,9 @@ each core rail at 1.2 V nominal. Each one is static, with every VDD and VSS
 cell pin solved for its voltage. The functional drop comes from the ir group
 of the whole sign-off signoff-3, which took the activity of the whole
 workload run, so its figures are run averages. The drop in the workload's
-peak window (both channels accumulating while a fit runs) is given in section
-Peak window for every release. The shift-mode drop
+first-shot window, which releases 1.0 to 1.3 call their peak window, is
+given in section Peak window for every release, and section Second shot
+gives release 1.2 where both channels also read every bin. The shift-mode drop
 comes from the own check ``ir-shift``, with the activity of a shift
 simulation of the final netlist with random fill at a 40 ns scan clock. Both
 feed each rail at the bond pads of its six supply pads, three on the north
@@ -243,6 +244,47 @@ drop is not a recorded figure. The shift-mode drop and the maps above were
 not run again. ``ir-shift`` has its own shift simulation and does not use
 the power window, and the functional map still shows signoff-3's run
 average.
+
+Second shot
+-----------
+
+The window above is frame 2's first shot. On a frame's first shot the
+accumulators only write their bins, and each later shot also reads every
+bin before writing it, so the first shot is not the peak. Release 1.4's
+bench also prints frame 2's second shot, the same 255 cycles one shot
+(2,600 cycles) later, from 756,865 to 759,415 ns, again inside frame 1's
+fits. We ran release 1.4's configuration on release 1.2's layout (its DEF
+and netlist equal to their record) in both windows and over the whole
+workload (``make RELEASE=1.4 power-start``, commit 34fe098):
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - power (mW)
+     - macros (mW)
+     - worse rail
+     - at 1.25 times the power
+   * - first shot (released window)
+     - 50.67
+     - 11.09
+     - 0.316%
+     - 0.39%
+   * - second shot
+     - 57.59
+     - 16.12
+     - 0.346%
+     - 0.43%
+   * - run average
+     - 32.36
+     - 1.53
+     - 0.174%
+     - 0.22%
+
+The second shot draws 6.9 mW more, 5.0 mW of it in the accumulator's
+macros. Its drop stays under a quarter of the 2% limit at 1.25 times the
+power. The released configurations keep the first shot, and their figures
+in runs/signoff.csv stay those of the first shot.
 
 Not covered
 -----------
