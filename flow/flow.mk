@@ -141,7 +141,7 @@ CTS_VARIABLES := FLOW_MODES SRAM_CLOCK_ADVANCE PRE_CTS_TCL SKIP_CTS_REPAIR_TIMIN
 TIMING_SCRIPTS := flow/modes.tcl flow/figures.tcl $(CONSTRAINT_FILES)
 
 $(BUILD_DIR)/cts/inputs.sha: flow-stamps $(BUILD_DIR)/place/placed.def
-	$(call stage_stamp,$@,$(LAYOUT_RESULTS)/3_place.odb $(TIMING_SCRIPTS) flow/cts_offset.tcl flow/cts_repair.tcl,$(CTS_VARIABLES))
+	$(call stage_stamp,$@,$(LAYOUT_RESULTS)/3_place.odb $(TIMING_SCRIPTS) flow/cts_offset.tcl flow/cts_repair.tcl $(CTS_EXTRA_INPUTS),$(CTS_VARIABLES))
 
 $(BUILD_DIR)/cts/figures.txt: $(BUILD_DIR)/cts/inputs.sha
 	$(LAYOUT_MAKE) do-cts

@@ -29,6 +29,12 @@ STARTUP_TB := $(BUILD_DIR)/source/sim/startup_tb.sv
 # a session.
 HANDOFF_PARASITICS := signoff
 
+# CLOCK TREE
+# Each clock gate moves to the median of its registers before the tree is
+# built (lowpower/pre_cts.tcl), after the macros' clock advance is asked.
+export PRE_CTS_TCL = lowpower/pre_cts.tcl
+CTS_EXTRA_INPUTS := lowpower/pre_cts.tcl
+
 # GLOBAL ROUTE
 # Power recovery on global routes keeps every path at least this much above
 # zero: the 0.30 ns setup bar plus up to 0.18 ns that routing and extraction
