@@ -2,7 +2,7 @@
 include lowpower/activity.mk
 include lowpower/port_trace.mk
 
-.PHONY: power-start power-windows power-units power-units-bad
+.PHONY: power-start power-windows power-units power-units-bad power-paths
 
 spare-check spare-check-bad: $(BUILD_DIR)/place/spare_cells.tsv $(BUILD_DIR)/place/scan_chains.tsv
 
@@ -48,3 +48,18 @@ power-units-bad:
 	    --report $(POWER_UNITS_BAD)/report.json --liberty $(POWER_UNITS_BAD)/cells.lib > /dev/null 2>&1; then \
 	    echo "The power table passed the bad case $$instances."; exit 1; fi; done; \
 	echo "The power table refused the three bad cases, as it must."
+
+# WORST SETUP PATHS
+# Every functional endpoint within 1.5 ns of failing at the slow corner, on
+# sign-off's extraction of a final database (POWER_PATHS_DB), by class, with
+# the 20 worst.
+POWER_PATHS_DB ?= $(BUILD_DIR)/final/edm_chip.odb
+POWER_PATHS_DIR ?= $(BUILD_DIR)/paths/power
+
+power-paths:
+	mkdir -p $(POWER_PATHS_DIR)
+	CORNER=slow CORNER_LIB_FILES="$(SYNTH_LIB_FILES)" PLATFORM_DIR=$(PLATFORM_DIR) DB_IN=$(POWER_PATHS_DB) \
+	  PARASITICS=extracted ENDPOINTS_WORK=$(POWER_PATHS_DIR) ENDPOINT_MODES=func SETUP_MARGIN=1.5 HOLD_MARGIN=-100 \
+	  REPORT_OUT=$(POWER_PATHS_DIR)/endpoints_slow.tsv \
+	  $(call run_layout_script,grade/endpoints.tcl,$(POWER_PATHS_DIR)/endpoints_slow.log)
+	python3 grade/classify_paths.py --table $(POWER_PATHS_DIR)/endpoints_slow.tsv | tee $(POWER_PATHS_DIR)/classes.txt
