@@ -622,11 +622,57 @@ Release 1.3 is revision 0x02 laid out for a 125 MHz core clock, for the
 - Every register, field and reset value is the same. ``ID`` reads
   0xED0A0209 in both grades, so the grade cannot be read from the chip. The
   board must record which grade it carries.
-- Power rises with the clock. In the workload's peak window, both channels
-  accumulating while a fit runs, the core and pads take 62.8 mW at 125 MHz
+- Power rises with the clock. In the workload's first-shot window, where
+  both channels write their bins while a fit runs, the core and pads take
+  62.8 mW at 125 MHz
   against 50.7 mW at 100 MHz (typical corner, 1.2 V and 25 C). The energy
   per core cycle is the same, so the supply must carry 24% more current at
   the peak. The static IR drop inside the die stays at 0.40% of the supply.
+
+Low-power part
+--------------
+
+Release 1.4 is revision 0x02 laid out for battery-powered instruments at
+100 MHz. It is a new layout of every mask, with release 1.0's pinout, pin
+shapes and outline, so the same package and board take it, and it is built
+with ``make RELEASE=1.4 ...``.
+
+- Pins, budgets and function are those of release 1.2: ``adc_clk`` and
+  ``host_clk`` at 10.0 ns, the ADC bus valid 4.5 ns after ``adc_clk``, the
+  host sampling 5.0 ns before the next ``host_clk`` edge, the ring at 20 ns
+  each way, 10 pF loads, and the report 10,240 cycles after a frame's last
+  sample. Every output is the same as revision 0x02's in every cycle of
+  every testbench run.
+- ``ID`` reads 0xED0A0209, as in releases 1.2 and 1.3, so software cannot
+  tell the low-power part from the others. The board must record which part
+  it carries.
+- Power at the typical corner (1.2 V, 25 C) and 100 MHz, core and pads
+  together:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - workload interval
+       - release 1.2
+       - release 1.4
+     * - second shot of a frame (both channels read, add and write each
+         bin while the previous frame is fitted)
+       - 57.6 mW
+       - 54.7 mW
+     * - first shot of a frame (bins written only)
+       - 50.7 mW
+       - 47.5 mW
+     * - whole workload run
+       - 32.4 mW
+       - 29.3 mW
+
+  The pads take about 16.1 mW of each figure, nearly all of it the
+  forwarded clock and the data into the 10 pF board loads, and that part
+  does not change. The static IR drop inside the die is at most 0.33% of
+  the supply (0.41% at 1.25 times the second shot's power).
+- The released figures of releases 1.0 to 1.3 are taken in the first shot,
+  which is not the peak. Release 1.2 draws 57.6 mW in the second shot, with
+  a drop of 0.35%, and the supply should be sized for that.
 
 Hand-off
 --------
@@ -650,7 +696,8 @@ read the ports' hold 30 to 71 ps better than sign-off's extraction does (run
 record "Hand-off views on sign-off's extraction"). ``make RELEASE=1.3
 handoff`` writes release 1.3's views into ``build/release_1.3/handoff``,
 extracted as release 1.2's are, with every constraint at the 8.0 ns core
-period.
+period. ``make RELEASE=1.4 handoff`` writes release 1.4's views into
+``build/release_1.4/handoff``, extracted in the same way, at 10 ns.
 
 .. list-table::
    :header-rows: 1
@@ -714,7 +761,7 @@ checks:
   matched the run without delays bit for bit. The macro models have no
   timing inside, so the macros are timed only at their pins from the SDF.
 - The static IR drop is 0.16% of the supply at the workload run's average
-  power and 0.32% in its peak window (limit 1.6%, run record "Static IR
+  power and 0.32% in its first-shot window (limit 1.6%, run record "Static IR
   drop, functional and shift"), and at most 0.19% at 1.25 times the shift
   power (limit 2%).
   The run record "Static IR drop, functional and shift" has the maps.
