@@ -74,6 +74,22 @@ foreach mode $::flow_modes {
   }
 }
 
+# DESIGN RULES
+# A release may also have slew, capacitance and fanout repaired on the
+# routed design (ECO_DESIGN_RULES, the margin in percent of each limit),
+# where drivers that power recovery made smaller on global routes meet
+# longer extracted wires.
+set rules_miss 0
+if {[info exists ::env(ECO_DESIGN_RULES)] && $::env(ECO_DESIGN_RULES) ne ""} {
+  foreach mode $::flow_modes {
+    set_mode $mode
+    if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count] > 0} {
+      set rules_miss 1
+    }
+  }
+  set_mode [lindex $::flow_modes 0]
+}
+
 # RELEASE EDITS
 # A release may add edits of its own (ECO_EDIT_TCL), made ahead of the
 # repair in the same round.
@@ -84,23 +100,26 @@ if {[info exists ::env(ECO_EDIT_TCL)] && $::env(ECO_EDIT_TCL) ne ""} {
 }
 
 # REPAIR
-if {$setup_miss || $hold_miss || $release_edits} {
+if {$setup_miss || $hold_miss || $rules_miss || $release_edits} {
   remove_fillers
   global_route -start_incremental
   if {$release_edits} {
     release_edit
+  }
+  if {$rules_miss} {
+    repair_design -slew_margin $::env(ECO_DESIGN_RULES) -cap_margin $::env(ECO_DESIGN_RULES)
   }
   repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
   detailed_placement
   global_route -end_incremental
 }
 set added [expr {[logic_cells $block] - $cells_before}]
-utl::info FLW 970 "ECO: setup miss $setup_miss, hold miss $hold_miss, $added cells added, $release_edits release edits."
+utl::info FLW 970 "ECO: setup miss $setup_miss, hold miss $hold_miss, design rules miss $rules_miss, $added cells added, $release_edits release edits."
 
 # ROUTING
 # Only the nets that the edits touched are routed again, and antennas are
 # checked on them before the fillers go back.
-if {$added != 0 || $setup_miss || $hold_miss || $release_edits} {
+if {$added != 0 || $setup_miss || $hold_miss || $rules_miss || $release_edits} {
   detailed_route -output_drc $::env(ECO_MARKERS) -droute_end_iter 64 -verbose 1
   if {[check_antennas]} {
     repair_antennas

@@ -194,7 +194,7 @@ route: $(BUILD_DIR)/route/figures.txt
 # ECO
 # The last violations are repaired on the routed database, with extracted
 # wires. With nothing to repair the database passes through unchanged.
-ECO_VARIABLES := FLOW_MODES ECO_SETUP_MARGIN ECO_HOLD_MARGIN FILL_CELLS ECO_PARASITICS ECO_CUT_RESISTANCE ECO_CAP_SCALE
+ECO_VARIABLES := FLOW_MODES ECO_SETUP_MARGIN ECO_HOLD_MARGIN FILL_CELLS ECO_PARASITICS ECO_CUT_RESISTANCE ECO_CAP_SCALE $(ECO_EXTRA_VARIABLES)
 
 $(BUILD_DIR)/eco/inputs.sha: flow-stamps $(BUILD_DIR)/route/figures.txt
 	$(call stage_stamp,$@,$(LAYOUT_RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/report_stage.tcl $(TIMING_SCRIPTS) $(ECO_EXTRA_INPUTS),$(ECO_VARIABLES))

@@ -48,3 +48,10 @@ GRT_EXTRA_VARIABLES := RECOVER_SETUP_FLOOR
 # The ECO on the sign-off's parasitics brings any path under the setup bar
 # back to it.
 export ECO_SETUP_MARGIN = 0.30
+
+# Recovery leaves some drivers too small for their extracted wires: the
+# first sign-off of release 1.4 found one macro address pin over its slew
+# limit and two repair buffers over their capacitance limit. The ECO also
+# repairs slew, capacitance and fanout, to 20% inside each limit.
+export ECO_DESIGN_RULES = 20
+ECO_EXTRA_VARIABLES := ECO_DESIGN_RULES

@@ -184,4 +184,75 @@ beside this table.
      - 0
      - 0 router markers
      - 811,033
-
+   * - lp-0
+     - release 1.4 at commit 9398d86: release 1.1's flow on revision 0x02, 10 ns
+     - final; sign-off power in the second shot 57.023 mW
+     - +1.263 (ECO)
+     - 0
+     - +0.165 (fast, ECO)
+     - 0
+     - 0 router markers
+     - 814,020
+   * - lp-1
+     - release 1.4: the tree built without the gates' insertion delays (build/trial_a)
+     - clock tree, stopped
+     - -2.44 (after the tree, ADC inputs)
+     - -95.2
+     - not reached
+     - not routed
+     - not routed
+     - not recorded
+   * - lp-2
+     - release 1.4: tree leaves aim at 0.15 ns of slew (build/trial_b)
+     - final; 56.383 mW
+     - +1.481 (ECO)
+     - 0
+     - +0.166 (fast, ECO)
+     - 0
+     - 0 router markers
+     - 801,892
+   * - lp-3
+     - lp-2 with power recovery on global routes to 0.5 ns and the ECO at 0.30 ns (build/trial_c)
+     - final; 56.315 mW; sign-off slack and clocks
+     - +0.521 (ECO); sign-off +0.659
+     - 0
+     - +0.161 (fast, sign-off)
+     - 0
+     - 0 router markers
+     - 800,816
+   * - lp-4
+     - lp-3 with leaves at 0.2 ns (build/trial_d)
+     - final; 56.166 mW; sign-off clocks
+     - +0.732 (ECO)
+     - 0
+     - +0.165 (fast, ECO)
+     - 0
+     - 0 router markers
+     - 802,447
+   * - lp-5
+     - lp-3 with leaves at 0.25 ns (build/trial_e)
+     - final; 56.143 mW; clock slew 138 ps of 150
+     - +0.741 (ECO)
+     - 0
+     - +0.161 (fast, ECO)
+     - 0
+     - 0 router markers
+     - 800,510
+   * - lp-6
+     - commit 0d0f9c6: lp-4's flow with the RTL patch of new clock gates
+     - final; 55.392 mW
+     - +0.784 (ECO)
+     - 0
+     - +0.167 (fast, ECO)
+     - 0 (after the overflow figure was mended, e3a3bc1)
+     - 0 router markers
+     - 791,198 (global route)
+   * - lp-7
+     - commit 31c919c: lp-6 with each clock gate moved to its registers before the tree; signed off as signoff-13
+     - final; 54.728 mW, then the whole sign-off
+     - +0.723 (ECO)
+     - 0
+     - +0.165 (fast, ECO)
+     - 0
+     - 0 router markers
+     - 804,360
