@@ -349,13 +349,33 @@ lp-7: clock gates moved to their registers (commit 31c919c)
   sign-off's parasitics repaired it to +0.165 ns, with setup +0.723 ns and
   no router marker.
 
+lp-8: design rules repaired by the ECO (commit 7747780)
+  The whole sign-off of lp-7 (signoff-14, on a clean clone of 31c919c)
+  failed one check, electrical::
+
+    FAIL  electrical   21 of 37 items passed, 478 s
+      fail slew/func/slow_1p08V_125C: 1 pins over; worst u_core.u_report.u_history.u_macro/A_BIST_ADDR[5] 0.8014 ns (at most 0.5952)
+      fail capacitance/func/slow_1p08V_125C: 3 pins over; worst rebuffer4608/X 351.8 fF (at most 300), rebuffer4114/X 313 fF (at most 300)
+
+  Cause: recovery on global routes made drivers smaller on estimated wires,
+  and the extracted wires then outgrew them. Trials lp-3 to lp-5 ran only
+  the power, slack and clock checks, so this was first seen here. Fix: the
+  ECO counts slew, capacitance and fanout violations on the sign-off's
+  parasitics in every mode, and with ``ECO_DESIGN_RULES`` set (20 in
+  release 1.4) runs ``repair_design`` to 20% inside each limit in the same
+  round. It found 5 slew, 18 capacitance and 1 fanout violations, resized
+  40 cells and added 41 buffers. Result, by the sign-off on this layout:
+  electrical 37 of 37, setup +0.830 ns, fast hold +0.165 ns, 54.730 mW in
+  the second shot.
+
 Release 1.2 against release 1.4
 -------------------------------
 
-Release 1.4's layout is lp-7 as built from commit 31c919c: ``make
+The figures below are lp-7's, built from commit 31c919c (``make
 RELEASE=1.4 final`` in the working tree gave a final DEF equal by SHA-256 to
-``build/trial_f``'s, and the three windows were run on it (``make
-RELEASE=1.4 power-windows``). By part (mW):
+``build/trial_f``'s), in the three windows (``make RELEASE=1.4
+power-windows``). lp-8 differs from it in the ECO's 81 cells, and its own
+figures are given after the tables. By part (mW):
 
 .. list-table::
    :header-rows: 1
@@ -520,6 +540,11 @@ By unit, total power (mW):
      - 16.139
      - 16.440
      - 16.442
+
+lp-8, the signed-off layout, differs by at most 3 uW in any part: 54.730 mW
+in the second shot (clock 5.231, registers 12.555, logic 4.748 mW), 47.523
+mW in the first shot and 29.298 mW over the run, with drops of 0.303% and
+0.158% (``build/release_1.4/signoff/lp8``, ``lp8_first``, ``lp8_average``).
 
 Worst setup paths before and after
 ----------------------------------

@@ -248,7 +248,7 @@ beside this table.
      - 0 router markers
      - 791,198 (global route)
    * - lp-7
-     - commit 31c919c: lp-6 with each clock gate moved to its registers before the tree; signed off as signoff-13
+     - commit 31c919c: lp-6 with each clock gate moved to its registers before the tree; whole sign-off signoff-14 failed electrical
      - final; 54.728 mW, then the whole sign-off
      - +0.723 (ECO)
      - 0
@@ -256,3 +256,12 @@ beside this table.
      - 0
      - 0 router markers
      - 804,360
+   * - lp-8
+     - commit 7747780: lp-7 with slew, capacitance and fanout repaired by the ECO on the sign-off's parasitics; signed off as signoff-15
+     - final; sign-off electrical, slack, power and clocks, then the whole sign-off
+     - +0.753 (ECO); sign-off +0.830
+     - 0
+     - +0.165 (fast, sign-off)
+     - 0
+     - 0 router markers
+     - 804,955

@@ -83,6 +83,15 @@ that commit the same layout gave **SIGNOFF PASS** again, 30 passed with the
 lock check and 17 of 20 control mutants (signoff-12), and the release run
 on the same build passed, 31 passed (release-5).
 
+**Release 1.4** is the low-power layout of revision 0x02 at 100 MHz, for
+battery-powered instruments: the same function cycle for cycle, pads,
+outline, macros and limits, laid out afresh. It is built with `make
+RELEASE=1.4 ...` in `build/release_1.4`, with its own configuration
+(signoff/edm_chip_1_4.toml) and design file (lowpower/design.json). It is
+judged in frame 2's second shot of the workload, where both channels read,
+add and write every bin while a fit runs. There it draws 54.73 mW against
+release 1.2's 57.59 mW, under its goal of 55.04 mW. @SIGNOFF14@
+
 **RTL freeze** is declared at commit 421a906, and the outline is frozen with
 it: the die of 2,961 x 2,640 um meets the limits' die area goal of
 7,817,040 um2, and the outline script refuses a die that would exceed it.
@@ -103,7 +112,12 @@ The functional power and IR figures of all three releases were first taken
 over the whole workload run (run averages). They were measured again in the
 workload's peak window on the released layouts, at commit 59065e6
 (runs/ir.rst): 50.3 mW (1.0) and 50.7 mW (1.1, 1.2), with at most 0.32%
-drop, 0.40% at 1.25 times the peak.
+drop, 0.40% at 1.25 times the peak. That window is frame 2's first shot,
+where the accumulators only write their bins, so it is not the peak: in the
+second shot, where they also read every bin, release 1.2 draws 57.6 mW with
+a drop of 0.35% (0.43% at 1.25 times), measured at commit 34fe098 (run
+record runs/power_1_4.rst, section Start figure). The released
+configurations keep the first shot, and "peak window" below means it.
 
 | target (specification) | measured | source |
 |---|---|---|
@@ -327,6 +341,18 @@ off again with release 1.3's bench patch (signoff-12) and its release run
   BIST at 8 ns with its 9 ns bad case; the power window in every
   configuration; the bench run that catches the mutants surviving at 8 ns;
   the hand-off; its sign-off and release run.
+- Release 1.4, the low-power part of revision 0x02: the records of 1.3
+  (SHA-256 of its final DEF and netlist, a content digest of its GDS) from
+  two clean builds; the second-shot window in 1.4's bench patch; the start
+  figure of 1.2's layout in three windows, by part and by unit, with the
+  clock gates' activity and the macros' used reads; the goal derived from
+  it; the clock tree's slew aim, power recovery with a floor, the ECO's
+  setup margin and design rules, the clock gates placed at their registers;
+  the RTL patch of new gates with its closing conditions asserted, its
+  mutant draw, the port trace of every bench run against revision 0x02 and
+  the proof of survivor 29; the hand-off; its sign-off (runs/power_1_4.rst).
+  `make RELEASE=1.3 signoff` passed with the lock that now holds 1.3's bench
+  patch (signoff-13).
 - Property proofs of mutants 95 and 102 (`make proof-95`, `make proof-102`,
   each with a bad case), and the trace of the core clock's later arrival in
   1.1 (runs/clock_arrival.rst).
@@ -334,6 +360,29 @@ off again with release 1.3's bench patch (signoff-12) and its release run
 ### Open
 Nothing is open in sign-off for any release. These weaknesses are known
 and listed:
+- Release 1.4's power rests on one layout: moving from lp-4 to lp-6 the
+  RTL patch saved 1.70 mW in its units, but a new placement cost 0.9 mW in
+  the clock and logic of others, and placing the gates at their registers
+  won most of it back. The margin under the goal is 0.31 mW, about a third
+  of that spread, so a later layout change can lose it.
+- Each correlator stream reads its bins in even and odd pairs, so a stream
+  that starts on an even bin reads one word in 64 that it never delivers
+  (about 0.05 mW in the second shot). Release 1.4 leaves it, as it would
+  take separate enables for the two macros of a buffer in the stream logic.
+- Release 1.4's bench patch cannot watch a gated clock, since the bench may
+  not reach inside the design. The closing conditions are asserted in the
+  RTL instead, and every bench run evaluates them; an assertion checks the
+  net that drives a gate, so a gate whose enable pin is tied past that net
+  would not be seen by it (the port trace and the gate table would).
+- In scan capture, a register behind release 1.4's BIST, peak search or
+  SRAM wrapper gates holds where the tied gate would have reloaded it, from
+  states that the function never reaches. Test patterns must come from the
+  gated netlist.
+- Recovery on global routes spent about 0.6 ns of release 1.4's worst setup
+  slack for 0.07 mW; the bar of 0.30 ns holds with over twice its margin.
+- The proof of mutant 29 takes out the BIST sequencer's own gate
+  assertions, which the proof's reader does not take, and rests on the SRAM
+  wrappers' fail pulse arriving while the sequencer's gate is open.
 - Release 1.3's fast hold at the host outputs is +0.104 ns against the
   project's bar of +0.10 ns. The ECO predicts each output's slack from the
   kit's delay tables at one load, and the prediction was off by up to 22 ps
@@ -485,11 +534,12 @@ committed, and `make` rebuilds it from the committed files.
 | constraints/ | one SDC per mode (func, shift, capture, bist) |
 | flow/ | flow settings and the floorplan, pad ring, grid, scan, clock, routing, ECO, fill and hand-off scripts |
 | tools/ | everything that names a particular tool |
-| scripts/ | the floorplan and scan check, the own sign-off checks and their make include, the hand-off manifest and the IR drop maps |
+| scripts/ | the floorplan and scan check, the own sign-off checks and their make include, the hand-off manifest, the IR drop maps, the GDS digest, and release 1.4's power table by unit, clock-gate activity and port trace |
 | sim/ | netlist simulations: scan flush with the per-edge clock count, start-up, BIST, lane count, shift power, and the timed scan and BIST runs |
 | signoff/ | sign-off configuration, the specification's limits, open items |
 | eco/ | release 1.2: the RTL, testbench and start-up patches, the patch file, the patch stage and its checks |
 | grade/ | release 1.3: design file, settings, host output delays and their balance in the ECO, endpoint classes, and the bench patch |
+| lowpower/ | release 1.4: design file, settings, RTL and bench patches, clock gate placement and power recovery hooks, power windows, activity and port trace rules |
 | proofs/ | property proofs of mutant survivors |
 | doc/ | specification and notes |
 | runs/ | run table, records, sign-off figures (signoff.csv) and layout pictures |
