@@ -812,6 +812,39 @@ check holding it to the rows that signoff-12 wrote (release-5)::
   PASS  record       20 of 20 items passed, 0 s
   SIGNOFF PASS edm_chip_1_3: 31 passed; not applicable: rebuilt, levels, faults
 
+Release 1.3 with the lock that holds its bench patch, signoff-13 (grade-3)
+--------------------------------------------------------------------------
+
+The lock now holds release 1.3's bench patch beside tb/ and revision
+0x02's patch. Commit 9398d86 copied it in (the file was already equal), set
+up release 1.4 and moved the patched-source rules of release 1.3 into a file
+that 1.3 and 1.4 share. On a clean clone of it, with the locked files beside
+the clone, ``make RELEASE=1.3 signoff`` built release 1.0's final layout and
+release 1.3's again, ran every own check with its bad case and the stricter
+antenna check, and the whole sign-off, in one invocation that exited with 0
+(about 95 minutes, with release 1.4's trials beside it)::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  bench        17 of 17 items passed, 114 s
+  PASS  frozen       4 of 4 items passed, 270 s
+  PASS  slack        78 of 78 items passed, 572 s
+  PASS  gatesim      24 of 24 items passed, 1021 s
+  PASS  mutants      2 of 2 items passed, 1968 s
+  PASS  drc          3 of 3 items passed, 4048 s
+  PASS  goals        7 of 7 items passed, 0 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS edm_chip_1_3: 31 passed; not applicable: rebuilt, levels, faults
+
+The final DEF and netlist of 1.3 and of 1.0 were equal by SHA-256 to their
+records (grade/release_1.3.sha256, eco/release_1.0.sha256), and the GDS
+digest of 1.3 equal to grade/release_1.3_gds.sha256. That record was taken
+from the clean builds of signoff-11 and signoff-12 before any shared file
+changed: their DEF and netlist bytes were equal, and their GDS files
+differed only in the write date and in the order of the fill's shapes,
+which follows the fill's eight threads, so the GDS is held to a digest of
+its shapes and instances in sorted order (scripts/gds_digest.py; the
+unfilled merge gives another digest).
+
 Partial runs on route-3 and route-4
 -----------------------------------
 
