@@ -76,6 +76,7 @@ help:
 	@echo "make eco-checks | eco-paths | eco-masks | eco-equivalence  (release 1.2) the patch, its paths and masks"
 	@echo "make proof-95 | proof-102 | proof-110  property proofs of three mutant survivors (110 is undecided)"
 	@echo "make RELEASE=1.4 proof-29  property proof of a survivor of release 1.4's draw"
+	@echo "make RELEASE=1.4 power-start | power-windows | power-units | power-activity | power-paths | port-trace  (release 1.4) power in three windows, by unit, gate activity, worst paths, port trace"
 
 tools-check:
 	@for tool in signoff python3 tclsh openroad verilator; do \
