@@ -845,6 +845,29 @@ which follows the fill's eight threads, so the GDS is held to a digest of
 its shapes and instances in sorted order (scripts/gds_digest.py; the
 unfilled merge gives another digest).
 
+Release 1.4, signoff-14 (lp-7)
+------------------------------
+
+On a clean clone of commit 31c919c with the locked files beside it, ``make
+RELEASE=1.4 signoff SIGNOFF_ARGS=--record`` built release 1.0's final layout
+and release 1.4's layout, GDS and views, ran the own checks with their bad
+cases (the port trace and the proof of mutant 29 among them), and the whole
+sign-off. Make exited with 2. Every group passed but one::
+
+  FAIL  electrical   21 of 37 items passed, 478 s
+    fail slew/func/slow_1p08V_125C: 1 pins over; worst u_core.u_report.u_history.u_macro/A_BIST_ADDR[5] 0.8014 ns (at most 0.5952)
+    fail capacitance/func/slow_1p08V_125C: 3 pins over; worst rebuffer4608/X 351.8 fF (at most 300), rebuffer4114/X 313 fF (at most 300)
+  PASS  lvs          28 of 28 items passed, 1860 s
+  PASS  drc          3 of 3 items passed, 3686 s
+  PASS  goals        9 of 9 items passed, 0 s
+  SIGNOFF FAIL edm_chip_1_4 (not signed off): 29 passed; failed: electrical; not applicable: rebuilt, levels, faults, record
+
+The same violations showed in every mode at the slow and typical corners.
+Power recovery on global routes had made these drivers smaller, and the
+trials before had run only the power, slack and clock checks. Commit
+7747780 has the ECO repair slew, capacitance and fanout on the sign-off's
+parasitics (run record of release 1.4, lp-8).
+
 Partial runs on route-3 and route-4
 -----------------------------------
 
