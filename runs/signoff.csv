@@ -71,3 +71,25 @@ edm_chip_1_3,setup_slack_ns,0.051582
 edm_chip_1_3,synth_cells,34073
 edm_chip_1_3,timed_endpoints,89810
 edm_chip_1_3,wire_length_um,2.99989e+06
+edm_chip_1_4,bench_fit_cycles,6240
+edm_chip_1_4,bench_peak_end_ns,733415
+edm_chip_1_4,bench_peak_start_ns,730865
+edm_chip_1_4,bench_report_latency_cycles,10240
+edm_chip_1_4,bench_second_end_ns,759415
+edm_chip_1_4,bench_second_start_ns,756865
+edm_chip_1_4,bench_workload_end_ns,1.45074e+06
+edm_chip_1_4,bench_workload_start_ns,14939
+edm_chip_1_4,cell_area_um2,804955
+edm_chip_1_4,core_area_um2,4.06712e+06
+edm_chip_1_4,die_area_um2,7.81704e+06
+edm_chip_1_4,excepted_endpoints,30042
+edm_chip_1_4,exceptions,20
+edm_chip_1_4,hold_slack_ns,0.165074
+edm_chip_1_4,max_delays_ns,10
+edm_chip_1_4,period_ns,10
+edm_chip_1_4,power_mw,54.7304
+edm_chip_1_4,report_latency_spread,0
+edm_chip_1_4,setup_slack_ns,0.830268
+edm_chip_1_4,synth_cells,33956
+edm_chip_1_4,timed_endpoints,89868
+edm_chip_1_4,wire_length_um,3.12599e+06

@@ -90,7 +90,14 @@ RELEASE=1.4 ...` in `build/release_1.4`, with its own configuration
 (signoff/edm_chip_1_4.toml) and design file (lowpower/design.json). It is
 judged in frame 2's second shot of the workload, where both channels read,
 add and write every bin while a fit runs. There it draws 54.73 mW against
-release 1.2's 57.59 mW, under its goal of 55.04 mW. @SIGNOFF14@
+release 1.2's 57.59 mW, under its goal of 55.04 mW. `make RELEASE=1.4 signoff
+SIGNOFF_ARGS=--record` on a clean clone of commit 7747780, with the locked
+files beside it, gave **SIGNOFF PASS** (signoff-15) in one invocation that
+exited with 0, every own check passing and every bad case refused, 30
+passed with the lock check. @RELEASE6@ `make RELEASE=1.3 signoff` passed
+again with the lock, which now holds release 1.3's bench patch
+(signoff-13), and releases 1.0 to 1.3 rebuilt at commit fa467d2 equal to
+their records (1.3's GDS by its content digest).
 
 **RTL freeze** is declared at commit 421a906, and the outline is frozen with
 it: the die of 2,961 x 2,640 um meets the limits' die area goal of
@@ -305,6 +312,65 @@ off again with release 1.3's bench patch (signoff-12) and its release run
 | scan, start-up, BIST on the final netlist; timed scan at 40 ns and timed BIST at 8.0 ns, slow and fast | pass, each bad case refused, the 9 ns read refused at 8.0 ns | own `final-sims` and `timed-sims`, signoff-11 build |
 | power at 100 and 125 MHz (peak window, typical corner) | 50.7 mW (1.2, signoff-10) and 62.8 mW (1.3) | sign-off power, signoff-10 and signoff-11 |
 
+### Release 1.4
+
+Release 1.4 is built by `make RELEASE=1.4 ...` into `build/release_1.4`
+from revision 0x02's RTL with release 1.4's own RTL patch, placed on release
+1.0's outline, pads and pins with release 1.1's spare clusters; `make
+RELEASE=1.4 handoff` writes its views at 10 ns, extracted as the sign-off
+extracts. The run record is runs/power_1_4.rst. What changed from 1.2:
+- Window: release 1.4's bench patch (add-only) prints frame 2's second
+  shot, the same 255 cycles as the released window one shot later, where
+  both channels read, add and write each bin while frame 1 is fitted. Its
+  power goal and IR use that window; `make RELEASE=1.4 power-windows` also
+  gives the first shot and the run average.
+- Start figure: release 1.2's layout in the three windows, by part, by
+  unit (`make RELEASE=1.4 power-units`) and by clock gate, with each gate's
+  open and change shares and each macro's used reads (`make RELEASE=1.4
+  power-activity`). Goal: 57.589 mW less 10% of 25.395 mW of clock,
+  register and logic power, 55.049 mW, held as 55.04 mW.
+- Clock tree: leaves aim at 0.2 ns of slew at the slow corner (106 ps at
+  typical against 150 ps), and each clock gate is moved to the median of
+  its registers before the tree is built.
+- Power recovery on global routes down to a floor of 0.5 ns, the ECO on
+  the sign-off's parasitics at 0.30 ns and with slew, capacitance and
+  fanout repaired inside 20% of each limit.
+- RTL patch (lowpower/release_1.4_rtl.patch, applied after revision 0x02's):
+  327 register bits of the register file, BIST, peak search, report and SRAM
+  wrappers move behind gates that open only when they may change, each with
+  its closing condition asserted. The port trace of every bench run equals
+  revision 0x02's at every output change (`make RELEASE=1.4 port-trace`,
+  with its bad case), and the mutant draw caught 27 of 30 and 17 of 20 with
+  no new survivor; survivor 29 is proved equivalent (`make RELEASE=1.4
+  proof-29`).
+
+Figures of release 1.4 come from commit 7747780, layout lp-8: `make
+RELEASE=1.4 signoff SIGNOFF_ARGS=--record` on a clean clone (signoff-15),
+and the power windows and worst paths of the same layout built in the
+working tree (final DEF equal by SHA-256, runs/power_1_4.rst).
+
+| target (release 1.4) | measured | source |
+|---|---|---|
+| power in the second shot, typical corner, 100 MHz, at most 1.2's figure less 10% of its clock, register and logic power (goal 55.04 mW) | 54.73 mW against 57.59 mW for 1.2 (clock 5.23, registers 12.55, logic 4.75, macros 16.12, pads 16.08) | sign-off power and goals, signoff-15; start figure at commit 34fe098 |
+| power in the first shot and the run average | 47.52 mW and 29.30 mW, against 50.67 mW and 32.36 mW for 1.2 | sign-off power, `make RELEASE=1.4 power-windows` on lp-8 and `power-start` |
+| setup at 10.0 ns, func and bist, slow, extracted, 5% OCV, 300 ps; goal +0.30 ns | +0.830 ns (1.2's layout: +1.34 ns) | sign-off slack and goals, signoff-15 |
+| hold in every mode, fast and slow, 50 ps; project bar +0.10 ns fast | +0.165 ns fast, +0.362 ns slow, in every mode | sign-off slack and goals, signoff-15 |
+| crossings and asynchronous inputs bounded to 10.0 ns | every bound 10 ns, crossings 13 of 13 | sign-off sdc, crossings and goals, signoff-15 |
+| ports: ADC 4.5 ns, host 5.0 ns, ring 20 ns, 10 pF; skew at port registers | pass; port skew 0.37 ns | sign-off sdc, electrical, clocks, signoff-15 |
+| core clock insertion at most 3.5 ns | 3.14 ns (2.71 ns at the port registers by sign-off); clock slew 110 ps at typical against 150 ps | own `check-targets` and sign-off clocks, signoff-15 |
+| report latency 10,240 cycles, fit at most 8,192 | 10,240 in every report, spread 0; fit 6,240 cycles | sign-off bench and goals, signoff-15 |
+| static IR drop in the second shot, 1.6% (2% at 1.25 times) | 0.33% at 54.7 mW | sign-off power and ir, signoff-15 |
+| static IR drop at 1.25 times shift power with random fill; shift power beside 1.2's | VDD 0.20%, VSS 0.18%; 14.90 mW against 14.70 mW for 1.2 | own `ir-shift`, signoff-15 build and signoff-10 build |
+| starting utilization 52% +/- 0.5% on the released outline | 52.0% (52.3% with spares, 56.9% final); die 7,817,040 um2 | own `check-targets`, sign-off goals, signoff-15 |
+| hold buffers under 8% of cell area, 3% at SRAM inputs | 3.56%, of which 0.77% at SRAM inputs | own `check-targets`, signoff-15 build |
+| eight chains within 5%, at most 30% on one shift edge, every new gate in its shift-slot group | 892 to 893 a chain; 1,970 of 7,138 (27.6%); scan flush of every chain passes | own `check-targets` and `final-sims`, signoff-15 build |
+| spare clusters 1 to 2%, every register within 200 um, tie fanout 8 | 39 clusters, 741 cells, 1.22%; farthest register 189 um; tie fanout 8; bad rows refused | own `spare-check`, signoff-15 build |
+| Metal1 to TopMetal1, no overflow; DRC with seal ring and fill; LVS; stricter antenna rules | overflow 0, router markers 0; DRC 0; LVS 28 of 28; no antenna violation, worst 199.6 against 200 | lp-8, sign-off routing, drc, lvs, signoff-15; own `antenna-strict` |
+| pin for pin with release 1.0 | ports, pins, pin order and outline, 0 changes each | sign-off frozen, signoff-15 |
+| coverage 90%; mutants 85% of 30, 70% of 20; bench within 12 runs and 40 s | 99.3% lines, 98.9% branches; mutants 90% (27 of 30) and 85% (17 of 20), no new survivor; 11 runs in 37.3 s | sign-off coverage, mutants and bench, signoff-15 |
+| function of revision 0x02 cycle for cycle; ID 0xED0A0209 | every output equal at every change in all 11 bench runs; bad case refused | own `port-trace`, signoff-15 build and CI |
+| scan, start-up, BIST on the final netlist; timed scan at 40 ns, timed BIST at 10 ns, slow and fast | pass, each bad case refused | own `final-sims` and `timed-sims`, signoff-15 build |
+
 ### Closed
 - Specification, interface, integration notes with the hand-off, and review
   table (rows DR, SR and LR, each with the run that covers it).
@@ -378,6 +444,12 @@ and listed:
   SRAM wrapper gates holds where the tied gate would have reloaded it, from
   states that the function never reaches. Test patterns must come from the
   gated netlist.
+- Release 1.4's bench took 37.3 s of its 40 s in signoff-15, with the
+  machine busy beside it (1.3's DRC, a rebuild of 1.0 to 1.3 and two power
+  runs); its gate assertions cost about a tenth of the run time.
+- Release 1.4's skew at the port registers is 0.37 ns, against 0.10 ns in
+  release 1.3, since its gates sit at their registers and its tree aims at
+  slower edges; the port budgets pass in every mode.
 - Recovery on global routes spent about 0.6 ns of release 1.4's worst setup
   slack for 0.07 mW; the bar of 0.30 ns holds with over twice its margin.
 - The proof of mutant 29 takes out the BIST sequencer's own gate
@@ -478,11 +550,12 @@ It runs the sign-off command's groups lock, design, bench, coverage and
 mutants, the flow through global placement from a clean build, the
 equivalence check of the placed netlist against the RTL, the early sign-off on
 the placed design, the floorplan and scan check, and the project's own
-simulations on the placed netlist, and release 1.3's bench at 8 ns (the
-lock, design and bench groups of its configuration). Each own check is also
-run on a bad case that it must refuse. A clean clone of commit c0ec048
-passed `.ci/run` in 10.7 minutes on this machine (15 cores), with a whole
-sign-off run beside it.
+simulations on the placed netlist, release 1.3's bench at 8 ns (the
+lock, design and bench groups of its configuration), and release 1.4's
+bench, its port trace against revision 0x02 and the bad cases of its power
+tables. Each own check is also run on a bad case that it must refuse. A
+clean clone of commit 55818d0 passed `.ci/run` in 13.8 minutes on this
+machine (15 cores), with a whole sign-off run beside it.
 
 `make signoff` rebuilds everything from a clean checkout: the layout to GDS
 with seal ring and fill and the hand-off views with their manifest, the scan
@@ -504,7 +577,12 @@ failures on revision 0x01 and the proofs of mutants 95 and 102. `make
 RELEASE=1.3 signoff` builds release 1.0's final layout for the frozen check
 and release 1.3's layout, GDS and views at 8 ns, and runs the same checks
 as 1.1's with the timed BIST at 8.0 ns and its 9 ns bad case; it took 85
-minutes in signoff-11. `make RELEASE=1.3 grade-start` times release 1.2's
+minutes in signoff-11. `make RELEASE=1.4 signoff` does the same for
+release 1.4 at 10 ns and adds the port trace, the proof of mutant 29 and
+the bad cases of the power tables; it took 91 minutes in signoff-15, with
+other runs beside it. `make records-check` holds the final DEF and netlist
+of releases 1.0 to 1.3 to their records and 1.3's GDS to its digest, once
+each is built. `make RELEASE=1.3 grade-start` times release 1.2's
 layout at 8 ns, and `make RELEASE=1.3 grade-paths` sorts a layout's
 endpoints by unit.
 
