@@ -868,6 +868,52 @@ trials before had run only the power, slack and clock checks. Commit
 7747780 has the ECO repair slew, capacitance and fanout on the sign-off's
 parasitics (run record of release 1.4, lp-8).
 
+Release 1.4, signoff-15 (lp-8)
+------------------------------
+
+On a clean clone of commit 7747780 with the locked files beside it, ``make
+RELEASE=1.4 signoff SIGNOFF_ARGS=--record`` built release 1.0's final layout
+(equal to its record) and release 1.4's layout, GDS and views, ran every own
+check with its bad case, the stricter antenna check beside them, the port
+trace against revision 0x02 with its bad case and the proof of mutant 29
+with its bad case, and the whole sign-off, in one invocation of 91 minutes
+that exited with 0. Release 1.4's final DEF was equal by SHA-256 to the
+working tree's lp-8::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  bench        16 of 16 items passed, 113 s
+  PASS  frozen       4 of 4 items passed, 217 s
+  PASS  electrical   37 of 37 items passed, 437 s
+  PASS  slack        78 of 78 items passed, 500 s
+  PASS  clocks       26 of 26 items passed, 746 s
+  PASS  gatesim      22 of 22 items passed, 758 s
+  PASS  power        4 of 4 items passed, 834 s
+  PASS  ir           2 of 2 items passed, 956 s
+  PASS  mutants      2 of 2 items passed, 1481 s
+  PASS  lvs          28 of 28 items passed, 1643 s
+  PASS  drc          3 of 3 items passed, 3459 s
+  PASS  goals        9 of 9 items passed, 0 s
+  N/A   record       22 figures were written to runs/signoff.csv, not compared
+  figures: ... power_mw=54.73 period_ns=10 setup_slack_ns=0.83027 hold_slack_ns=0.16507 ... max_delays_ns=10 report_latency_spread=0
+  SIGNOFF PASS edm_chip_1_4: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The goals hold setup at 0.30 ns and more, hold at 0.10 ns, the period and
+every one-period bound at 10 ns, and power at 55.04 mW. The eleven bench
+runs took 37.3 s, coverage reached 99.3% of lines and 98.9% of branches,
+and the draws caught 27 of 30 and 17 of 20 with the released survivors.
+The drop was 0.33% in the second shot, the clock slew 110 ps at the
+typical corner, and the skew at the port registers 0.37 ns. The own checks
+gave insertion 3.14 ns, hold buffers 3.56% of the cell area, starting
+utilization 52.0%, chains of 892 to 893, 27.6% on one shift edge, shift
+power 14.90 mW with 0.20% of drop at 1.25 times, 39 spare clusters at
+1.22%, and a worst antenna ratio of 199.6 by the stricter rules.
+
+After it, on a clean clone of commit fa467d2, ``make final``, ``make
+RELEASE=1.1 final``, ``make RELEASE=1.2 final`` and ``make RELEASE=1.3
+final gds`` rebuilt releases 1.0 to 1.3, and ``make records-check
+records-check-bad`` found every final DEF and netlist equal to its record,
+1.3's GDS equal to its digest, and the unfilled merge told apart.
+
 Partial runs on route-3 and route-4
 -----------------------------------
 
