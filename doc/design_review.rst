@@ -444,7 +444,7 @@ route-8 passed the whole sign-off signoff-3 and the release run release-1.
        the same window, 2.54 mW, from a measured start figure. Each class of
        fix was estimated from the start figure and the clock-gate activity
        before it was made.
-     - start figure and attempts lp-0 to lp-7 (runs/power_1_4.rst); make
+     - start figure and attempts lp-0 to lp-8 (runs/power_1_4.rst); make
        RELEASE=1.4 power-activity (23 gates open in every cycle with their
        registers changing in under half, 482 bits)
    * - R14-3
@@ -456,8 +456,9 @@ route-8 passed the whole sign-off signoff-3 and the release run release-1.
        the routing loss), and release 1.4's ECO aims at 0.30 ns on the
        sign-off's parasitics.
      - lowpower/grt_recover.tcl and ECO_SETUP_MARGIN in
-       lowpower/release_1.4.mk; goal setup_slack_ns at least 0.30 in the
-       sign-off of release 1.4
+       lowpower/release_1.4.mk; goal setup_slack_ns at least 0.30 in
+       signoff-15 (+0.830 ns); the electrical misses that recovery left in
+       signoff-14 are repaired by the ECO (lp-8)
    * - R14-4
      - A mutant that holds a new gate open changes no port, so no functional
        run sees it, and the draw over all modules sits at its bar (26 of 30),

@@ -546,6 +546,39 @@ in the second shot (clock 5.231, registers 12.555, logic 4.748 mW), 47.523
 mW in the first shot and 29.298 mW over the run, with drops of 0.303% and
 0.158% (``build/release_1.4/signoff/lp8``, ``lp8_first``, ``lp8_average``).
 
+Cells, area and utilization
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (signoff-9, signoff-10)
+     - release 1.4 (signoff-15)
+   * - logic cells after synthesis (registers, clock gates)
+     - 32,080 (7,139, 177)
+     - 32,095 (7,140, 180)
+   * - cell area, final
+     - 816,406 um2
+     - 804,955 um2
+   * - starting utilization, final utilization
+     - 52.0%, 57.2%
+     - 52.0%, 56.9%
+   * - hold buffers (of cell area), at SRAM inputs
+     - 3.72%, 0.83%
+     - 3.56%, 0.77%
+   * - signal wire
+     - 3.06 m
+     - 3.13 m
+   * - setup, fast hold (sign-off)
+     - +1.454 ns, +0.155 ns
+     - +0.830 ns, +0.165 ns
+
+The whole sign-off of release 1.4 (signoff-15, runs/signoff.rst) passed on
+lp-8 with every own check; its IR drop in the second shot is 0.33%, and its
+shift power with random fill 14.90 mW against release 1.2's 14.70 mW, with
+0.20% of drop at 1.25 times.
+
 Worst setup paths before and after
 ----------------------------------
 
