@@ -908,6 +908,18 @@ utilization 52.0%, chains of 892 to 893, 27.6% on one shift edge, shift
 power 14.90 mW with 0.20% of drop at 1.25 times, 39 spare clusters at
 1.22%, and a worst antenna ratio of 199.6 by the stricter rules.
 
+The release run on the same build (``make RELEASE=1.4 signoff-release``)
+took 34 minutes and passed, the record check holding it to the rows that
+signoff-15 wrote (release-6)::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  bench        16 of 16 items passed, 118 s
+  PASS  lvs          28 of 28 items passed, 1623 s
+  PASS  drc          3 of 3 items passed, 2035 s
+  PASS  goals        9 of 9 items passed, 0 s
+  PASS  record       24 of 24 items passed, 0 s
+  SIGNOFF PASS edm_chip_1_4: 31 passed; not applicable: rebuilt, levels, faults
+
 After it, on a clean clone of commit fa467d2, ``make final``, ``make
 RELEASE=1.1 final``, ``make RELEASE=1.2 final`` and ``make RELEASE=1.3
 final gds`` rebuilt releases 1.0 to 1.3, and ``make records-check

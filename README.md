@@ -94,7 +94,7 @@ release 1.2's 57.59 mW, under its goal of 55.04 mW. `make RELEASE=1.4 signoff
 SIGNOFF_ARGS=--record` on a clean clone of commit 7747780, with the locked
 files beside it, gave **SIGNOFF PASS** (signoff-15) in one invocation that
 exited with 0, every own check passing and every bad case refused, 30
-passed with the lock check. @RELEASE6@ `make RELEASE=1.3 signoff` passed
+passed with the lock check. The release run on the same build passed, 31 passed with the lock and record checks (release-6). `make RELEASE=1.3 signoff` passed
 again with the lock, which now holds release 1.3's bench patch
 (signoff-13), and releases 1.0 to 1.3 rebuilt at commit fa467d2 equal to
 their records (1.3's GDS by its content digest).
@@ -367,7 +367,7 @@ working tree (final DEF equal by SHA-256, runs/power_1_4.rst).
 | spare clusters 1 to 2%, every register within 200 um, tie fanout 8 | 39 clusters, 741 cells, 1.22%; farthest register 189 um; tie fanout 8; bad rows refused | own `spare-check`, signoff-15 build |
 | Metal1 to TopMetal1, no overflow; DRC with seal ring and fill; LVS; stricter antenna rules | overflow 0, router markers 0; DRC 0; LVS 28 of 28; no antenna violation, worst 199.6 against 200 | lp-8, sign-off routing, drc, lvs, signoff-15; own `antenna-strict` |
 | pin for pin with release 1.0 | ports, pins, pin order and outline, 0 changes each | sign-off frozen, signoff-15 |
-| coverage 90%; mutants 85% of 30, 70% of 20; bench within 12 runs and 40 s | 99.3% lines, 98.9% branches; mutants 90% (27 of 30) and 85% (17 of 20), no new survivor; 11 runs in 37.3 s | sign-off coverage, mutants and bench, signoff-15 |
+| coverage 90%; mutants 85% of 30, 70% of 20; bench within 12 runs and 40 s | 99.3% lines, 98.9% branches; mutants 90% (27 of 30) and 85% (17 of 20), no new survivor; 11 runs in 37.3 s (30.3 s in release-6) | sign-off coverage, mutants and bench, signoff-15 |
 | function of revision 0x02 cycle for cycle; ID 0xED0A0209 | every output equal at every change in all 11 bench runs; bad case refused | own `port-trace`, signoff-15 build and CI |
 | scan, start-up, BIST on the final netlist; timed scan at 40 ns, timed BIST at 10 ns, slow and fast | pass, each bad case refused | own `final-sims` and `timed-sims`, signoff-15 build |
 
@@ -446,7 +446,8 @@ and listed:
   gated netlist.
 - Release 1.4's bench took 37.3 s of its 40 s in signoff-15, with the
   machine busy beside it (1.3's DRC, a rebuild of 1.0 to 1.3 and two power
-  runs); its gate assertions cost about a tenth of the run time.
+  runs), and 30.3 s in release-6; its gate assertions cost about a tenth of
+  the run time.
 - Release 1.4's skew at the port registers is 0.37 ns, against 0.10 ns in
   release 1.3, since its gates sit at their registers and its tree aims at
   slower edges; the port budgets pass in every mode.
