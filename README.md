@@ -416,7 +416,9 @@ working tree (final DEF equal by SHA-256, runs/power_1_4.rst).
   setup margin and design rules, the clock gates placed at their registers;
   the RTL patch of new gates with its closing conditions asserted, its
   mutant draw, the port trace of every bench run against revision 0x02 and
-  the proof of survivor 29; the hand-off; its sign-off (runs/power_1_4.rst).
+  the proof of survivor 29; the hand-off; its sign-off (signoff-15) and
+  release run (release-6), with 1.0 to 1.3 rebuilt equal to their records
+  (runs/power_1_4.rst, runs/signoff.rst).
   `make RELEASE=1.3 signoff` passed with the lock that now holds 1.3's bench
   patch (signoff-13).
 - Property proofs of mutants 95 and 102 (`make proof-95`, `make proof-102`,
