@@ -321,6 +321,16 @@ The flow of release 1.4 takes lp-4's settings: leaves at 0.2 ns
 cells draw 0.31 mW in lp-4, four fifths of them buf_1 at 0.06 uW each, so a
 cheaper choice could save at most a few hundredths of a milliwatt.
 
+Data gating and macro accesses were estimated from the gate table and not
+changed. The lanes' product and sum registers already sit behind gates on
+their multiply and accumulate enables (open in 0.98 of the second shot's
+cycles, changing in 0.89), the two dividers' data gates open in 0.04 and 0
+of the cycles and the tracker's work gate in none, so holding their
+operands would save at most the few hundredths of a milliwatt that their
+inputs' wires draw. Every macro read is used by its unit (section Clock
+gates and macros in the window); the one word in 64 that a correlator
+stream reads and drops is left, at about 0.05 mW.
+
 lp-6: RTL patch of new clock gates (commit 0d0f9c6, ``build/release_1.4``)
   Cause: the gate table above (register file, peak search and BIST
   controls open in every cycle with their registers at rest, 284 bits, and
