@@ -557,7 +557,7 @@ simulations on the placed netlist, release 1.3's bench at 8 ns (the
 lock, design and bench groups of its configuration), and release 1.4's
 bench, its port trace against revision 0x02 and the bad cases of its power
 tables. Each own check is also run on a bad case that it must refuse. A
-clean clone of commit 55818d0 passed `.ci/run` in 13.8 minutes on this
+clean clone of commit 873221d passed `.ci/run` in 13.8 minutes on this
 machine (15 cores), with a whole sign-off run beside it.
 
 `make signoff` rebuilds everything from a clean checkout: the layout to GDS
