@@ -12,6 +12,8 @@ export TMPDIR := /tmp
 # and testbench patched in a copy. Release 1.3 is the 125 MHz speed grade of
 # revision 0x02, a new layout of every mask. Release 1.4 is the low-power
 # layout of revision 0x02 at 100 MHz, again a new layout of every mask.
+# Release 1.5 is its single-port derivative on a smaller die, with seven
+# SRAMs and a new layout of every mask.
 RELEASE ?= 1.0
 ifeq ($(RELEASE),1.0)
 BUILD_DIR := build
@@ -31,8 +33,12 @@ else ifeq ($(RELEASE),1.4)
 BUILD_DIR := build/release_1.4
 SIGNOFF_NAME := edm_chip_1_4
 DESIGN_JSON := lowpower/design.json
+else ifeq ($(RELEASE),1.5)
+BUILD_DIR := build/release_1.5
+SIGNOFF_NAME := edm_chip_1_5
+DESIGN_JSON := derivative/design.json
 else
-$(error RELEASE must be 1.0, 1.1, 1.2, 1.3 or 1.4)
+$(error RELEASE must be 1.0, 1.1, 1.2, 1.3, 1.4 or 1.5)
 endif
 export RELEASE BUILD_DIR
 
@@ -72,6 +78,7 @@ help:
 	@echo "RELEASE=1.2      any target above for release 1.2 (revision 0x02, metal-only), built in build/release_1.2"
 	@echo "RELEASE=1.3      any target above for release 1.3 (revision 0x02 at 125 MHz, every mask), built in build/release_1.3"
 	@echo "RELEASE=1.4      any target above for release 1.4 (revision 0x02 at low power, every mask), built in build/release_1.4"
+	@echo "RELEASE=1.5      any target above for release 1.5 (single-port derivative, every mask), built in build/release_1.5"
 	@echo "make spare-check | antenna-strict  (release 1.1) spare clusters; the kit's stricter antenna rules on the GDS"
 	@echo "make eco-checks | eco-paths | eco-masks | eco-equivalence  (release 1.2) the patch, its paths and masks"
 	@echo "make proof-95 | proof-102 | proof-110  property proofs of three mutant survivors (110 is undecided)"

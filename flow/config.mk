@@ -64,3 +64,8 @@ endif
 ifeq ($(RELEASE),1.4)
 include lowpower/release_1.4.mk
 endif
+
+# RELEASE 1.5
+ifeq ($(RELEASE),1.5)
+include derivative/release_1.5.mk
+endif

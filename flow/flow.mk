@@ -13,6 +13,9 @@ endif
 ifeq ($(RELEASE),1.4)
 include lowpower/release_1.4.mk
 endif
+ifeq ($(RELEASE),1.5)
+include derivative/release_1.5.mk
+endif
 
 # DESIGN
 DESIGN_TOP := edm_chip
@@ -38,6 +41,9 @@ FLOW_SETTINGS += flow/release_1.1.mk $(filter-out $(BACKEND_SCRIPTS),$(RELEASE_1
 endif
 ifeq ($(RELEASE),1.4)
 FLOW_SETTINGS += flow/release_1.1.mk $(filter-out $(BACKEND_SCRIPTS),$(RELEASE_1.1_SCRIPTS)) $(LOWPOWER_SETTINGS)
+endif
+ifeq ($(RELEASE),1.5)
+FLOW_SETTINGS += flow/release_1.1.mk $(filter-out $(BACKEND_SCRIPTS),$(RELEASE_1.1_SCRIPTS)) $(DERIVATIVE_SETTINGS)
 endif
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -81,14 +87,15 @@ flow-stamps:
 # The outline is computed from this synthesis' cell area, or from another's
 # where a release keeps the released outline (OUTLINE_CELLS).
 OUTLINE_CELLS ?= $(BUILD_DIR)/synth/cell_count.txt
+OUTLINE_SCRIPT ?= flow/outline.tcl
 
 $(BUILD_DIR)/synth/inputs.sha: flow-stamps
-	$(call content_stamp,$@,$(DESIGN_FILES) $(CONSTRAINT_FILES) tools/synth.tcl flow/outline.tcl $(OUTLINE_LIMITS) $(SYNTH_EXTRA_INPUTS))
+	$(call content_stamp,$@,$(DESIGN_FILES) $(CONSTRAINT_FILES) tools/synth.tcl $(OUTLINE_SCRIPT) $(OUTLINE_LIMITS) $(SYNTH_EXTRA_INPUTS))
 
 $(BUILD_DIR)/synth/edm_chip.v: $(BUILD_DIR)/synth/inputs.sha
 	@test -n "$(DESIGN_FILES)" || { echo "No design files: design.json is missing or empty."; exit 1; }
 	$(call run_synthesis,$(BUILD_DIR)/synth)
-	tclsh flow/outline.tcl $(OUTLINE_CELLS) $(OUTLINE_LIMITS) > $(BUILD_DIR)/synth/outline.mk
+	tclsh $(OUTLINE_SCRIPT) $(OUTLINE_CELLS) $(OUTLINE_LIMITS) > $(BUILD_DIR)/synth/outline.mk
 	cat $(BUILD_DIR)/synth/cell_count.txt $(BUILD_DIR)/synth/outline.mk
 
 synth: $(BUILD_DIR)/synth/edm_chip.v
@@ -324,8 +331,8 @@ ifeq ($(RELEASE),1.2)
 include eco/eco.mk
 endif
 
-# RELEASES 1.3 AND 1.4
-ifneq ($(filter $(RELEASE),1.3 1.4),)
+# RELEASES 1.3 TO 1.5
+ifneq ($(filter $(RELEASE),1.3 1.4 1.5),)
 include flow/release_sources.mk
 endif
 ifeq ($(RELEASE),1.3)
@@ -333,4 +340,7 @@ include grade/grade.mk
 endif
 ifeq ($(RELEASE),1.4)
 include lowpower/lowpower.mk
+endif
+ifeq ($(RELEASE),1.5)
+include derivative/derivative.mk
 endif
