@@ -372,7 +372,12 @@ The host must keep to these rules:
 - Changes to ``SHOTS``, the delays and the offsets take effect at the next
   frame's first shot, never in the open frame.
 - The measurement and reference buffers can be read only while
-  ``CTRL.enable`` is 0 and capture and processing are idle.
+  ``CTRL.enable`` is 0 and capture and processing are idle. On releases 1.0
+  to 1.4 the host reads ``STATUS`` and sees capture idle before it reads a
+  buffer. A read that reaches the chip in the first five cycles after
+  capture goes idle can otherwise return a bin without the last shot's
+  sample, or undefined data (Bhiwandi-EDM interface, section Register map).
+  Release 1.5 waits for the accumulator itself.
 - BIST destroys the templates, which must be loaded again afterwards.
 - A trigger that is high when ``rst_n`` rises is not taken. The first shot
   after a core reset needs a rising edge seen after the reset.

@@ -336,7 +336,10 @@ the counter then reads 1 and no event is lost.
 
 BIST fail flags, bit by bit: 0 ``u_meas_b0_lo``, 1 ``u_meas_b0_hi``, 2
 ``u_meas_b1_lo``, 3 ``u_meas_b1_hi``, 4 ``u_ref_b0``, 5 ``u_ref_b1``, 6
-``u_template``, 7 ``u_corr``, 8 ``u_history``.
+``u_template``, 7 ``u_corr``, 8 ``u_history``. In release 1.5 each
+measurement buffer is one macro, and flags 0 and 1 report the even bins
+(bits 31..0) and odd bins (bits 63..32) of ``u_meas_b0``, flags 2 and 3
+those of ``u_meas_b1``.
 
 Memory windows:
 
@@ -366,13 +369,38 @@ Memory windows:
      - measurement buffer 0 and 1, bin *k* at base + *k*
      - RO
      - only while ``CTRL.enable`` is 0 and capture and processing are idle,
-       else status ``11``
+       else status ``11``. In release 1.5 the read then waits until the
+       accumulator is empty (see below).
    * - 0x3000 to 0x30FF, 0x3100 to 0x31FF
      - reference buffer 0 and 1, bin *k* at base + *k*
      - RO
      - as the measurement buffers
 
 Addresses outside the registers and windows are unmapped.
+
+Capture goes idle when the last window of a shot has delivered its last
+sample, but the accumulator writes the last bins for a few cycles more. A
+buffer read that executes in those cycles meets the following outcomes:
+
+- Releases 1.0 to 1.4 return a bin without the last shot's sample, or
+  undefined data where the read meets the write of its own word (bins 2,043
+  to 2,047, up to five cycles). A host avoids this by reading ``STATUS`` and
+  seeing capture idle before it reads a buffer, because that status access
+  takes longer than the accumulator needs.
+- Release 1.5 holds the read until the accumulator holds no sample, then
+  serves it. The answer returns at the ring's next strobe as before, so the
+  host sees no difference in timing, and the bin holds every shot of the
+  frame.
+
+In release 1.5 each measurement buffer is one single-port macro that the
+accumulator shares with the peak search and the ring. The accumulator reads
+a pair of bins and writes it back in cycles fixed to the core clock, not to
+the shot (Bhiwandi-EDM specification, section Single-port measurement
+buffers). A host sees no effect of this: at every trigger period that
+capture accepts, including the shortest one (2,049 cycles with the
+measurement delay at 0), where the last bins of one shot and the first bins
+of the next are in the accumulator together, every bin of a frame holds the
+sum of all its shots.
 
 Trigger and windows
 -------------------
@@ -505,7 +533,9 @@ write 1 up; read 1 and write 0 up; read 0 and write 1 down; read 1 and write
 0 down; read 0 down) with all-zero and all-one words, through the macros'
 BIST ports, all macros at once. On the two-port macros the writes use port B
 and the reads port A. A run takes about 10,300 cycles and destroys the memory
-contents, templates included.
+contents, templates included. Release 1.5 has seven macros. Its
+single-port measurement buffers are written and read on their one port, one
+access a cycle as before, and each half of a word has its own fail flag.
 
 - ``CTRL.bist_start`` starts a run when capture and processing are idle, and
   is ignored otherwise. ``STATUS`` and ``BIST_RESULT`` show busy, done and the

@@ -238,11 +238,21 @@ The design never makes such a pair:
 - The buffers swap only after the accumulator pipeline has drained, so the
   peak search and the correlator never read a bin with a write pending.
 - The ring reads a buffer only while ``CTRL.enable`` is 0 and capture and
-  processing are idle.
+  processing are idle. In releases 1.0 to 1.4 capture goes idle while the
+  accumulator still writes the last bins of the shot (2,043 to 2,047) for up
+  to five cycles. A ring read that executes in those cycles returns a bin
+  without the last shot's sample, or undefined data where it meets the write
+  of its own word. Release 1.5 holds such a read until the accumulator is
+  empty (section Single-port measurement buffers). For the earlier releases
+  the host reads ``STATUS`` and sees capture idle before it reads a buffer,
+  as the Bhiwandi-EDM integration notes, section Host rules, say.
 - BIST reads and writes an address in different cycles.
 
-The testbench asserts that no two-port macro sees a read and a write of one
-address in one cycle.
+The front-end unit testbench (``tests/front``) asserts that no two-port macro
+sees a read and a write of one address in one cycle. It drives the
+accumulator directly and never times a ring read into the end of a shot, and
+the top-level testbench does not look inside the design, so the ring case
+above was not covered before release 1.5.
 
 Single-port macros
 ~~~~~~~~~~~~~~~~~~
@@ -254,6 +264,66 @@ correlation memory is served while the correlator is idle, or else in the idle
 cycle at the end of the current pass, so it waits at most one pass. A ring
 access to the history is served in the first cycle that the report unit leaves
 free. Only one ring access is pending at a time.
+
+Single-port measurement buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 holds each measurement buffer in one single-port 1024x64 macro
+(``u_meas_b0`` and ``u_meas_b1``, RM_IHPSG13_1P_1024x64_c2_bm_bist, 784.48 x
+336.46 um) in place of the ``lo`` and ``hi`` pair. Word *k* of a buffer holds
+bin 2\ *k* in bits 31..0 and bin 2\ *k* + 1 in bits 63..32, the split of the
+two-port pair. The peak search, the correlator and the ring read one 64-bit
+word where they read two 32-bit words before, with the same latency. The
+reference buffers, template, correlation and history macros are unchanged.
+
+The single port takes one access a cycle, and the accumulator shares it by
+slots that follow the clock:
+
+- A one-bit slot register toggles on every core clock from reset. Cycles
+  are read slots and write slots in turn, and the slots are never realigned
+  to a trigger or a shot.
+- A pair (bins 2\ *k* and 2\ *k* + 1 of one shot) reaches the accumulator in
+  two consecutive cycles. Its read of word *k* is requested in the one of
+  those two cycles that is a read slot (*r*). The macro reads in *r* + 1, the
+  wrapper registers the word in *r* + 3, and the sums of both halves are
+  requested as one write in *r* + 3, a write slot. The macro writes in
+  *r* + 4.
+- The first shot of a frame writes the samples without reading. Its writes
+  keep the same slots.
+- The macro writes the last pair of a shot (bins 2,046 and 2,047) at most
+  four cycles after bin 2,047 reaches the accumulator. The buffers swap at frame
+  end, and the peak search reads the ended frame's buffer from *F* + 16.
+- The buffer that fills sees only the accumulator's reads in read slots and
+  its writes in write slots. The peak search and the correlator read the
+  other buffer, once a cycle at most.
+
+At the shortest trigger period, 2,049 cycles with a measurement delay of 0,
+the tail of one shot meets the head of the next: bin 2,047 of one shot and
+bin 0 of the next arrive two cycles apart, so the pair starts of the two
+shots lie three cycles apart. Both pairs take the read slot at or after their
+start, so their reads fall in different read slots and their writes in
+different write slots, and they never meet. A parity taken from each shot's
+start would fail here. The period is odd, so the second shot's parity is the
+other one, and the new shot's read would land on the old shot's write for
+either trigger parity.
+
+A ring read of a measurement or reference buffer is served only once both
+accumulation pipelines are empty: no sample entering, no pair held and no
+read or write pending. It waits until then, which is at most a few cycles
+after capture goes idle, because a ring read is only accepted while capture
+is idle. The ring's answer comes at a later ring strobe in any case, so the
+wait moves no event at the pins.
+
+The RTL asserts these rules in every simulation: the macro port never gets
+two accesses in one cycle, the filling buffer is read only in read slots and
+written only in write slots, no sample is dropped or added, and no ring read
+is issued while an accumulation pipeline holds data.
+
+BIST tests seven macros. Each single-port wrapper compares the two halves of
+its word apart, so fail flags 0 and 1 report bits 31..0 and 63..32 of
+``u_meas_b0``, and flags 2 and 3 those of ``u_meas_b1``. ``BIST_RESULT``,
+``STATUS`` and the host pins in ``bist_mode`` read as before. The march makes
+one access a cycle, as before, so a run takes the same number of cycles.
 
 SRAM timing
 ~~~~~~~~~~~
