@@ -160,6 +160,20 @@ BACKGROUND_BUILT := $(BUILD_DIR)/final/edm_chip.gds $(BUILD_DIR)/final/edm_chip.
 signoff: frozen-start
 endif
 
+# Release 1.5 is the single-port derivative on a smaller die, with the
+# spare clusters of release 1.1. Its sign-off holds the ports and the pad
+# order to release 1.0's final layout, which is built first. Its checks add
+# the port trace against release 1.4's RTL, the BIST check with the halves
+# swapped, the seven macros and the bond pad table.
+ifeq ($(RELEASE),1.5)
+FROZEN_START := RELEASE=1.0 final
+RELEASE_CHECKS := spare-check spare-check-bad antenna-strict-bad port-trace port-trace-bad bist-halves-bad \
+  macro-check macro-check-bad bond-pads-check bond-pads-check-bad power-units-bad power-activity-bad
+BACKGROUND_CHECKS := antenna-strict
+BACKGROUND_BUILT := $(BUILD_DIR)/final/edm_chip.gds $(BUILD_DIR)/final/edm_chip.def
+signoff: frozen-start
+endif
+
 .PHONY: frozen-start signoff-release
 frozen-start:
 	$(MAKE) --no-print-directory $(FROZEN_START)

@@ -1,2 +1,40 @@
 # RELEASE 1.5 STAGES
 spare-check spare-check-bad: $(BUILD_DIR)/place/spare_cells.tsv $(BUILD_DIR)/place/scan_chains.tsv
+
+.PHONY: macro-check macro-check-bad bond-pads bond-pads-check bond-pads-check-bad
+
+# SEVEN MACROS
+# The final layout holds exactly the listed macros, by instance and master.
+# Release 1.0's final layout, with its nine, must fail the same comparison.
+MACRO_LIST := derivative/macros.txt
+list_macros = awk '/^COMPONENTS/,/^END COMPONENTS/' $(1) | awk '$$3 ~ /^RM_IHPSG13_/ { print $$2, $$3 }' | sort
+
+macro-check: $(BUILD_DIR)/final/edm_chip.def
+	$(call list_macros,$<) | diff - $(MACRO_LIST)
+	@echo "The final layout holds the $$(wc -l < $(MACRO_LIST)) macros of $(MACRO_LIST)."
+
+macro-check-bad: build/final/edm_chip.def
+	@if $(call list_macros,$<) | diff -q - $(MACRO_LIST) > /dev/null; then \
+	  echo "The macro check passed release 1.0's nine macros."; exit 1; \
+	else echo "The macro check refused release 1.0's nine macros, as it must."; fi
+
+# BOND PADS
+# The integration notes carry the bond pad table of the final layout. The
+# table made from the final DEF must equal the committed one below its
+# first line, which names the run, and release 1.0's must not.
+BOND_PADS_DOC := doc/bond_pads_1_5.rst
+
+bond-pads: $(BUILD_DIR)/final/edm_chip.def
+	python3 scripts/bond_pads.py --def $< --source "$(BOND_PADS_SOURCE)" > $(BUILD_DIR)/final/bond_pads.rst
+	cat $(BUILD_DIR)/final/bond_pads.rst
+
+bond-pads-check: $(BUILD_DIR)/final/edm_chip.def
+	python3 scripts/bond_pads.py --def $< --source check | tail -n +2 > $(BUILD_DIR)/final/bond_pads_check.rst
+	tail -n +2 $(BOND_PADS_DOC) | diff - $(BUILD_DIR)/final/bond_pads_check.rst
+	@echo "$(BOND_PADS_DOC) equals the table of the final layout."
+
+bond-pads-check-bad: build/final/edm_chip.def
+	@python3 scripts/bond_pads.py --def $< --source check | tail -n +2 > $(BUILD_DIR)/final/bond_pads_bad.rst
+	@if tail -n +2 $(BOND_PADS_DOC) | diff -q - $(BUILD_DIR)/final/bond_pads_bad.rst > /dev/null; then \
+	  echo "The bond pad check passed release 1.0's table."; exit 1; \
+	else echo "The bond pad check refused release 1.0's table, as it must."; fi

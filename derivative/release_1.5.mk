@@ -21,6 +21,14 @@ RELEASE_SOURCE_PATCHES := eco/revision_0x02_rtl.patch eco/revision_0x02_tb.patch
   lowpower/release_1.4_tb.patch lowpower/release_1.4_rtl.patch \
   derivative/release_1.5_tb.patch derivative/release_1.5_rtl.patch
 
+# OUTLINE
+# The core takes the rows that the west pad row leaves, and its width
+# follows from 52% starting utilization of this release's own synthesis
+# (derivative/outline.tcl). The die may not outgrow the goal in the
+# release's configuration.
+OUTLINE_SCRIPT := derivative/outline.tcl
+OUTLINE_LIMITS := signoff/edm_chip_1_5.toml
+
 # SETTINGS
 # Files that only release 1.5 reads, so that a change to them restarts its
 # layout and no other.

@@ -22,7 +22,7 @@ DESIGN_TOP := edm_chip
 DESIGN_JSON ?= design.json
 DESIGN_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 FLOW_SDC := constraints/func.sdc
-OUTLINE_LIMITS := signoff/edm_chip.limits.toml
+OUTLINE_LIMITS ?= signoff/edm_chip.limits.toml
 CONSTRAINT_FILES := $(wildcard constraints/*.sdc constraints/*.tcl)
 # Settings of the stages after placement are kept apart, so that a change to
 # them restarts the flow from the clock tree and not from the floorplan.

@@ -1,7 +1,8 @@
 # MACROS BY ROLE
 # The two measurement buffers form strips along the north (buffer 0) and
-# south (buffer 1) core edges, lo and hi at the west and the reference macro
-# at the east. Correlation and template sit in the east half of the channel,
+# south (buffer 1) core edges, the measurement macros at the west (lo and hi,
+# or one single-port macro in release 1.5) and the reference macro at the
+# east. Correlation and template sit in the east half of the channel,
 # the history at the east edge beside the host pads.
 set block [ord::get_db_block]
 set role [dict create]
@@ -15,6 +16,7 @@ foreach inst [$block getInsts] {
       set slot [expr {[string match *_hi* $name] ? 1 : 0}]
       dict set role strip$buffer $slot $inst
     }
+    RM_IHPSG13_1P_1024x64_* { dict set role strip$buffer 0 $inst }
     RM_IHPSG13_2P_256x32_* { dict set role strip$buffer 2 $inst }
     RM_IHPSG13_1P_1024x32_* { dict set role corr $inst }
     RM_IHPSG13_1P_256x16_* { dict set role template $inst }
@@ -61,7 +63,8 @@ set channel_yl $core_yl
 set channel_yh $core_yh
 foreach strip {strip0 strip1} {
   set x $core_xl
-  foreach slot {0 1 2} {
+  set slots [lsort -integer [dict keys [dict get $role $strip]]]
+  foreach slot $slots {
     set inst [dict get $role $strip $slot]
     lassign [macro_size $inst] width height
     if {$strip eq "strip0"} {
@@ -76,7 +79,7 @@ foreach strip {strip0 strip1} {
     set x [expr {$x + $width}]
 
     # Nothing is placed in the narrow gap between neighbours.
-    if {$slot < 2} {
+    if {$slot != [lindex $slots end]} {
       if {$strip eq "strip0"} {
         block_box $x [expr {$core_yh - $height - $halo}] [expr {$x + $strip_gap}] $core_yh
       } else {

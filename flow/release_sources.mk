@@ -1,7 +1,7 @@
 # PATCHED SOURCES AND RELEASED OUTLINE
-# Releases 1.3 and 1.4 are new layouts of revision 0x02. Their RTL and
+# Releases 1.3 to 1.5 are new layouts of revision 0x02. Their RTL and
 # testbench are rtl/ and tb/ with revision 0x02's patches and their own,
-# applied to a copy, and their outline is release 1.0's.
+# applied to a copy. The outline of 1.3 and 1.4 is release 1.0's.
 .PHONY: release-sources outline-start
 
 # SOURCES
@@ -22,11 +22,13 @@ $(RELEASE_SOURCE)/sim/startup_tb.sv: $(RELEASE_SOURCE)/applied.txt ;
 $(BUILD_DIR)/synth/inputs.sha bench function: $(RELEASE_SOURCE)/applied.txt
 
 # OUTLINE
-# Release 1.0's synthesis is brought up to date by its own make before its
-# cell area gives the outline.
+# Where a release keeps release 1.0's outline, 1.0's synthesis is brought up
+# to date by its own make before its cell area gives the outline.
+ifeq ($(OUTLINE_CELLS),build/synth/cell_count.txt)
 outline-start:
 	$(MAKE) --no-print-directory RELEASE=1.0 synth
 
 $(OUTLINE_CELLS): | outline-start
 $(BUILD_DIR)/synth/edm_chip.v: $(OUTLINE_CELLS)
+endif
 
