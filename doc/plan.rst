@@ -925,6 +925,66 @@ release 1.4's and compares every output port at every change. A copy whose
 report sequence gate shuts a cycle early, with its assertion changed to
 match, must differ (``port-trace-bad``).
 
+Single-port derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 is release 1.4 with single-port measurement buffers (section
+Single-port measurement buffers) on a smaller die, for a cheaper part that
+drops into the same board. The function is release 1.4's cycle for cycle,
+with its low-power RTL, ``ID`` 0xED0A0209 and the same register map. The
+clocks, the 76 pads with their sides and their order on each side, the nine
+lanes, release 1.1's spare clusters and every locked limit stay. Only the
+outline and the pad positions change. It is built with ``make RELEASE=1.5``
+in ``build/release_1.5``.
+
+The seven macros cover 981,916 um2 (2 x 263,946 + 2 x 96,267 + 28,127 +
+140,183 + 93,181), 529,000 um2 less than the nine of release 1.4. The
+outline follows from the first synthesis of release 1.5 (commit b664ac5),
+which gives 598,748 um2 of cells:
+
+- The west side holds 25 pads of 80 um between two 180 um corners, and the
+  bond pads and seal ring take 140 um outside each corner, so the die stays
+  2,640 um tall. The ring takes 380 um on each side, as in section Sizes,
+  which leaves 1,880 um of core height, or 497 rows of 3.78 um (1,878.66
+  um).
+- At 52% the core needs (598,748 + 981,916) / 0.52 = 3,039,738 um2, so it is
+  1,618.08 um wide (3,371 sites of 0.48 um).
+- The die is then 1,618.08 + 2 x 380 um, rounded up to 2,379 um wide. Its
+  area is 2,379 x 2,640 = 6,280,560 um2, 19.7% below release 1.4's
+  7,817,040 um2. This is the goal on ``die_area_um2`` in release 1.5's
+  sign-off configuration, beside the locked goal.
+- A strip holds one 1P 1024x64 and one 2P 256x32 with a 10 um gap, 1,497.3
+  um long, so 120.8 um stay free at its east end.
+- The correlation memory starts one halo east of the core's middle and the
+  template memory two halos further, so the core must be at least 2 x (30 +
+  416.64 + 60 + 236.8 + 30) = 1,546.9 um wide. 1,618.08 um leaves 71 um.
+- The north and south rows need 14 x 80 = 1,120 um between their corners,
+  and the die leaves 2,379 - 2 x 320 = 1,739 um.
+- The core is centred on the row grid, so the ring keeps 381.8 um on the
+  south and 379.6 um on the north.
+
+A core that keeps 2.2 mm of width and shrinks in height would save nothing,
+because the west pad row holds the die height. ``derivative/outline.tcl``
+computes the outline from each synthesis and stops when the core cannot hold
+a strip or the channel macros, when the pad rows do not fit, or when the die
+exceeds the configuration's goal.
+
+The strips stand along the north and south core edges as before, with the
+single-port macro at the west and the reference macro at the east. The
+single-port macro is 49 um lower than the two-port 1024x32, so the channel
+between the strips is 1,878.66 - 2 x (336.46 + 30) = 1,145.7 um high. The
+correlation, template and history memories keep their rules
+(``flow/macro_place.tcl``). The pads keep their rows and order, and
+``flow/pad_ring.tcl`` spreads each row over the new edges.
+
+We kept the two-port reference buffers. A single-port reference buffer needs
+128 words of 64 bits, and the kit's nearest macro, the 1P 256x64 (93,180
+um2), is 3.2% smaller than the 2P 256x32 (96,267 um2). That is 6,174 um2 over
+both buffers, about 6 um of core width at 52%. It is 82 um longer, though, so
+each strip would grow from 1,497 to 1,579 um and keep about 33 um at its
+east end instead of 121 um, and the reference accumulation would come under
+the slot rule too.
+
 Power
 -----
 

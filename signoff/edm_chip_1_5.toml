@@ -23,10 +23,10 @@ start = "build/final/edm_chip.def"
 keep = ["ports", "pin_order"]
 reason = "release 1.5 is a pin-compatible derivative of release 1.0 on a smaller die"
 
-# Targets of the low-power part beside the locked limits: the core period,
-# the one-period bound on crossings and asynchronous inputs, setup kept at
-# 0.30 ns, the project's hold bar at the fast corner, and power in the
-# second-shot window.
+# Targets of the derivative beside the locked limits, as release 1.4's:
+# the core period, the one-period bound on crossings and asynchronous
+# inputs, setup kept at 0.30 ns, the project's hold bar at the fast corner,
+# and power in the second-shot window.
 [[goal]]
 figure = "period_ns"
 max = 10.0
@@ -43,9 +43,19 @@ min = 0.30
 figure = "hold_slack_ns"
 min = 0.10
 
-# Release 1.2's layout in this window (start figure, runs/power_1_4.rst):
-# 57.589 mW, of which clock 6.909, registers 13.993 and logic 4.493. The
-# goal is that figure less 10% of those three parts, 2.540 mW, rounded down.
+# The derivative's outline from its first synthesis at commit b664ac5
+# (Bhiwandi-EDM specification, section Single-port derivative): 598,748 um2
+# of cells and 981,916 um2 of macros at 52% over the 497 rows that the west
+# pad row leaves, a core 1,618.08 um wide and a die of 2,379 x 2,640 um. The
+# locked goal on the die area stays in force beside it.
+[[goal]]
+figure = "die_area_um2"
+max = 6280560
+
+# Release 1.4's goal: release 1.2's layout in this window (start figure,
+# runs/power_1_4.rst) was 57.589 mW, of which clock 6.909, registers 13.993
+# and logic 4.493, and the goal is that figure less 10% of those three
+# parts, 2.540 mW, rounded down.
 [[goal]]
 figure = "power_mw"
 max = 55.04
