@@ -1,5 +1,8 @@
 # RELEASE 1.5 STAGES
-spare-check spare-check-bad: $(BUILD_DIR)/place/spare_cells.tsv $(BUILD_DIR)/place/scan_chains.tsv
+# Release 1.4's power windows, unit tables, activity and port trace serve
+# release 1.5 too, and its own bench checks follow them.
+include lowpower/lowpower.mk
+include derivative/bench.mk
 
 .PHONY: macro-check macro-check-bad bond-pads bond-pads-check bond-pads-check-bad
 

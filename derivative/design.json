@@ -83,7 +83,8 @@
       "+test=registers",
       "+test=triggers",
       "+test=bist",
-      "+test=bist_fault +stuck_macro=u_ref_b1"
+      "+test=bist_fault +stuck_macro=u_ref_b1",
+      "+test=drain"
     ]
   },
   "spec": "doc/plan.rst",

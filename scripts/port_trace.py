@@ -18,17 +18,28 @@ class TraceError(Exception):
 
 # BENCH RUNS
 # A run is named as the sign-off names it, after its plusargs, and gets the
-# first clock's period last.
-def bench_runs(design_path):
+# first clock's period last. Where the runs are taken from another design
+# file (an earlier release's), each must also be a run of this one, at the
+# same period.
+def bench_runs(design_path, runs_path=None):
     design = json.load(open(design_path))
     period = design["clocks"][0]["period_ns"]
+    entries = design["bench"]["plusargs"]
+    if runs_path and runs_path != design_path:
+        other = json.load(open(runs_path))
+        if other["clocks"][0]["period_ns"] != period:
+            raise TraceError(f"{runs_path} runs the first clock at another period than {design_path}")
+        missing = [entry for entry in other["bench"]["plusargs"] if entry not in entries]
+        if missing:
+            raise TraceError(f"runs of {runs_path} that {design_path} does not have: {', '.join(missing)}")
+        entries = other["bench"]["plusargs"]
     runs = []
-    for entry in design["bench"]["plusargs"]:
+    for entry in entries:
         words = entry.split()
         name = ",".join(word.lstrip("+") for word in words)
         runs.append((name, words + [f"+period_ns={period:g}"]))
     if not runs:
-        raise TraceError(f"{design_path} lists no bench runs")
+        raise TraceError(f"{runs_path or design_path} lists no bench runs")
     return runs
 
 
@@ -56,7 +67,11 @@ def run_all(args):
         if entry.endswith((".trace", ".log", ".exit")):
             os.remove(os.path.join(args.out, entry))
 
-    runs = bench_runs(args.design)
+    try:
+        runs = bench_runs(args.design, args.runs_of)
+    except (OSError, TraceError, KeyError, ValueError) as error:
+        print(f"PORT TRACE RUN FAIL: {error}")
+        return 1
     start = time.monotonic()
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         jobs = [pool.submit(run_one, args.binary, args.out, name, plusargs, args.timeout) for name, plusargs in runs]
@@ -220,7 +235,7 @@ def describe(moment, states, ports, names):
 
 def compare_all(args):
     try:
-        runs = bench_runs(args.design)
+        runs = bench_runs(args.design, args.runs_of)
         ports = chip_outputs(args.reference_chip)
         candidate_ports = chip_outputs(args.candidate_chip)
     except (OSError, TraceError, KeyError, ValueError) as error:
@@ -250,6 +265,7 @@ def main():
 
     run = commands.add_parser("run")
     run.add_argument("--design", required=True)
+    run.add_argument("--runs-of", help="design file whose bench runs are taken, by default --design")
     run.add_argument("--binary", required=True)
     run.add_argument("--out", required=True)
     run.add_argument("--jobs", type=int, default=4)
@@ -257,6 +273,7 @@ def main():
 
     compare = commands.add_parser("compare")
     compare.add_argument("--design", required=True)
+    compare.add_argument("--runs-of", help="design file whose bench runs are compared, by default --design")
     compare.add_argument("--reference", required=True, help="folder of the reference runs")
     compare.add_argument("--candidate", required=True, help="folder of the runs under test")
     compare.add_argument("--reference-chip", required=True, help="edm_chip.sv of the reference")

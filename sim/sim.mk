@@ -98,8 +98,10 @@ STUCK_CELL_DIR := tb/sram
 # The sign-off configuration names these macro models as the bench's, so they
 # stay in $(BUILD_DIR)/sim whatever SIM_BUILD is.
 STUCK_MACRO_MODELS := $(foreach macro,$(SRAM_MACROS),build/sim/bist_models/$(macro).v)
+# A release can add stuck-cell cores of its own (RELEASE_STUCK_CELLS), set
+# before this file is read.
 STUCK_MODELS := $(CELL_MODELS) $(SRAM_CORE_MODELS) $(STUCK_MACRO_MODELS) \
-  $(STUCK_CELL_DIR)/edm_sram_1p_stuck_cell.sv $(STUCK_CELL_DIR)/edm_sram_2p_stuck_cell.sv
+  $(STUCK_CELL_DIR)/edm_sram_1p_stuck_cell.sv $(STUCK_CELL_DIR)/edm_sram_2p_stuck_cell.sv $(RELEASE_STUCK_CELLS)
 
 build/sim/bist_models/%.v: $(SRAM_DIR)/verilog/%.v
 	mkdir -p $(dir $@)
