@@ -85,6 +85,8 @@ help:
 	@echo "make RELEASE=1.4 proof-29  property proof of a survivor of release 1.4's draw"
 	@echo "make RELEASE=1.4 power-start | power-windows | power-units | power-activity | power-paths | port-trace  (release 1.4) power in three windows, by unit, gate activity, worst paths, port trace"
 
+	@echo "make RELEASE=1.5 drain-bad | bist-halves-bad | macro-check | bond-pads | port-trace  (release 1.5) the drain run on 1.4's RTL, BIST halves swapped, seven macros, bond pad table, port trace against 1.4"
+
 tools-check:
 	@for tool in signoff python3 tclsh openroad verilator; do \
 	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
@@ -221,10 +223,13 @@ records-check-bad:
 # CONTINUOUS INTEGRATION
 # The speed grade's testbench also runs at its 8 ns core period, and the
 # low-power release's with its own patches, with its port trace against
-# revision 0x02 and the bad cases of its power tables.
+# revision 0x02 and the bad cases of its power tables. The derivative's
+# twelve runs follow, with its port trace against release 1.4 and the drain
+# run on release 1.4's RTL, which must fail.
 .PHONY: ci-grade
 ci: function place equivalence early check-floorplan check-floorplan-bad outline-bad sim-checks sim-checks-bad ci-grade
 
 ci-grade:
 	$(MAKE) --no-print-directory RELEASE=1.3 bench
 	$(MAKE) --no-print-directory RELEASE=1.4 bench port-trace port-trace-bad power-units-bad power-activity-bad
+	$(MAKE) --no-print-directory RELEASE=1.5 bench port-trace port-trace-bad drain-bad
