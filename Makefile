@@ -166,11 +166,14 @@ endif
 # spare clusters of release 1.1. Its sign-off holds the ports and the pad
 # order to release 1.0's final layout, which is built first. Its checks add
 # the port trace against release 1.4's RTL, the BIST check with the halves
-# swapped, the seven macros and the bond pad table.
+# swapped, the seven macros and the bond pad table. After the sign-off, the
+# power goal is judged again with the SRAM clock energy counted from the
+# trace (derivative/macro_power.mk), on the sign-off's own power run.
 ifeq ($(RELEASE),1.5)
 FROZEN_START := RELEASE=1.0 final
-RELEASE_CHECKS := spare-check spare-check-bad antenna-strict-bad port-trace port-trace-bad bist-halves-bad \
-  macro-check macro-check-bad bond-pads-check bond-pads-check-bad power-units-bad power-activity-bad
+RELEASE_CHECKS := spare-check spare-check-bad antenna-strict-bad port-trace port-trace-bad drain-bad bist-halves-bad \
+  macro-check macro-check-bad bond-pads-check bond-pads-check-bad power-units-bad power-activity-bad macro-power-bad
+AFTER_SIGNOFF_CHECKS := macro-power-goal POWER_RUN=$(BUILD_DIR)/signoff/$(SIGNOFF_NAME)
 BACKGROUND_CHECKS := antenna-strict
 BACKGROUND_BUILT := $(BUILD_DIR)/final/edm_chip.gds $(BUILD_DIR)/final/edm_chip.def
 signoff: frozen-start
@@ -190,6 +193,7 @@ signoff: handoff picture bench-models
 	  $(MAKE) --no-print-directory $$target || status=1; done; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/$(SIGNOFF_NAME) || status=1; \
 	$(MAKE) --no-print-directory ir-maps || status=1; \
+	if [ -n "$(AFTER_SIGNOFF_CHECKS)" ]; then $(MAKE) --no-print-directory $(AFTER_SIGNOFF_CHECKS) || status=1; fi; \
 	if [ -n "$$background" ]; then \
 	  wait $$background || status=1; cat $(BUILD_DIR)/background_checks.log; fi; \
 	exit $$status

@@ -3,6 +3,7 @@
 # release 1.5 too, and its own bench checks follow them.
 include lowpower/lowpower.mk
 include derivative/bench.mk
+include derivative/macro_power.mk
 
 .PHONY: macro-check macro-check-bad bond-pads bond-pads-check bond-pads-check-bad
 
