@@ -9,7 +9,8 @@ LR-2 come from a review of the signed-off layout route-7, and rows RR-1 to
 RR-11 from a review of release 1.0's hand-off and of the plan for release
 1.1, whose layout is route-9. Rows RR-12 to RR-16 review the plan of release
 1.2, rows R13-1 to R13-6 the plan of release 1.3, the 125 MHz grade, and
-rows R14-1 to R14-5 the plan of release 1.4, the low-power part. Each fault was
+rows R14-1 to R14-5 the plan of release 1.4, the low-power part, and rows
+R15-1 to R15-5 the plan of release 1.5, the single-port derivative. Each fault was
 fixed in the plan, the specification or the flow. A bench run is a run of the
 top-level testbench, which the sign-off bench check runs on the RTL. Rows
 marked layout name the routed layout run that checked them (records in runs/);
@@ -484,3 +485,68 @@ route-8 passed the whole sign-off signoff-3 and the release run release-1.
        unattributed is listed. The parts must equal the sign-off's figures.
      - make RELEASE=1.4 power-units and power-units-bad; tables in
        runs/power_1_4.rst (unattributed: fill cells only, 0 mW)
+   * - R15-1
+     - Capture goes idle while the accumulator still writes bins 2,043 to
+       2,047 for up to five cycles, and a ring read is accepted from the
+       next cycle. In releases 1.0 to 1.4 such a read returns a bin without
+       the last shot's sample, or undefined data where it meets the write
+       of its own word. With one port it would also take a write's slot.
+       The specification said the testbench asserts the read and write
+       rule, which only the front-end unit bench does.
+     - high
+     - A ring read of a measurement or reference buffer waits until both
+       accumulation pipelines are empty, stated in the specification, the
+       interface and asserted in the RTL. The specification's statement is
+       corrected. The integration notes, the interface and the README list
+       the case for releases 1.0 to 1.4 with the host's workaround (read
+       ``STATUS`` and see capture idle first).
+     - bench run ``drain`` (release 1.5's bench patch): 36 reads from one
+       cycle before capture goes idle to ten after, each against the model,
+       passes on release 1.5 and fails on release 1.4's RTL (make
+       RELEASE=1.5 drain-bad, in CI)
+   * - R15-2
+     - The final-netlist BIST check plants its stuck cell by the run's name,
+       so the runs for ``u_meas_bN_lo`` and ``_hi`` would find no cell in
+       release 1.5, and a wrapper with its half comparators swapped would
+       pass.
+     - medium
+     - Release 1.5 has its own stuck-cell core for the 1P 1024x64, which
+       maps the ``lo`` and ``hi`` names onto the one macro with the stuck
+       bit in bits 31..0 or 63..32. The nine runs stay.
+     - make RELEASE=1.5 final-sims: each of the nine runs raises its own
+       flag alone on the final netlist; bist-halves-bad (flags swapped in
+       the netlist) is refused
+   * - R15-3
+     - Release 1.4's eleven runs took 37.3 of the 40 s in signoff-15 under
+       load, so a twelfth run of average length and new assertions could
+       take the bench over its bar.
+     - medium
+     - The eleven runs were timed with release 1.5's assertions first, the
+       added run takes about 1.3 s, and the sign-off runs with the machine
+       not oversubscribed.
+     - bench times of release 1.5: eleven runs 24.7 s and the drain run
+       1.3 s of simulator time under a load of 12 to 21 (runs/derivative_1_5.rst,
+       section Bench)
+   * - R15-4
+     - The plan kept the two-port reference buffers because the kit's 1P
+       256x64 was said to be no smaller; it is 3.2% smaller (93,180
+       against 96,267 um2).
+     - low
+     - The decision stands on its real grounds: 6,174 um2 over both
+       buffers, about 6 um of core width, against strips 82 um longer and
+       the reference accumulation under the slot rule.
+     - specification, section Single-port derivative
+   * - R15-5
+     - The plan left the slot parity open. At the shortest trigger period
+       (2,049 cycles) the tail of one shot meets the head of the next, and
+       a parity taken from each shot's start puts a read of the new shot on
+       a write of the old one for either trigger parity.
+     - high
+     - The slots follow the clock from reset and are never realigned, so
+       the pair starts of two shots lie at least three cycles apart and
+       their reads and writes never meet. The RTL asserts one access a
+       cycle and reads and writes only in their slots.
+     - bench run ``triggers`` (frames of three shots 2,049 cycles apart,
+       both parities, against the model) with the slot assertions in every
+       run; port trace of the eleven runs equal to release 1.4 (make
+       RELEASE=1.5 port-trace, with its bad case, a write slot a cycle late)
