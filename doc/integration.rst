@@ -679,6 +679,38 @@ with ``make RELEASE=1.4 ...``.
   which is not the peak. Release 1.2 draws 57.6 mW in the second shot, with
   a drop of 0.35%, and the supply should be sized for that.
 
+Single-port derivative
+----------------------
+
+Release 1.5 is a cheaper part for the same board: release 1.4's function on
+seven SRAMs, on a die of 2,379 x 2,640 um (6.28 mm2, 19.7% less than
+7.82 mm2). It is a new layout of every mask, built with ``make RELEASE=1.5
+...``.
+
+- The 76 pads keep their sides and their order on each side, so the board's
+  netlist does not change. The die is narrower, so the bond pads of the
+  north, south and east rows move. The west row keeps its positions, since
+  the die keeps its height. The table below gives every bond pad centre.
+- Pins, budgets, clocks and function are release 1.4's: ``adc_clk`` and
+  ``host_clk`` at 10.0 ns, the ring at 20 MHz, scan shift at 25 MHz, the ADC
+  bus valid 4.5 ns after ``adc_clk``, the host sampling 5.0 ns before the
+  next ``host_clk`` edge, the ring at 20 ns each way, 10 pF loads, and the
+  report 10,240 cycles after a frame's last sample. Every output is the same
+  as release 1.4's in every cycle of every run of release 1.4's testbench.
+- ``ID`` reads 0xED0A0209 and the register map is unchanged, so software
+  cannot tell the derivative from releases 1.2 to 1.4. The board must record
+  which part it carries.
+- A buffer read through the ring waits until the accumulator has written
+  the shot's last bins, a few cycles after capture goes idle, and the answer
+  comes at the ring's next strobe as before. Releases 1.0 to 1.4 need the
+  host rule in section Host rules.
+- BIST tests seven macros, and the nine fail flags keep their meaning. Flags
+  0 and 1 report the even bins (bits 31..0) and odd bins (bits 63..32) of
+  buffer 0's single macro, and flags 2 and 3 those of buffer 1. A run takes
+  10,257 cycles from the pin, as before.
+
+.. include:: bond_pads_1_5.rst
+
 Hand-off
 --------
 
