@@ -926,6 +926,43 @@ final gds`` rebuilt releases 1.0 to 1.3, and ``make records-check
 records-check-bad`` found every final DEF and netlist equal to its record,
 1.3's GDS equal to its digest, and the unfilled merge told apart.
 
+Release 1.4 with its locked bench patch, signoff-16
+---------------------------------------------------
+
+The lock now also holds release 1.4's bench patch, equal to the project's.
+On a clean clone of commit 043ac00 with the locked files beside it, ``make
+RELEASE=1.4 signoff SIGNOFF_ARGS=--record`` rebuilt release 1.0's final
+layout and release 1.4's, ran every own check with its bad case and the
+whole sign-off, and exited with 0 after 96 minutes, on a machine busy with
+other builds (its DRC alone took 67 minutes). The run rewrote
+runs/signoff.csv without a change::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  frozen       4 of 4 items passed, 231 s
+  PASS  bench        16 of 16 items passed, 238 s
+  PASS  electrical   37 of 37 items passed, 500 s
+  PASS  slack        78 of 78 items passed, 586 s
+  PASS  power        4 of 4 items passed, 922 s
+  PASS  mutants      2 of 2 items passed, 1954 s
+  PASS  lvs          28 of 28 items passed, 1974 s
+  PASS  drc          3 of 3 items passed, 4010 s
+  PASS  goals        9 of 9 items passed, 0 s
+  SIGNOFF PASS edm_chip_1_4: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The eleven bench runs took 28.8 s of simulation. Two clean builds of
+release 1.4, this one and signoff-15's at 7747780, gave the same final DEF,
+netlist and GDS content digest, which are now its record
+(lowpower/release_1.4.sha256 and lowpower/release_1.4_gds.sha256).
+
+After release 1.5's changes to shared flow files (the SRAM list that a
+release may set, the outline script that a release may name, strips of two
+or three macros), a clean clone of commit 0e599ef rebuilt releases 1.0 to
+1.4 to their final layouts and GDS, and ``make records-check
+records-check-bad`` found every final DEF and netlist equal to its record,
+the GDS of 1.3 and 1.4 equal to their digests, and the unfilled merge told
+apart. The commits after it change no file that a layout of 1.0 to 1.4
+reads.
+
 Partial runs on route-3 and route-4
 -----------------------------------
 
