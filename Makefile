@@ -83,6 +83,7 @@ help:
 	@echo "make eco-checks | eco-paths | eco-masks | eco-equivalence  (release 1.2) the patch, its paths and masks"
 	@echo "make proof-95 | proof-102 | proof-110  property proofs of three mutant survivors (110 is undecided)"
 	@echo "make RELEASE=1.4 proof-29  property proof of a survivor of release 1.4's draw"
+	@echo "make RELEASE=1.5 proof-99 | proof-103  property proofs of two survivors of release 1.5's draw"
 	@echo "make RELEASE=1.4 power-start | power-windows | power-units | power-activity | power-paths | port-trace  (release 1.4) power in three windows, by unit, gate activity, worst paths, port trace"
 
 	@echo "make RELEASE=1.5 drain-bad | bist-halves-bad | macro-check | bond-pads | port-trace  (release 1.5) the drain run on 1.4's RTL, BIST halves swapped, seven macros, bond pad table, port trace against 1.4"
@@ -172,7 +173,8 @@ endif
 ifeq ($(RELEASE),1.5)
 FROZEN_START := RELEASE=1.0 final
 RELEASE_CHECKS := spare-check spare-check-bad antenna-strict-bad port-trace port-trace-bad drain-bad bist-halves-bad \
-  macro-check macro-check-bad bond-pads-check bond-pads-check-bad power-units-bad power-activity-bad macro-power-bad
+  macro-check macro-check-bad bond-pads-check bond-pads-check-bad power-units-bad power-activity-bad macro-power-bad \
+  proof-99 proof-99-bad proof-103 proof-103-bad
 AFTER_SIGNOFF_CHECKS := macro-power-goal POWER_RUN=$(BUILD_DIR)/signoff/$(SIGNOFF_NAME)
 BACKGROUND_CHECKS := antenna-strict
 BACKGROUND_BUILT := $(BUILD_DIR)/final/edm_chip.gds $(BUILD_DIR)/final/edm_chip.def

@@ -90,3 +90,7 @@ proof-29 proof-29-bad:
 	@echo "Mutant 29 lies in release 1.4's RTL, so it runs as make RELEASE=1.4 $@."
 	@exit 1
 endif
+
+# RELEASE 1.5
+# Mutants 99 and 103 of release 1.5's draw lie in its accumulator.
+include proofs/proofs_1_5.mk

@@ -252,3 +252,49 @@ difference at step 2, where a reset without a clock edge leaves the mutant's
 register high and a start from the pin is missed. The unit's own gate
 assertions are taken out of both copies for the proof, because the proof's
 reader does not take their ``|->``; they drive no logic.
+
+Release 1.5
+-----------
+
+The draw on release 1.5's RTL (``signoff run signoff/edm_chip_1_5.toml
+--only lock,design,bench,coverage,mutants``, commit 29931d3) caught 27 of
+30 over all modules and 16 of 20 in the control draw. Over all modules the
+survivors are release 1.4's: 0, 19 and 30 (release 1.4's 29). In the control
+draw 95 and 110 are the earlier releases', and two lie in the accumulator
+that release 1.5 patched:
+
+- 99: ``~meas_first`` stuck at 1 in the read request, so the first shot of
+  a frame also reads the words that it overwrites. The sum takes no read
+  data on a first shot, the read falls in a read slot, and no ring read
+  issues while a sample enters.
+- 103: ``ring_issue`` stuck at 1 where it loads ``ring_is_ref``, release
+  1.4's 102 and release 1.0's proved 102. ``rb_addr`` holds from a ring
+  read's issue until its data is taken, since the register file reloads it
+  only in EXECUTE, three cycles after the issue at the earliest.
+
+``make RELEASE=1.5 proof-99`` and ``proof-103`` prove both equal to the real
+accumulator at every output in every step (complete PDR proofs, 38 s and
+4 s). Mutant 103's miter drives both accumulators from one register file
+with every other input free, and needs no assumption. Mutant 99's compares
+every write and makes the mutant repeat every real read, with free read
+data shared where both copies read one word in one cycle. It rests on three
+assumptions, each of which the chip guarantees and each of which is needed:
+dropped one at a time (``proof-99-bad``), each gives a difference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - assumption of proof 99
+     - dropped
+   * - the peak search and the correlator never read the buffer that a
+       sample enters
+     - a processing read meets the mutant's read, step 2
+   * - the BIST sequencer raises its strobes only with ``bist_en`` high
+     - ``bist_fail_meas[1]`` differs, step 12
+   * - no functional access meets ``bist_en``
+     - ``pr_meas_odd`` differs, step 10
+
+``proof-103-bad`` drives ``rb_req`` and ``rb_addr`` from free inputs in
+place of the register file, and finds a difference at step 8. The checks
+in the RTL are cut from the proof's copies, as for proof 29, since the
+proof's reader does not take their implication; they drive no logic.

@@ -1,0 +1,1 @@
+-G READS_FROM_REGISTER_FILE=0

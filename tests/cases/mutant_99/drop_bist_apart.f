@@ -1,0 +1,1 @@
+-G BIST_APART=0

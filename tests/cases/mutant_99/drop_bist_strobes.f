@@ -1,0 +1,1 @@
+-G BIST_STROBES_ENABLED=0

@@ -1,0 +1,1 @@
+-G PROCESSING_READS_OTHER_BUFFER=0
