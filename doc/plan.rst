@@ -977,6 +977,12 @@ correlation, template and history memories keep their rules
 (``flow/macro_place.tcl``). The pads keep their rows and order, and
 ``flow/pad_ring.tcl`` spreads each row over the new edges.
 
+The single-port accumulator has 146 registers fewer than release 1.4's, all
+in shift-clock group 0, which left group 2 with 28.2% of the 6,992 scan
+registers, over the 28% that section Scan allows. The accumulator and the
+correlator lanes therefore trade groups in release 1.5 (accumulator in group
+2, lanes in group 0), and the groups hold 24.7, 25.5, 25.8 and 24.1%.
+
 We kept the two-port reference buffers. A single-port reference buffer needs
 128 words of 64 bits, and the kit's nearest macro, the 1P 256x64 (93,180
 um2), is 3.2% smaller than the 2P 256x32 (96,267 um2). That is 6,174 um2 over
