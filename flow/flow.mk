@@ -124,7 +124,7 @@ floorplan: $(BUILD_DIR)/floorplan/floorplan.def
 # PLACEMENT
 # Tables that the placement stage writes for the checks.
 PLACE_TABLES := scan_chains.tsv
-ifneq ($(filter $(RELEASE),1.1 1.3 1.4),)
+ifneq ($(filter $(RELEASE),1.1 1.3 1.4 1.5),)
 PLACE_TABLES += spare_cells.tsv
 endif
 

@@ -77,6 +77,7 @@ foreach member $members {
 set south_tops {}
 set north_bottoms {}
 set ::spare_obstacles {}
+set ::spare_macro_boxes {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set fixed_cell [expr {[$master isCore] && [$inst getPlacementStatus] in {FIXED FIRM LOCKED}}]
@@ -90,6 +91,7 @@ foreach inst [$block getInsts] {
     lappend ::spare_obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
   if {$fixed_cell} continue
+  lappend ::spare_macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   if {[$box yMin] == [$core yMin]} { lappend south_tops [$box yMax] }
   if {[$box yMax] == [$core yMax]} { lappend north_bottoms [$box yMin] }
 }
@@ -101,7 +103,9 @@ set channel_yh [tcl::mathfunc::max {*}$north_bottoms]
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   lappend ::spare_obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  lappend ::spare_macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
+set ::spare_core [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
 
 # ROWS
 # Row pieces by height, within the channel. Every piece shares one site grid.
@@ -185,6 +189,30 @@ proc spare_spot {x y} {
   if {![llength $best]} { utl::error FLW 987 "No room for a spare cluster near ([expr {$x / 1000.0}], [expr {$y / 1000.0}]) um." }
   lassign $best left bottom
   return [list $left $bottom $best_distance [expr {$left + $width / 2}] [expr {$bottom + $height / 2}]]
+}
+
+# Global placement can leave a register over a macro or its halo, which
+# legalization then moves to the nearest free edge. Such a register is taken
+# at that edge, inside the core.
+proc outside_macros {x y} {
+  lassign $::spare_core core_xl core_yl core_xh core_yh
+  for {set round 0} {$round < 4} {incr round} {
+    set inside 0
+    foreach box $::spare_macro_boxes {
+      lassign $box xl yl xh yh
+      if {$x <= $xl || $x >= $xh || $y <= $yl || $y >= $yh} continue
+      set inside 1
+      set moves {}
+      foreach move [list [list [expr {$xl - 1}] $y] [list [expr {$xh + 1}] $y] [list $x [expr {$yl - 1}]] [list $x [expr {$yh + 1}]]] {
+        lassign $move mx my
+        if {$mx < $core_xl || $mx > $core_xh || $my < $core_yl || $my > $core_yh} continue
+        lappend moves [list [expr {hypot($mx - $x, $my - $y)}] $mx $my]
+      }
+      lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+    }
+    if {!$inside} break
+  }
+  return [list $x $y]
 }
 
 proc claim_spot {spot} {
@@ -313,8 +341,23 @@ foreach register $registers {
 while {1} {
   set farthest [tcl::mathfunc::max {*}$nearest]
   if {$farthest <= $radius} break
-  set register [lindex $registers [lsearch -exact $nearest $farthest]]
+  set index [lsearch -exact $nearest $farthest]
+  set register [lindex $registers $index]
   set spot [spare_spot {*}$register]
+
+  # Only a register that no spot within the radius serves is moved out of a
+  # macro, so that layouts that never needed it keep their clusters.
+  if {[lindex $spot 2] > $radius} {
+    set moved [outside_macros {*}$register]
+    if {$moved ne $register} {
+      utl::info FLW 995 [format "Register at (%.3f, %.3f) um lies over a macro or halo after global placement and is taken at (%.3f, %.3f) um." \
+        [expr {[lindex $register 0] / 1000.0}] [expr {[lindex $register 1] / 1000.0}] \
+        [expr {[lindex $moved 0] / 1000.0}] [expr {[lindex $moved 1] / 1000.0}]]
+      set registers [lreplace $registers $index $index $moved]
+      set register $moved
+      set spot [spare_spot {*}$register]
+    }
+  }
   claim_spot $spot
   if {[lindex $spot 2] > $radius} {
     utl::error FLW 989 "No room for a spare cluster within $radius_um um of the register at ([expr {[lindex $register 0] / 1000.0}], [expr {[lindex $register 1] / 1000.0}]) um."
