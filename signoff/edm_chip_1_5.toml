@@ -61,13 +61,16 @@ figure = "power_mw"
 max = 55.04
 
 # The final DEF places pad and bond pad cells, whose views are read with the
-# technology and the standard cells.
+# technology and the standard cells. Release 1.0's final DEF, the frozen
+# start, places the two-port 1024x32 macros that release 1.5 no longer has,
+# so their view is read too.
 [platform]
 lef = [
   "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
   "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
   "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
   "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef",
+  "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef",
 ]
 
 # MODES
