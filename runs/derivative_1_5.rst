@@ -55,12 +55,10 @@ Layout
 ------
 
 sp-1 (commit b664ac5 with the flow of 0e599ef) was the first layout of the
-release's RTL, and the one that the sign-off judged. Its final DEF and
-netlist are equal by SHA-256 to those that signoff-17 built from a clean
-clone. It took the floorplan as derived, release 1.4's flow settings
+release's RTL. It took the floorplan as derived, release 1.4's flow settings
 (leaf slew aim, clock gates at their registers, recovery on global routes
 with the 0.5 ns floor, ECO at 0.30 ns with design-rule repair) and release
-1.1's spare clusters. Nothing needed a second attempt:
+1.1's spare clusters, and it closed at once:
 
 .. code-block:: text
 
@@ -69,6 +67,47 @@ with the 0.5 ns floor, ECO at 0.30 ns with design-rule repair) and release
    [INFO FLW-0951] Flow checks passed: constraints, 7 macros, supplies.
    overflow 0
    drc_markers 0
+
+``make RELEASE=1.5 signoff`` on a clean clone of commit c5d18e6 (signoff-17)
+rebuilt sp-1 equal by SHA-256 and found three faults, so we stopped it once
+every group but the long ones had reported:
+
+- The own target check failed its chain rule: ``group 2 holds 28.2% of the
+  scan flops, outside 22..28%``. The single-port accumulator has 146
+  registers fewer, all in group 0. The 30% limit held (28.2%), but the
+  specification's rule did not. Commit 8b8ea54 has the accumulator and the
+  correlator lanes trade groups (24.7, 25.5, 25.8 and 24.1%).
+- The spare check found no spare table, since the placement stage wrote it
+  for releases 1.1, 1.3 and 1.4 only.
+- The sign-off's frozen check could not read release 1.0's DEF, the frozen
+  start: ``unknown library cell referenced (RM_IHPSG13_2P_1024x32_c2_bm_bist)``.
+  The configuration now reads that view too, and the check then passed on
+  the same build, as did the macro, placement, routing and LVS groups.
+
+Every other group that reported passed: lock, design, size, structure,
+placement, antenna, crossings, equiv, bench, grid, parasitics, electrical,
+corners, slack, power (56.64 mW, against the goal in signoff/pending),
+clocks, exceptions, constrained and sdc.
+
+sp-2 (commit 474098b) is sp-1 with the groups traded. Its global placement
+left one register over the correlation memory, about 200 um from any free
+row, and the spare search stopped (``FLW-0989``). The search now takes such
+a register at the nearest free edge of the macro's halo, where the
+legalizer puts it, and only where no spot within the radius serves it, so
+releases 1.1 to 1.4 keep their clusters:
+
+.. code-block:: text
+
+   [INFO FLW-0943] Stitched 6992 scan flops into 8 chains of 874, 874, 874, 874, 874, 874, 874, 874 flops.
+   [INFO FLW-0995] Register at (1443.165, 1514.420) um lies over a macro or halo after global placement and is taken at (1443.165, 1710.301) um.
+   [INFO FLW-0984] Placed 39 spare clusters of 19 cells, 9836 um2 (1.34% of 731673 um2 of placed logic); every register within 190 um of one.
+   overflow 0
+   drc_markers 0
+
+On sp-2 the own checks gave group shares of 24.1 to 25.8% (chain rules
+pass), insertion 2.82 ns, hold buffers 3.17% of the cell area (0.51% at
+the SRAMs), starting utilization 52.0%, and 39 spare clusters at 1.25%
+with the farthest register 179 um from one.
 
 The first placement put the logic in the channel and beside the reference
 macros. Global route had no overflow, and detailed route left no marker.

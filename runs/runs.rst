@@ -265,3 +265,21 @@ beside this table.
      - 0
      - 0 router markers
      - 804,955
+   * - sp-1
+     - commit b664ac5: release 1.5's first layout, single-port buffers on the derived outline of 2,379 x 2,640 um
+     - final; power windows; the whole sign-off signoff-17, stopped after its own checks and most groups
+     - +0.619 (ECO); +0.620 on the sign-off's extraction
+     - 0
+     - +0.165 (fast, ECO)
+     - 0
+     - 0 router markers
+     - 789,504
+   * - sp-2
+     - commit 474098b: sp-1 with the accumulator and lanes trading shift-clock groups and the spare search mended
+     - final; own target and spare checks, then the whole sign-off
+     - +0.718 (ECO)
+     - 0
+     - +0.165 (fast, ECO)
+     - 0
+     - 0 router markers
+     - 788,565
