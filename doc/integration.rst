@@ -708,6 +708,32 @@ seven SRAMs, on a die of 2,379 x 2,640 um (6.28 mm2, 19.7% less than
   0 and 1 report the even bins (bits 31..0) and odd bins (bits 63..32) of
   buffer 0's single macro, and flags 2 and 3 those of buffer 1. A run takes
   10,257 cycles from the pin, as before.
+- Power at the typical corner (1.2 V, 25 C) and 100 MHz, core and pads
+  together, with each SRAM access counted from the workload's trace:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - workload interval
+       - release 1.4
+       - release 1.5
+     * - second shot of a frame
+       - 63.2 mW
+       - 61.3 mW
+     * - first shot of a frame
+       - 53.6 mW
+       - 52.0 mW
+     * - whole workload run
+       - 35.8 mW
+       - 34.8 mW
+
+  The sign-off's own power figures, which the sections above and the
+  earlier releases quote, under-count the SRAMs' clock energy (by 8.5 mW in
+  release 1.4's second shot), because they weight each SRAM state by the
+  product of its enables' separate duties. The supply should be sized for
+  the counted figures. The static IR drop inside the die is 0.31% of the
+  supply at the sign-off's second-shot power, about 0.34% scaled to the
+  counted power.
 
 .. include:: bond_pads_1_5.rst
 

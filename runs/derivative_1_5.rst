@@ -109,6 +109,24 @@ pass), insertion 2.82 ns, hold buffers 3.17% of the cell area (0.51% at
 the SRAMs), starting utilization 52.0%, and 39 spare clusters at 1.25%
 with the farthest register 179 um from one.
 
+The first placement's congestion was read before routing. Global route
+used 11.1% of the routing resource against release 1.4's 9.6%, with the
+same layers doing the work, and no gcell edge was over:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
+   Metal2          490806         69676           14.20%             0 /  0 /  0
+   Metal3          727037         84035           11.56%             0 /  0 /  0
+   Metal4          859400        121846           14.18%             0 /  0 /  0
+   Metal5         1250056        102825            8.23%             0 /  0 /  0
+   TopMetal1         133642          6825            5.11%             0 /  0 /  0
+   Total          3460941        385207           11.13%             0 /  0 /  0
+   [INFO GRT-9011] Tightest area (1584.0, 1080.0) (1612.8, 1108.8) um: 107% of what detailed routing can fill; 0.0% of the die is above 100%.
+
+The tightest gcells lie over the history memory at the east end of the
+channel, which wires can cross only on Metal5 and TopMetal1.
+
 The first placement put the logic in the channel and beside the reference
 macros. Global route had no overflow, and detailed route left no marker.
 
@@ -117,7 +135,7 @@ macros. Global route had no overflow, and detailed route left no marker.
 
    * - final layout
      - release 1.4 (lp-8)
-     - release 1.5 (sp-1)
+     - release 1.5 (sp-2)
    * - die (um)
      - 2,961 x 2,640 (7.82 mm2)
      - 2,379 x 2,640 (6.28 mm2)
@@ -129,82 +147,83 @@ macros. Global route had no overflow, and detailed route left no marker.
      - 0.982 mm2, 7 SRAMs
    * - cell area, final
      - 804,955 um2
-     - 789,504 um2
+     - 788,565 um2
    * - utilization, start and final
      - 52.0% and 56.9%
-     - 52.0% and 58.3%
+     - 52.0% and 58.2%
    * - clock tree buffers (adc_clk)
-     - 1,420
-     - 1,578
+     - 1,420 for 7,029 sinks
+     - 1,550 for 6,871 sinks
    * - hold buffers
      - 3,070, 3.56% of cell area
-     - 2,562, 3.03%
+     - 2,631, 3.17%
    * - routed wire length
      - 3,125,988 um
-     - 2,812,206 um
+     - 2,783,170 um
    * - setup, flow's figure after the ECO
      - +0.753 ns
-     - +0.619 ns
+     - +0.718 ns
    * - fast hold, flow's figure after the ECO
      - +0.165 ns
      - +0.165 ns
    * - insertion, skew at the registers
      - 3.14 ns, 0.459 ns
-     - 2.76 ns, 0.249 ns
+     - 2.82 ns, 0.269 ns
 
-The tree builder made 158 more buffers for 158 fewer sinks, mostly above
-the leaves (451 against 322), and balanced the registers closer. We did not
-steer it, and it costs about 0.5 mW (section Power).
+The tree builder made 130 more buffers for 158 fewer sinks, all above the
+leaves (450 against 322), and balanced the registers closer. In sp-1 it had
+made 1,578, and the tree then drew 0.50 mW more than release 1.4's; in sp-2
+the difference is 0.07 mW. We did not steer it.
 
 Worst setup paths
 -----------------
 
-``make RELEASE=1.5 power-paths`` times the final database on the sign-off's
-extraction at the slow corner. The worst paths are release 1.4's, the
-correlator's and peak search's dividers. The accumulator's new adds into
-the write data, a 2:1 select and a 32-bit add after the macro's registered
-word, have 1.02 ns to spare.
+``make RELEASE=1.5 power-paths`` times sp-2's final database on the
+sign-off's extraction at the slow corner. The worst paths are release
+1.4's: the correlator's divider and the host outputs. The accumulator's new
+adds into the write data, a 2:1 select and a 32-bit add after the macro's
+registered word, have 1.28 ns to spare.
 
 .. code-block:: text
 
    setup: endpoints below the bar
      mode     corner class               count    worst     total
-     func     slow   correlator divider     49    0.620      0.00
-     func     slow   peak search            36    0.748      0.00
-     func     slow   accumulator             9    1.021      0.00
-     func     slow   lane accumulator        7    1.043      0.00
-     func     slow   tracker                21    1.127      0.00
-     func     slow   output port             8    1.231      0.00
-     func     slow   lane                    3    1.265      0.00
+     func     slow   correlator divider     48    0.718      0.00
+     func     slow   output port            17    0.724      0.00
+     func     slow   lane accumulator       14    1.079      0.00
+     func     slow   peak search            44    1.142      0.00
+     func     slow   accumulator             3    1.280      0.00
+     func     slow   lane                    3    1.385      0.00
    setup: the 20 worst functional endpoints
-        0.620  correlator divider u_core.u_corr.u_frac_div.state[1] -> u_core.u_corr.u_frac_div.frac[6]
-        0.673  correlator divider u_core.u_corr.u_frac_div.state[1] -> u_core.u_corr.u_frac_div.remainder[28]
-        0.710  correlator divider u_core.u_corr.u_frac_div.state[1] -> u_core.u_corr.u_frac_div.frac[0]
-        0.720  correlator divider u_core.u_corr.u_frac_div.state[1] -> u_core.u_corr.u_frac_div.remainder[29]
-        0.720  correlator divider u_core.u_corr.u_frac_div.state[1] -> u_core.u_corr.u_frac_div.frac[4]
-        0.724  correlator divider u_core.u_corr.u_frac_div.state[1] -> u_core.u_corr.u_frac_div.frac[5]
-        0.730  correlator divider u_core.u_corr.u_frac_div.state[1] -> u_core.u_corr.u_frac_div.remainder[31]
-        0.731  correlator divider u_core.u_corr.u_frac_div.state[1] -> u_core.u_corr.u_frac_div.frac[3]
-        0.737  correlator divider u_core.u_corr.u_frac_div.state[1] -> u_core.u_corr.u_frac_div.remainder[2]
-        0.740  correlator divider u_core.u_corr.u_frac_div.state[1] -> u_core.u_corr.u_frac_div.remainder[4]
-        0.742  correlator divider u_core.u_corr.u_frac_div.state[1] -> u_core.u_corr.u_frac_div.remainder[14]
-        0.744  correlator divider u_core.u_corr.u_frac_div.state[1] -> u_core.u_corr.u_frac_div.remainder[26]
-        0.747  correlator divider u_core.u_corr.u_frac_div.state[1] -> u_core.u_corr.u_frac_div.remainder[30]
-        0.748  peak search        u_core.u_peak.u_frac_div.state[0] -> u_core.u_peak.u_frac_div.remainder[16]
-        0.751  correlator divider u_core.u_corr.u_frac_div.state[1] -> u_core.u_corr.u_frac_div.remainder[12]
-        0.754  correlator divider u_core.u_corr.u_frac_div.state[1] -> u_core.u_corr.u_frac_div.remainder[10]
-        0.755  peak search        u_core.u_peak.u_frac_div.state[0] -> u_core.u_peak.u_frac_div.remainder[20]
-        0.758  correlator divider u_core.u_corr.u_frac_div.state[1] -> u_core.u_corr.u_frac_div.remainder[25]
-        0.759  correlator divider u_core.u_corr.u_frac_div.state[1] -> u_core.u_corr.u_frac_div.remainder[3]
-        0.761  correlator divider u_core.u_corr.u_frac_div.state[1] -> u_core.u_corr.u_frac_div.remainder[11]
+        0.718  correlator divider u_core.u_corr.u_frac_div.state[1]/Q -> u_core.u_corr.u_frac_div.remainder[0]/D
+        0.724  output port        u_core.u_report.host_valid/Q -> host_valid
+        0.844  correlator divider u_core.u_corr.u_frac_div.state[1]/Q -> u_core.u_corr.u_frac_div.remainder[34]/D
+        0.863  correlator divider u_core.u_corr.u_frac_div.state[1]/Q -> u_core.u_corr.u_frac_div.remainder[31]/D
+        0.881  correlator divider u_core.u_corr.u_corr.data_q[2]/Q -> u_core.u_corr.u_frac_div.divisor[33]/D
+        0.919  output port        u_core.u_report.host_data[8]/Q -> host_data[8]
+        0.958  correlator divider u_core.u_corr.u_frac_div.state[1]/Q -> u_core.u_corr.u_frac_div.quotient[0]/D
+        0.960  correlator divider u_core.u_corr.u_corr.data_q[2]/Q -> u_core.u_corr.u_frac_div.divisor[32]/D
+        1.043  correlator divider u_core.u_corr.u_frac_div.state[1]/Q -> u_core.u_corr.u_frac_div.frac[6]/D
+        1.069  correlator divider u_core.u_corr.u_frac_div.state[1]/Q -> u_core.u_corr.u_frac_div.remainder[1]/D
+        1.079  lane accumulator   u_core.u_corr.group_first[0]/Q -> u_core.u_corr.gen_lane[0].u_lane.sum[31]/D
+        1.103  correlator divider u_core.u_corr.u_corr.data_q[2]/Q -> u_core.u_corr.u_frac_div.divisor[31]/D
+        1.108  output port        u_core.u_report.host_data[1]/Q -> host_data[1]
+        1.114  output port        u_core.u_report.host_data[2]/Q -> host_data[2]
+        1.120  correlator divider u_core.u_corr.u_frac_div.state[1]/Q -> u_core.u_corr.u_frac_div.remainder[4]/D
+        1.132  correlator divider u_core.u_corr.u_frac_div.state[1]/Q -> u_core.u_corr.u_frac_div.remainder[18]/D
+        1.138  correlator divider u_core.u_corr.u_frac_div.state[1]/Q -> u_core.u_corr.u_frac_div.remainder[20]/D
+        1.142  correlator divider u_core.u_corr.u_frac_div.state[1]/Q -> u_core.u_corr.u_frac_div.frac[5]/D
+        1.142  peak search        u_core.u_peak.u_frac_div.state[2]/Q -> u_core.u_peak.u_frac_div.remainder[13]/D
+        1.145  peak search        u_core.u_peak.u_frac_div.state[2]/Q -> u_core.u_peak.u_frac_div.remainder[19]/D
 
-The register names lose their synthesis suffixes here.
+The register names lose their synthesis suffixes here. On sp-1 the worst
+path was the same divider at +0.620 ns.
 
 Power
 -----
 
 Every figure in the first table is the sign-off's own (``make RELEASE=1.5
-power-windows`` on sp-1, and release 1.4's lp-8 from runs/power_1_4.rst), at
+power-windows`` on sp-2, and release 1.4's lp-8 from runs/power_1_4.rst), at
 the typical corner and 100 MHz, in the three windows of release 1.4's
 record.
 
@@ -228,13 +247,13 @@ record.
      - 16.078
      - 0.330%
    * - second shot, 1.5
-     - 56.640
-     - 5.732
-     - 12.167
-     - 4.001
-     - 18.663
-     - 16.076
-     - 0.321%
+     - 56.119
+     - 5.300
+     - 12.111
+     - 3.976
+     - 18.662
+     - 16.069
+     - 0.307%
    * - first shot, 1.4
      - 47.523
      - 5.068
@@ -244,13 +263,13 @@ record.
      - 16.139
      - 0.303%
    * - first shot, 1.5
-     - 46.694
-     - 5.580
-     - 11.113
-     - 3.028
-     - 10.838
-     - 16.137
-     - 0.257%
+     - 46.219
+     - 5.120
+     - 11.093
+     - 3.040
+     - 10.836
+     - 16.130
+     - 0.253%
    * - run average, 1.4
      - 29.298
      - 3.745
@@ -260,16 +279,17 @@ record.
      - 16.441
      - 0.158%
    * - run average, 1.5
-     - 29.988
-     - 4.096
-     - 5.708
-     - 1.403
+     - 29.473
+     - 3.602
+     - 5.698
+     - 1.400
      - 2.342
-     - 16.439
-     - 0.142%
+     - 16.432
+     - 0.132%
 
-The sign-off reads 56.64 mW in the second shot, over release 1.4's goal of
-55.04 mW, and all of the rise is in the macros (+2.54 mW). The kit's access
+The sign-off reads 56.12 mW in the second shot, over release 1.4's goal of
+55.04 mW, and more than all of the rise is in the macros (+2.54 mW). On
+sp-1 it read 56.64 mW. The kit's access
 energies say the opposite: a pair of bins costs one 64-bit read (91.83 pJ)
 and one write (110.92 pJ) where it cost two 32-bit reads (48.27 pJ each)
 and two writes (58.92 pJ each), 5% less.
@@ -288,11 +308,11 @@ macro match that product to within the input pins' own power
 .. code-block:: text
 
    macro                                cell                             sign-off estimated    rest allowed  counted correction
-   u_core.u_accum.u_meas_b0.u_macro     RM_IHPSG13_1P_1024x64_c2_bm_bist    8.259     8.018  +0.242   0.341   10.141     +2.123
+   u_core.u_accum.u_meas_b0.u_macro     RM_IHPSG13_1P_1024x64_c2_bm_bist    8.259     8.018  +0.241   0.340   10.141     +2.123
    u_core.u_accum.u_meas_b1.u_macro     RM_IHPSG13_1P_1024x64_c2_bm_bist    2.996     2.980  +0.016   0.025    5.258     +2.278
-   u_core.u_accum.u_ref_b0.u_macro      RM_IHPSG13_2P_256x32_c2_bm_bist     5.893     5.751  +0.142   0.195    5.823     +0.072
+   u_core.u_accum.u_ref_b0.u_macro      RM_IHPSG13_2P_256x32_c2_bm_bist     5.894     5.751  +0.143   0.196    5.823     +0.072
    u_core.u_corr.u_corr.u_macro         RM_IHPSG13_1P_1024x32_c2_bm_bist    0.123     0.109  +0.014   0.021    0.777     +0.668
-   u_core.u_corr.u_template.u_macro     RM_IHPSG13_1P_256x16_c2_bm_bist     1.391     1.386  +0.005   0.008    1.403     +0.016
+   u_core.u_corr.u_template.u_macro     RM_IHPSG13_1P_256x16_c2_bm_bist     1.391     1.386  +0.004   0.007    1.403     +0.016
    counted macro power 23.401 mW against 24.248 mW (-0.847 mW)
 
 Counted, release 1.5's SRAMs draw 0.85 mW less than release 1.4's. The check
@@ -304,13 +324,45 @@ fault of the check). ``make RELEASE=1.5 macro-power-goal`` stands in for it.
 Release 1.4's goal was set on the check's figures of release 1.2, whose
 macros and accesses are release 1.4's (their macro figures agree to
 0.002 mW), so on counted energy the same goal is 55.04 + 8.46 = 63.50 mW.
-Release 1.5 counted is 56.64 + 5.16 = 61.80 mW, 1.70 mW under it. The same
+Release 1.5 counted is 56.12 + 5.16 = 61.28 mW on sp-2, 2.22 mW under it
+(61.80 mW on sp-1). The same
 count puts release 1.4 at 63.19 mW, so the released figures of every
 release under-count the SRAMs (integration notes, section Single-port
 derivative).
 
-By unit in the second shot (``make RELEASE=1.5 power-units``), against
-release 1.4:
+The same count in the other two windows, by hand with
+``scripts/macro_power.py --window peak`` and ``--window workload`` on the
+same runs, gives these totals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - release 1.4, sign-off
+     - release 1.4, counted
+     - release 1.5, sign-off
+     - release 1.5, counted
+   * - second shot
+     - 54.73 mW
+     - 63.19 mW
+     - 56.12 mW
+     - 61.28 mW
+   * - first shot
+     - 47.52 mW
+     - 53.57 mW
+     - 46.22 mW
+     - 52.04 mW
+   * - run average
+     - 29.30 mW
+     - 35.76 mW
+     - 29.47 mW
+     - 34.81 mW
+
+Counted, release 1.5 draws 1.9, 1.5 and 1.0 mW less than release 1.4 in the
+three windows.
+
+By unit in the second shot (``make RELEASE=1.5 power-units`` on sp-2),
+against release 1.4:
 
 .. list-table::
    :header-rows: 1
@@ -323,59 +375,60 @@ release 1.4:
      - total 1.5
      - total 1.4
    * - accumulator
-     - 0.993
-     - 3.726
-     - 0.878
-     - 17.148
-     - 22.745
+     - 1.108
+     - 3.646
+     - 0.807
+     - 17.149
+     - 22.710
      - 21.349
    * - correlator
-     - 2.217
-     - 7.125
-     - 2.928
-     - 1.514
-     - 13.784
+     - 2.192
+     - 7.127
+     - 2.977
+     - 1.513
+     - 13.809
      - 13.550
    * - capture
-     - 0.366
-     - 0.764
-     - 0.106
+     - 0.275
+     - 0.760
+     - 0.100
      - 0
-     - 1.236
+     - 1.135
      - 1.205
    * - clock root
-     - 1.782
+     - 1.368
      - 0
      - 0
      - 0
-     - 1.782
+     - 1.368
      - 1.528
    * - other units
-     - 0.364
-     - 0.554
-     - 0.089
+     - 0.345
+     - 0.579
+     - 0.092
      - 0
-     - 1.007
+     - 1.016
      - 1.020
    * - pads
-     - 0.011
+     - 0.013
      - 0
      - 0
      - 0
-     - 16.087
+     - 16.082
      - 16.078
 
-The accumulator's registers and logic fell by 1.12 mW with the pair
-pipeline, and the tree's root and the correlator's leaves rose by
-0.46 mW.
+The accumulator's registers and logic fell by 1.27 mW with the pair
+pipeline, while its macros rose by 2.54 mW on the sign-off's weighting, and
+the clock root fell by 0.16 mW.
 
 IR drop
 -------
 
 The grid, pads and straps are release 1.4's on a shorter core. The drop in
-the second shot is 0.32% of the supply at 56.6 mW, about 0.40% at 1.25
-times that power (scaled), against the locked 1.6%. The worst point is a
-clock buffer in the upper half of the channel, at (1,153, 1,626) um on VDD.
+the second shot is 0.31% of the supply at 56.1 mW on sp-2, about 0.38% at
+1.25 times that power (scaled), against the locked 1.6%. The worst point is
+a clock buffer in the upper half of the channel, at (1,279, 1,716) um on
+VDD.
 Shift-mode drop with random fill is in section Sign-off.
 
 Bench
