@@ -453,6 +453,10 @@ the simulator's CPU seconds that the sign-off sums against its 40 s bar.
      - 12 to 14
      - 26.8 s
      - none
+   * - release 1.5, signoff-18 (twelve runs together)
+     - 8 to 15
+     - 27.4 s for all twelve
+     -
 
 The drain run fails on release 1.4's RTL, as it must (``make RELEASE=1.5
 drain-bad``): reads 0 to 3 cycles after capture goes idle return the
@@ -473,3 +477,61 @@ stuck at 1 in the read request, so the first shot of a frame also reads the
 words it overwrites. The sum ignores that read, the filling buffer has no
 other reader, and a ring read waits for the accumulator, so no port can
 show it.
+
+``make RELEASE=1.5 proof-99`` and ``proof-103`` prove both equal to the
+real accumulator at every output (runs/mutants.rst, section Release 1.5).
+The draw of signoff-18, on the RTL with the groups traded, gave the same
+survivors and counts.
+
+Sign-off
+--------
+
+signoff-18 (``make RELEASE=1.5 signoff SIGNOFF_ARGS=--record`` on a clean
+clone of commit ea5752b) rebuilt sp-2 equal by SHA-256, passed every own
+check and bad case, and exited with 0. The sign-off gave SIGNOFF OPEN, 29
+passed, with only the power goal open as a fault of its power check
+(runs/signoff.rst). Its figures beside release 1.4's signoff-15:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4 (signoff-15)
+     - release 1.5 (signoff-18)
+   * - die area
+     - 7,817,040 um2
+     - 6,280,560 um2
+   * - setup, slow, extracted
+     - +0.830 ns
+     - +0.785 ns
+   * - hold, fast
+     - +0.165 ns
+     - +0.161 ns
+   * - power, second shot, sign-off's figure
+     - 54.73 mW
+     - 56.12 mW (open)
+   * - power, second shot, SRAMs counted
+     - 63.19 mW
+     - 61.28 mW
+   * - IR drop, second shot
+     - 0.33%
+     - 0.31%
+   * - shift power, drop at 1.25 times
+     - 14.90 mW, 0.20%
+     - 16.10 mW, 0.23%
+   * - port skew (``adc_clk``), clock slew
+     - 0.37 ns, 110 ps
+     - 0.07 ns, 110 ps
+   * - bench, coverage
+     - 11 runs, 37.3 s; 99.3% and 98.9%
+     - 12 runs, 27.4 s; 99.3% and 99.0%
+   * - mutants
+     - 27 of 30, 17 of 20
+     - 27 of 30, 16 of 20
+   * - worst antenna ratio, stricter rules
+     - 199.6
+     - 199.9
+
+Shift power rose by 1.2 mW against release 1.4's. We did not trace the
+cause; the drop stays at 0.23% of the supply against the 2% limit.
+

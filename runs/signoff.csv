@@ -93,3 +93,25 @@ edm_chip_1_4,setup_slack_ns,0.830268
 edm_chip_1_4,synth_cells,33956
 edm_chip_1_4,timed_endpoints,89868
 edm_chip_1_4,wire_length_um,3.12599e+06
+edm_chip_1_5,bench_fit_cycles,6240
+edm_chip_1_5,bench_peak_end_ns,733415
+edm_chip_1_5,bench_peak_start_ns,730865
+edm_chip_1_5,bench_report_latency_cycles,10240
+edm_chip_1_5,bench_second_end_ns,759415
+edm_chip_1_5,bench_second_start_ns,756865
+edm_chip_1_5,bench_workload_end_ns,1.45074e+06
+edm_chip_1_5,bench_workload_start_ns,14939
+edm_chip_1_5,cell_area_um2,788565
+edm_chip_1_5,core_area_um2,3.03982e+06
+edm_chip_1_5,die_area_um2,6.28056e+06
+edm_chip_1_5,excepted_endpoints,29388
+edm_chip_1_5,exceptions,20
+edm_chip_1_5,hold_slack_ns,0.161051
+edm_chip_1_5,max_delays_ns,10
+edm_chip_1_5,period_ns,10
+edm_chip_1_5,power_mw,56.1191
+edm_chip_1_5,report_latency_spread,0
+edm_chip_1_5,setup_slack_ns,0.785256
+edm_chip_1_5,synth_cells,33830
+edm_chip_1_5,timed_endpoints,87505
+edm_chip_1_5,wire_length_um,2.78317e+06

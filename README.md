@@ -97,7 +97,33 @@ exited with 0, every own check passing and every bad case refused, 30
 passed with the lock check. The release run on the same build passed, 31 passed with the lock and record checks (release-6). `make RELEASE=1.3 signoff` passed
 again with the lock, which now holds release 1.3's bench patch
 (signoff-13), and releases 1.0 to 1.3 rebuilt at commit fa467d2 equal to
-their records (1.3's GDS by its content digest).
+their records (1.3's GDS by its content digest). `make RELEASE=1.4 signoff`
+passed again with the lock that now holds 1.4's bench patch (signoff-16, a
+clean clone of commit 043ac00, exit 0), and 1.4's final DEF, netlist and GDS
+digest from two clean builds are now its record.
+
+**Release 1.5** is the single-port derivative of release 1.4, a cheaper part
+for the same board: the same function cycle for cycle, pins, pad order,
+clocks and limits, with each measurement buffer in one single-port 1024x64
+SRAM (seven SRAMs instead of nine) and a die of 2,379 x 2,640 um, 19.7%
+smaller. It is built with `make RELEASE=1.5 ...` in `build/release_1.5`,
+with its own configuration (signoff/edm_chip_1_5.toml) and design file
+(derivative/design.json). **It is not signed off.** `make RELEASE=1.5
+signoff SIGNOFF_ARGS=--record` on a clean clone of commit ea5752b, with
+the locked files beside it, exited with 0 in one invocation
+(signoff-18): every own check passed and every bad case was refused, and
+the sign-off gave **SIGNOFF OPEN**, 29 passed, with the power goal open.
+The one open item is the power goal of 55.04 mW in the second shot, which
+the sign-off reads as 56.12 mW. That figure rests on a fault of the
+sign-off's power check, which weights each state of an SRAM clock pin by the
+product of its enables' separate duties, so it under-counts every release's
+SRAMs and the single-port ones least. It is listed in signoff/pending with a
+'tool:' reason, and an own check counts the SRAM energy edge by edge in its
+place: release 1.5 draws 61.28 mW against the same goal on the same
+count, 63.50 mW (`make RELEASE=1.5 macro-power-goal`). No release run
+was made, since an item is open. After release 1.5's changes to shared flow
+files, releases 1.0 to 1.4 rebuilt equal to their records at commits
+0e599ef and 474098b.
 
 **RTL freeze** is declared at commit 421a906, and the outline is frozen with
 it: the die of 2,961 x 2,640 um meets the limits' die area goal of
@@ -371,6 +397,73 @@ working tree (final DEF equal by SHA-256, runs/power_1_4.rst).
 | function of revision 0x02 cycle for cycle; ID 0xED0A0209 | every output equal at every change in all 11 bench runs; bad case refused | own `port-trace`, signoff-15 build and CI |
 | scan, start-up, BIST on the final netlist; timed scan at 40 ns, timed BIST at 10 ns, slow and fast | pass, each bad case refused | own `final-sims` and `timed-sims`, signoff-15 build |
 
+### Release 1.5
+
+Release 1.5 is built by `make RELEASE=1.5 ...` into `build/release_1.5`
+from release 1.4's RTL with release 1.5's own RTL patch
+(derivative/release_1.5_rtl.patch), on an outline that
+derivative/outline.tcl derives from its synthesis. `make RELEASE=1.5
+handoff` writes its views at 10 ns, extracted as the sign-off extracts. The
+run record is runs/derivative_1_5.rst, and its layout picture
+runs/edm_chip_1_5.png. What changed from 1.4:
+- Memories: each measurement buffer is one RM_IHPSG13_1P_1024x64_c2_bm_bist
+  behind a wrapper. Word *k* holds bin 2*k* in bits 31..0 and bin 2*k*+1 in
+  bits 63..32. The accumulator reads a pair in a read slot and writes its
+  sums three cycles later in a write slot; the slots follow the clock from
+  reset, so at the shortest trigger period the tail of one shot and the head
+  of the next never meet. A ring read of a buffer waits until both
+  accumulation pipelines are empty. Each half of a word has its own BIST
+  flag, so flags 0 to 3 keep their meaning. RTL assertions check one access
+  a cycle, the slots, that no sample is dropped or added, and the ring wait.
+- Function: every output equals release 1.4's RTL at every change in all
+  eleven runs of 1.4's bench (`make RELEASE=1.5 port-trace`, with a bad case
+  that moves a write slot); the bench patch adds the run `drain`, which reads
+  the buffers in every cycle of the accumulator's tail and fails on release
+  1.4's RTL (`make RELEASE=1.5 drain-bad`).
+- Outline: the west pad row holds the die at 2,640 um, the core takes the
+  497 rows under it, and 52% of 598,748 um2 of cells and 981,916 um2 of
+  macros makes it 1,618.08 um wide; the die is 2,379 x 2,640 um
+  (6,280,560 um2, the goal on `die_area_um2`). Pads keep their sides and
+  order; doc/bond_pads_1_5.rst gives the new bond pad centres, generated
+  from the final DEF and held to it by `make RELEASE=1.5 bond-pads-check`.
+- Scan: the accumulator and the correlator lanes trade shift-clock groups,
+  since the accumulator lost 146 registers.
+- Flow: release 1.4's settings. The spare search takes a register that
+  global placement left over a macro at the macro's edge.
+- Own checks added: the seven macros (`macro-check`), the BIST check with a
+  half-aware stuck-cell model and its bad case with the half flags swapped
+  (`bist-halves-bad`), the counted SRAM energy (`macro-power-goal`), and
+  the proofs of mutants 99 and 103 (`proof-99`, `proof-103`).
+
+Figures of release 1.5 come from commit ea5752b, layout sp-2: `make
+RELEASE=1.5 signoff SIGNOFF_ARGS=--record` on a clean clone (signoff-18),
+and the power windows, unit tables and worst paths of the same layout built
+in the working tree (final DEF equal by SHA-256).
+
+| target (release 1.5) | measured | source |
+|---|---|---|
+| die area at most the derived outline, 6,280,560 um2; beside release 1.4's | 2,379 x 2,640 um, 6,280,560 um2, against 7,817,040 um2 (-19.7%) | sign-off goals, signoff-18 |
+| starting utilization 52% +/- 0.5% on the new outline | 52.0% (58.2% final) | own `check-targets`, signoff-18 build |
+| seven SRAMs, `u_meas_b0` and `u_meas_b1` on the 1P 1024x64 | the seven of derivative/macros.txt, by instance and master; 1.0's nine refused | own `macro-check`, signoff-18 build |
+| function: every output equal to release 1.4's RTL at every change in every run of 1.4's bench; locked bench passes; the added run passes on 1.5 and fails on 1.4's RTL | 11 runs equal, bad case refused; 12 runs pass; `drain` fails on 1.4's RTL | own `port-trace`, `drain-bad`; sign-off bench, signoff-18 |
+| power in the second shot at most 55.04 mW (1.4's goal) | **open**: 56.12 mW by the sign-off's check, which under-counts SRAMs (signoff/pending); counted, 61.28 mW against the same goal counted, 63.50 mW | sign-off power and goals, signoff-18; own `macro-power-goal` |
+| first shot and run average beside 1.4's | 46.22 and 29.47 mW against 47.52 and 29.30 mW (counted: 52.04 and 34.81 against 53.57 and 35.76 mW) | `make RELEASE=1.5 power-windows` on sp-2; runs/derivative_1_5.rst |
+| setup at 10.0 ns, func and bist, slow, extracted, 5% OCV, 300 ps; goal +0.30 ns | +0.785 ns (1.4: +0.830 ns) | sign-off slack and goals, signoff-18 |
+| hold in every mode, fast and slow, 50 ps; project bar +0.10 ns fast | +0.161 ns fast, in every mode | sign-off slack and goals, signoff-18 |
+| crossings and asynchronous inputs bounded to 10.0 ns | every bound 10 ns, crossings 13 of 13 | sign-off sdc, crossings and goals, signoff-18 |
+| ports: ADC 4.5 ns, host 5.0 ns, ring 20 ns, 10 pF | pass; port skew 0.07 ns (1.4: 0.37 ns) | sign-off sdc, electrical, clocks, signoff-18 |
+| core clock insertion at most 3.5 ns | 2.82 ns; clock slew 110 ps at typical against 150 ps | own `check-targets` and sign-off clocks, signoff-18 |
+| report latency 10,240 cycles, fit at most 8,192 | 10,240 in every report, spread 0; fit 6,240 cycles | sign-off bench and goals, signoff-18 |
+| static IR drop in the second shot, 1.6% (2% at 1.25 times) | 0.31% at 56.1 mW (0.34% scaled to the counted 61.3 mW) | sign-off power and ir, signoff-18 |
+| static IR drop at 1.25 times shift power with random fill | VDD 0.23%, VSS 0.17%; shift power 16.10 mW against 14.90 mW for 1.4 | own `ir-shift`, signoff-18 build |
+| hold buffers under 8% of cell area, 3% at SRAM inputs | 3.17%, of which 0.51% at SRAM inputs | own `check-targets`, signoff-18 build |
+| eight chains within 5%, at most 30% on one shift edge | 874 a chain; 25.8% in group 2, every group 24.1 to 25.8% | own `check-targets` and `final-sims`, signoff-18 build |
+| spare clusters 1 to 2%, every register within 200 um, tie fanout 8 | 39 clusters, 741 cells, 1.25%; farthest register 179 um; tie fanout 8 | own `spare-check`, signoff-18 build |
+| Metal1 to TopMetal1, no overflow; DRC with seal ring and fill; LVS; stricter antenna rules | overflow 0, router markers 0; DRC 0; LVS 28 of 28; no antenna violation, worst 199.9 against 200 | sp-2, sign-off routing, drc, lvs, signoff-18; own `antenna-strict` |
+| pin for pin: ports and pin order of 1.0's final DEF | ports and pin order, 0 changes each; pins and outline change by design | sign-off frozen, signoff-18 |
+| coverage 90%; mutants 85% of 30, 70% of 20; bench within 12 runs and 40 s | 99.3% lines, 99.0% branches; mutants 90% (27 of 30) and 80% (16 of 20), the two new survivors proved equal (`proof-99`, `proof-103`); 12 runs in 27.4 s | sign-off coverage, mutants and bench, signoff-18 |
+| scan, start-up, BIST on the final netlist; timed scan at 40 ns, timed BIST at 10 ns, slow and fast | pass, each bad case refused; BIST 10,257 cycles, each of the nine runs raising its own flag | own `final-sims` and `timed-sims`, signoff-18 build |
+
 ### Closed
 - Specification, interface, integration notes with the hand-off, and review
   table (rows DR, SR and LR, each with the run that covers it).
@@ -421,13 +514,65 @@ working tree (final DEF equal by SHA-256, runs/power_1_4.rst).
   (runs/power_1_4.rst, runs/signoff.rst).
   `make RELEASE=1.3 signoff` passed with the lock that now holds 1.3's bench
   patch (signoff-13).
+- Release 1.5, the single-port derivative (not signed off, see Open):
+  release 1.4's records from two clean builds and its sign-off with the
+  lock that holds its bench patch (signoff-16); the specification of the
+  slot rule, the ring read that waits for the accumulator and the outline
+  derivation, with the correction of the two-port section; the RTL patch
+  with its assertions, each seen to fire on a bad variant; the bench's
+  drain run; the port trace against release 1.4; the half-aware stuck-cell
+  model with its bad case; the mutant draw and the proofs of its two new
+  survivors; the outline, floorplan and layout sp-2; the bond pad table; the
+  counted SRAM energy that stands in for the power goal; the hand-off; the
+  review rows R15-1 to R15-5; releases 1.0 to 1.4 rebuilt equal to their
+  records (runs/derivative_1_5.rst, runs/signoff.rst).
 - Property proofs of mutants 95 and 102 (`make proof-95`, `make proof-102`,
   each with a bad case), and the trace of the core clock's later arrival in
   1.1 (runs/clock_arrival.rst).
 
 ### Open
-Nothing is open in sign-off for any release. These weaknesses are known
-and listed:
+Release 1.5's power goal is open in sign-off (signoff/pending), as a fault
+of the sign-off's power check; release 1.5 is therefore not signed off and
+has no release run. Nothing is open in sign-off for releases 1.0 to 1.4.
+These weaknesses are known and listed:
+- The sign-off's power check weights each state of an SRAM clock pin by the
+  product of its enables' separate duties. The wrappers' enables are
+  correlated, so it under-counts the SRAMs of every release: in the second
+  shot by 8.46 mW in release 1.4 and 5.16 mW in release 1.5, counted edge by
+  edge from the trace (runs/derivative_1_5.rst, section Power). The released
+  power figures of releases 1.0 to 1.4 carry that error; the integration
+  notes give the counted figures for sizing a supply. The own check that
+  stands in for release 1.5's goal sets the goal on counted energy from
+  release 1.4's own correction, because release 1.2's layout, on which the
+  goal was derived, has release 1.4's macros and equal macro figures; it
+  was not counted on release 1.2's trace itself.
+- In releases 1.0 to 1.4 a ring read of a measurement or reference buffer
+  that executes in the first five cycles after capture goes idle returns a
+  bin without the last shot's sample, or undefined data. The host must read
+  `STATUS` and see capture idle before it reads a buffer (integration notes,
+  section Host rules). Release 1.5 waits for the accumulator itself.
+- Release 1.5's port-trace bad case, a write slot a cycle late, is refused
+  because the RTL's own slot assertion stops ten of the eleven runs, not by
+  a difference at a port. A slot parity flipped from reset changed no port
+  in any run, as the specification says it must not.
+- The drain run reads only buffer 0; reading buffer 1 needs a kept frame,
+  which needs the templates loaded, about 0.5 ms more of simulated time.
+- Release 1.5's clock tree has 1,550 buffers for 6,871 sinks against
+  release 1.4's 1,420 for 7,029, all the extra above the leaves. On sp-2 it
+  draws 0.07 mW more than release 1.4's; on sp-1 the tree builder made
+  1,578 and drew 0.50 mW more. The tree builder was not steered, so the
+  figure follows the placement.
+- The proof of mutant 99 rests on three assumptions that the chip
+  guarantees (processing never reads the filling buffer, BIST strobes only
+  with `bist_en`, no functional access during BIST), each shown needed; the
+  proofs take out the RTL's own assertions, as for mutant 29.
+- Release 1.5's twelve bench runs took 27.4 s of simulation in signoff-18,
+  with a rebuild of releases 1.0 to 1.4 beside it; the eleven runs of 1.4's
+  bench took 24.7 to 28.9 s on release 1.5's RTL in the working tree under
+  a load of 12 to 21.
+- The frozen check of release 1.5 reads release 1.0's DEF, so its
+  configuration also names the two-port 1024x32 view, which release 1.5
+  does not use.
 - Release 1.4's power rests on one layout: moving from lp-4 to lp-6 the
   RTL patch saved 1.70 mW in its units, but a new placement cost 0.9 mW in
   the clock and logic of others, and placing the gates at their registers
@@ -554,11 +699,12 @@ mutants, the flow through global placement from a clean build, the
 equivalence check of the placed netlist against the RTL, the early sign-off on
 the placed design, the floorplan and scan check, and the project's own
 simulations on the placed netlist, release 1.3's bench at 8 ns (the
-lock, design and bench groups of its configuration), and release 1.4's
+lock, design and bench groups of its configuration), release 1.4's
 bench, its port trace against revision 0x02 and the bad cases of its power
-tables. Each own check is also run on a bad case that it must refuse. A
-clean clone of commit 873221d passed `.ci/run` in 13.8 minutes on this
-machine (15 cores), with a whole sign-off run beside it.
+tables, and release 1.5's bench, its port trace against release 1.4 with
+its bad case and the drain run on release 1.4's RTL. Each own check is also
+run on a bad case that it must refuse. A clean clone of commit 6b843b5 passed `.ci/run` in 12.1 minutes on
+this machine (15 cores), with a whole sign-off run beside it.
 
 `make signoff` rebuilds everything from a clean checkout: the layout to GDS
 with seal ring and fill and the hand-off views with their manifest, the scan
@@ -583,9 +729,15 @@ as 1.1's with the timed BIST at 8.0 ns and its 9 ns bad case; it took 85
 minutes in signoff-11. `make RELEASE=1.4 signoff` does the same for
 release 1.4 at 10 ns and adds the port trace, the proof of mutant 29 and
 the bad cases of the power tables; it took 91 minutes in signoff-15, with
-other runs beside it. `make records-check` holds the final DEF and netlist
-of releases 1.0 to 1.3 to their records and 1.3's GDS to its digest, once
-each is built. `make RELEASE=1.3 grade-start` times release 1.2's
+other runs beside it. `make RELEASE=1.5 signoff` builds release 1.0's final
+layout for the frozen check and release 1.5's layout, GDS and views, and
+adds the port trace against release 1.4, the drain run on 1.4's RTL, the
+BIST check with the half flags swapped, the seven macros, the bond pad
+table, the proofs of mutants 99 and 103 and, after the sign-off, the
+counted SRAM energy against the power goal; it took 71 minutes in signoff-18, with a rebuild of releases 1.0 to 1.4,
+power runs and a CI run beside it. `make records-check` holds the final DEF and netlist
+of releases 1.0 to 1.4 to their records and the GDS of 1.3 and 1.4 to their
+digests, once each is built. `make RELEASE=1.3 grade-start` times release 1.2's
 layout at 8 ns, and `make RELEASE=1.3 grade-paths` sorts a layout's
 endpoints by unit.
 
@@ -615,12 +767,13 @@ committed, and `make` rebuilds it from the committed files.
 | constraints/ | one SDC per mode (func, shift, capture, bist) |
 | flow/ | flow settings and the floorplan, pad ring, grid, scan, clock, routing, ECO, fill and hand-off scripts |
 | tools/ | everything that names a particular tool |
-| scripts/ | the floorplan and scan check, the own sign-off checks and their make include, the hand-off manifest, the IR drop maps, the GDS digest, and release 1.4's power table by unit, clock-gate activity and port trace |
+| scripts/ | the floorplan and scan check, the own sign-off checks and their make include, the hand-off manifest, the IR drop maps, the GDS digest, release 1.4's power table by unit, clock-gate activity and port trace, and release 1.5's bond pad table and counted SRAM energy |
 | sim/ | netlist simulations: scan flush with the per-edge clock count, start-up, BIST, lane count, shift power, and the timed scan and BIST runs |
 | signoff/ | sign-off configuration, the specification's limits, open items |
 | eco/ | release 1.2: the RTL, testbench and start-up patches, the patch file, the patch stage and its checks |
 | grade/ | release 1.3: design file, settings, host output delays and their balance in the ECO, endpoint classes, and the bench patch |
 | lowpower/ | release 1.4: design file, settings, RTL and bench patches, clock gate placement and power recovery hooks, power windows, activity and port trace rules |
+| derivative/ | release 1.5: design file, settings, outline script, RTL and bench patches, half-aware stuck-cell model, macro list, bench, macro and power checks |
 | proofs/ | property proofs of mutant survivors |
 | doc/ | specification and notes |
 | runs/ | run table, records, sign-off figures (signoff.csv) and layout pictures |
