@@ -515,7 +515,7 @@ route-8 passed the whole sign-off signoff-3 and the release run release-1.
        bit in bits 31..0 or 63..32. The nine runs stay.
      - make RELEASE=1.5 final-sims: each of the nine runs raises its own
        flag alone on the final netlist; bist-halves-bad (flags swapped in
-       the netlist) is refused
+       the netlist) is refused; both in signoff-18
    * - R15-3
      - Release 1.4's eleven runs took 37.3 of the 40 s in signoff-15 under
        load, so a twelfth run of average length and new assertions could
@@ -525,8 +525,8 @@ route-8 passed the whole sign-off signoff-3 and the release run release-1.
        added run takes about 1.3 s, and the sign-off runs with the machine
        not oversubscribed.
      - bench times of release 1.5: eleven runs 24.7 s and the drain run
-       1.3 s of simulator time under a load of 12 to 21 (runs/derivative_1_5.rst,
-       section Bench)
+       1.3 s of simulator time under a load of 12 to 21, and the twelve
+       runs 27.4 s in signoff-18 (runs/derivative_1_5.rst, section Bench)
    * - R15-4
      - The plan kept the two-port reference buffers because the kit's 1P
        256x64 was said to be no smaller; it is 3.2% smaller (93,180

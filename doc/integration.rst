@@ -760,7 +760,9 @@ record "Hand-off views on sign-off's extraction"). ``make RELEASE=1.3
 handoff`` writes release 1.3's views into ``build/release_1.3/handoff``,
 extracted as release 1.2's are, with every constraint at the 8.0 ns core
 period. ``make RELEASE=1.4 handoff`` writes release 1.4's views into
-``build/release_1.4/handoff``, extracted in the same way, at 10 ns.
+``build/release_1.4/handoff``, extracted in the same way, at 10 ns, and
+``make RELEASE=1.5 handoff`` release 1.5's into
+``build/release_1.5/handoff``, the same way, for its die of 2,379 x 2,640 um.
 
 .. list-table::
    :header-rows: 1
@@ -770,7 +772,8 @@ period. ``make RELEASE=1.4 handoff`` writes release 1.4's views into
      - contents
    * - layout
      - ``edm_chip.gds``
-     - the final layout, 2,961 x 2,640 um, with the layouts of the cells,
+     - the final layout, 2,961 x 2,640 um (2,379 x 2,640 um in release
+       1.5), with the layouts of the cells,
        pads, bond pads and macros, the kit's seal ring and metal fill
    * - netlist
      - ``edm_chip_lvs.v``, ``edm_chip_sim.v``
@@ -786,7 +789,7 @@ period. ``make RELEASE=1.4 handoff`` writes release 1.4's views into
        -40 C
    * - parasitics
      - ``edm_chip.spef`` (1.0, 1.1); ``edm_chip_slow.spef``,
-       ``edm_chip_typ.spef``, ``edm_chip_fast.spef`` (1.2, 1.3)
+       ``edm_chip_typ.spef``, ``edm_chip_fast.spef`` (1.2 to 1.5)
      - the final layout's wires
    * - delays
      - ``edm_chip_slow.sdf``, ``edm_chip_fast.sdf``
