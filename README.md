@@ -703,8 +703,9 @@ lock, design and bench groups of its configuration), release 1.4's
 bench, its port trace against revision 0x02 and the bad cases of its power
 tables, and release 1.5's bench, its port trace against release 1.4 with
 its bad case and the drain run on release 1.4's RTL. Each own check is also
-run on a bad case that it must refuse. A clean clone of commit 6b843b5 passed `.ci/run` in 12.1 minutes on
-this machine (15 cores), with a whole sign-off run beside it.
+run on a bad case that it must refuse. A clean clone of commit 16aaad3 passed `.ci/run` in 12.5 minutes on
+this machine (15 cores); one of 6b843b5 took 12.1 minutes with a whole
+sign-off run beside it.
 
 `make signoff` rebuilds everything from a clean checkout: the layout to GDS
 with seal ring and fill and the hand-off views with their manifest, the scan
