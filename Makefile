@@ -13,7 +13,8 @@ export TMPDIR := /tmp
 # revision 0x02, a new layout of every mask. Release 1.4 is the low-power
 # layout of revision 0x02 at 100 MHz, again a new layout of every mask.
 # Release 1.5 is its single-port derivative on a smaller die, with seven
-# SRAMs and a new layout of every mask.
+# SRAMs and a new layout of every mask. Release 1.6 is revision 0x03 with
+# release 1.4's flow settings, and release 1.5 takes revision 0x03 too.
 RELEASE ?= 1.0
 ifeq ($(RELEASE),1.0)
 BUILD_DIR := build
@@ -37,8 +38,12 @@ else ifeq ($(RELEASE),1.5)
 BUILD_DIR := build/release_1.5
 SIGNOFF_NAME := edm_chip_1_5
 DESIGN_JSON := derivative/design.json
+else ifeq ($(RELEASE),1.6)
+BUILD_DIR := build/release_1.6
+SIGNOFF_NAME := edm_chip_1_6
+DESIGN_JSON := revision3/design.json
 else
-$(error RELEASE must be 1.0, 1.1, 1.2, 1.3, 1.4 or 1.5)
+$(error RELEASE must be 1.0, 1.1, 1.2, 1.3, 1.4, 1.5 or 1.6)
 endif
 export RELEASE BUILD_DIR
 
@@ -78,7 +83,8 @@ help:
 	@echo "RELEASE=1.2      any target above for release 1.2 (revision 0x02, metal-only), built in build/release_1.2"
 	@echo "RELEASE=1.3      any target above for release 1.3 (revision 0x02 at 125 MHz, every mask), built in build/release_1.3"
 	@echo "RELEASE=1.4      any target above for release 1.4 (revision 0x02 at low power, every mask), built in build/release_1.4"
-	@echo "RELEASE=1.5      any target above for release 1.5 (single-port derivative, every mask), built in build/release_1.5"
+	@echo "RELEASE=1.5      any target above for release 1.5 (single-port derivative of revision 0x03, every mask), built in build/release_1.5"
+	@echo "RELEASE=1.6      any target above for release 1.6 (revision 0x03 at low power, every mask), built in build/release_1.6"
 	@echo "make spare-check | antenna-strict  (release 1.1) spare clusters; the kit's stricter antenna rules on the GDS"
 	@echo "make eco-checks | eco-paths | eco-masks | eco-equivalence  (release 1.2) the patch, its paths and masks"
 	@echo "make proof-95 | proof-102 | proof-110  property proofs of three mutant survivors (110 is undecided)"
@@ -86,7 +92,8 @@ help:
 	@echo "make RELEASE=1.5 proof-99 | proof-103  property proofs of two survivors of release 1.5's draw"
 	@echo "make RELEASE=1.4 power-start | power-windows | power-units | power-activity | power-paths | port-trace  (release 1.4) power in three windows, by unit, gate activity, worst paths, port trace"
 
-	@echo "make RELEASE=1.5 drain-bad | bist-halves-bad | macro-check | bond-pads | port-trace  (release 1.5) the drain run on 1.4's RTL, BIST halves swapped, seven macros, bond pad table, port trace against 1.4"
+	@echo "make RELEASE=1.5 bist-halves-bad | macro-check | bond-pads | port-trace  (release 1.5) BIST halves swapped, seven macros, bond pad table, port trace against 1.6"
+	@echo "make RELEASE=1.5|1.6 revision-0x03-bad  revision 0x03's new bench runs on the RTL before it, which must fail"
 
 tools-check:
 	@for tool in signoff python3 tclsh openroad verilator; do \
@@ -172,10 +179,22 @@ endif
 # trace (derivative/macro_power.mk), on the sign-off's own power run.
 ifeq ($(RELEASE),1.5)
 FROZEN_START := RELEASE=1.0 final
-RELEASE_CHECKS := spare-check spare-check-bad antenna-strict-bad port-trace port-trace-bad drain-bad bist-halves-bad \
+RELEASE_CHECKS := spare-check spare-check-bad antenna-strict-bad port-trace port-trace-bad revision-0x03-bad bist-halves-bad \
   macro-check macro-check-bad bond-pads-check bond-pads-check-bad power-units-bad power-activity-bad macro-power-bad \
   proof-99 proof-99-bad proof-103 proof-103-bad
 AFTER_SIGNOFF_CHECKS := macro-power-goal POWER_RUN=$(BUILD_DIR)/signoff/$(SIGNOFF_NAME)
+BACKGROUND_CHECKS := antenna-strict
+BACKGROUND_BUILT := $(BUILD_DIR)/final/edm_chip.gds $(BUILD_DIR)/final/edm_chip.def
+signoff: frozen-start
+endif
+
+# Release 1.6 is revision 0x03 with release 1.4's flow settings and spare
+# clusters. Its sign-off holds the ports, pins, pin order and outline to
+# release 1.0's final layout, which is built first. Its checks add the bench
+# runs of revision 0x03 on release 1.4's RTL, which must fail.
+ifeq ($(RELEASE),1.6)
+FROZEN_START := RELEASE=1.0 final
+RELEASE_CHECKS := spare-check spare-check-bad antenna-strict-bad revision-0x03-bad power-units-bad power-activity-bad
 BACKGROUND_CHECKS := antenna-strict
 BACKGROUND_BUILT := $(BUILD_DIR)/final/edm_chip.gds $(BUILD_DIR)/final/edm_chip.def
 signoff: frozen-start
@@ -229,13 +248,15 @@ records-check-bad:
 # CONTINUOUS INTEGRATION
 # The speed grade's testbench also runs at its 8 ns core period, and the
 # low-power release's with its own patches, with its port trace against
-# revision 0x02 and the bad cases of its power tables. The derivative's
-# twelve runs follow, with its port trace against release 1.4 and the drain
-# run on release 1.4's RTL, which must fail.
+# revision 0x02 and the bad cases of its power tables. Revision 0x03's two
+# parts follow: release 1.6's bench, and release 1.5's with its port trace
+# against release 1.6, each with its new runs on the RTL before the
+# revision, which must fail.
 .PHONY: ci-grade
 ci: function place equivalence early check-floorplan check-floorplan-bad outline-bad sim-checks sim-checks-bad ci-grade
 
 ci-grade:
 	$(MAKE) --no-print-directory RELEASE=1.3 bench
 	$(MAKE) --no-print-directory RELEASE=1.4 bench port-trace port-trace-bad power-units-bad power-activity-bad
-	$(MAKE) --no-print-directory RELEASE=1.5 bench port-trace port-trace-bad drain-bad
+	$(MAKE) --no-print-directory RELEASE=1.6 bench revision-0x03-bad
+	$(MAKE) --no-print-directory RELEASE=1.5 bench port-trace port-trace-bad revision-0x03-bad

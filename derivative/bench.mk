@@ -1,7 +1,6 @@
 # RELEASE 1.5 BENCH AND CHECKS
-# Read after lowpower/port_trace.mk, whose names the drain check uses.
 
-.PHONY: drain-bad bist-halves-bad
+.PHONY: bist-halves-bad
 
 # BIST MODELS
 # The measurement buffers' macro takes a core that sticks one bit of either
@@ -12,21 +11,6 @@ build/sim/bist_models/RM_IHPSG13_1P_1024x64_c2_bm_bist.v: $(SRAM_DIR)/verilog/RM
 	mkdir -p $(dir $@)
 	sed -e 's/SRAM_1P_behavioral_bm_bist #(/edm_sram_1p_halves_stuck_cell #(/' $< > $@
 	test $$(grep -c 'edm_sram_1p_halves_stuck_cell #(' $@) -eq 2
-
-# DRAIN RUN ON RELEASE 1.4
-# The bench run whose reads meet the accumulator's last writes must fail on
-# release 1.4's RTL with this release's testbench, which is the port
-# trace's reference build.
-DRAIN_BAD := $(PORT_TRACE)/$(PORT_TRACE_REFERENCE_SIDE)/drain
-
-drain-bad: $(PORT_TRACE)/$(PORT_TRACE_REFERENCE_SIDE)/obj/port_trace
-	mkdir -p $(DRAIN_BAD)
-	@$< +verilator+seed+1 +test=drain +period_ns=$(CORE_PERIOD) +port_trace=$(DRAIN_BAD)/drain.trace \
-	  > $(DRAIN_BAD)/drain.log 2>&1; \
-	  grep -E '^drain: |cycles after capture went idle gave|^BENCH (PASS|FAIL)$$' $(DRAIN_BAD)/drain.log | head -30; \
-	  if grep -qx 'BENCH FAIL' $(DRAIN_BAD)/drain.log && grep -q 'cycles after capture went idle gave' $(DRAIN_BAD)/drain.log; \
-	  then echo "The drain run refused release 1.4's reads of bins still being written, as it must."; \
-	  else echo "The drain run did not refuse release 1.4's reads of bins still being written."; exit 1; fi
 
 # BIST HALVES SWAPPED
 # The low and high fail flags of u_meas_b0 trade their loads in the netlist

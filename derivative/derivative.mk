@@ -5,6 +5,10 @@ include lowpower/lowpower.mk
 include derivative/bench.mk
 include derivative/macro_power.mk
 
+REV3_RTL_PATCH := derivative/revision_0x03_rtl.patch
+REV3_BAD_RUNS := echo_pair bist_live
+include revision3/bench.mk
+
 .PHONY: macro-check macro-check-bad bond-pads bond-pads-check bond-pads-check-bad
 
 # SEVEN MACROS

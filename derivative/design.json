@@ -84,7 +84,9 @@
       "+test=triggers",
       "+test=bist",
       "+test=bist_fault +stuck_macro=u_ref_b1",
-      "+test=drain"
+      "+test=drain",
+      "+test=echo_pair",
+      "+test=bist_live"
     ]
   },
   "spec": "doc/plan.rst",

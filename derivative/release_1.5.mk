@@ -1,9 +1,9 @@
 # RELEASE 1.5
 # Settings that set release 1.5 apart: the single-port derivative of
-# release 1.4 on a smaller die. Each measurement buffer is one single-port
-# 1024x64 macro in place of two two-port 1024x32, so the chip has seven
-# SRAMs. The function, pins and clocks are release 1.4's. Its stages and
-# checks beyond the flow's own are in derivative/derivative.mk.
+# release 1.4 on a smaller die, at revision 0x03. Each measurement buffer is
+# one single-port 1024x64 macro in place of two two-port 1024x32, so the chip
+# has seven SRAMs. The function, pins and clocks are release 1.6's. Its
+# stages and checks beyond the flow's own are in derivative/derivative.mk.
 include flow/release_1.1.mk
 
 # MACROS
@@ -14,12 +14,13 @@ SRAM_MACROS := RM_IHPSG13_1P_1024x64_c2_bm_bist \
   RM_IHPSG13_1P_256x64_c2_bm_bist
 
 # SOURCES
-# rtl/ and tb/ stay as released. Revision 0x02's patches, release 1.4's and
-# this release's own are applied to a copy, which derivative/design.json
-# names.
+# rtl/ and tb/ stay as released. Revision 0x02's patches, release 1.4's,
+# this release's own and revision 0x03's for the single-port buffers are
+# applied to a copy, which derivative/design.json names.
 RELEASE_SOURCE_PATCHES := eco/revision_0x02_rtl.patch eco/revision_0x02_tb.patch eco/revision_0x02_sim.patch \
   lowpower/release_1.4_tb.patch lowpower/release_1.4_rtl.patch \
-  derivative/release_1.5_tb.patch derivative/release_1.5_rtl.patch
+  derivative/release_1.5_tb.patch derivative/release_1.5_rtl.patch \
+  derivative/revision_0x03_tb.patch derivative/revision_0x03_rtl.patch revision3/revision_0x03_sim.patch
 
 # OUTLINE
 # The core takes the rows that the west pad row leaves, and its width

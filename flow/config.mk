@@ -69,3 +69,8 @@ endif
 ifeq ($(RELEASE),1.5)
 include derivative/release_1.5.mk
 endif
+
+# RELEASE 1.6
+ifeq ($(RELEASE),1.6)
+include revision3/release_1.6.mk
+endif

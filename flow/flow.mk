@@ -16,6 +16,9 @@ endif
 ifeq ($(RELEASE),1.5)
 include derivative/release_1.5.mk
 endif
+ifeq ($(RELEASE),1.6)
+include revision3/release_1.6.mk
+endif
 
 # DESIGN
 DESIGN_TOP := edm_chip
@@ -39,7 +42,7 @@ endif
 ifeq ($(RELEASE),1.3)
 FLOW_SETTINGS += flow/release_1.1.mk $(filter-out $(BACKEND_SCRIPTS),$(RELEASE_1.1_SCRIPTS)) $(GRADE_SETTINGS)
 endif
-ifeq ($(RELEASE),1.4)
+ifneq ($(filter $(RELEASE),1.4 1.6),)
 FLOW_SETTINGS += flow/release_1.1.mk $(filter-out $(BACKEND_SCRIPTS),$(RELEASE_1.1_SCRIPTS)) $(LOWPOWER_SETTINGS)
 endif
 ifeq ($(RELEASE),1.5)
@@ -124,7 +127,7 @@ floorplan: $(BUILD_DIR)/floorplan/floorplan.def
 # PLACEMENT
 # Tables that the placement stage writes for the checks.
 PLACE_TABLES := scan_chains.tsv
-ifneq ($(filter $(RELEASE),1.1 1.3 1.4 1.5),)
+ifneq ($(filter $(RELEASE),1.1 1.3 1.4 1.5 1.6),)
 PLACE_TABLES += spare_cells.tsv
 endif
 
@@ -331,8 +334,8 @@ ifeq ($(RELEASE),1.2)
 include eco/eco.mk
 endif
 
-# RELEASES 1.3 TO 1.5
-ifneq ($(filter $(RELEASE),1.3 1.4 1.5),)
+# RELEASES 1.3 TO 1.6
+ifneq ($(filter $(RELEASE),1.3 1.4 1.5 1.6),)
 include flow/release_sources.mk
 endif
 ifeq ($(RELEASE),1.3)
@@ -343,4 +346,7 @@ include lowpower/lowpower.mk
 endif
 ifeq ($(RELEASE),1.5)
 include derivative/derivative.mk
+endif
+ifeq ($(RELEASE),1.6)
+include revision3/revision3.mk
 endif

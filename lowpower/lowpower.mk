@@ -1,6 +1,8 @@
 # RELEASE 1.4 STAGES
 include lowpower/activity.mk
+ifneq ($(RELEASE),1.6)
 include lowpower/port_trace.mk
+endif
 
 .PHONY: power-start power-windows power-units power-units-bad power-paths
 

@@ -16,10 +16,10 @@ endif
 
 # RELEASES
 # Release 1.4's clock gates against revision 0x02, over every run of its
-# bench. Release 1.5's single-port buffers against release 1.4, over release
-# 1.4's eleven runs, because the twelfth fails on release 1.4 by design.
-# Release 1.4's RTL needs the two-port model of its measurement halves. The
-# bad case of release 1.5 may also be refused by a failing run.
+# bench. Release 1.5's single-port buffers against release 1.6, the
+# two-port part of the same revision, over release 1.6's runs. Release 1.6's
+# RTL needs the two-port model of its measurement halves. The bad case of
+# release 1.5 may also be refused by a failing run.
 ifeq ($(RELEASE),1.4)
 PORT_TRACE_RTL_PATCH := lowpower/release_1.4_rtl.patch
 PORT_TRACE_BAD_PATCH := tests/cases/port_trace_bad/gate_early.patch
@@ -32,15 +32,16 @@ PORT_TRACE_CANDIDATE_NAME := release 1.4
 PORT_TRACE_RUNS := $(DESIGN_JSON)
 PORT_TRACE_REFERENCE_MODELS :=
 else ifeq ($(RELEASE),1.5)
-PORT_TRACE_RTL_PATCH := derivative/release_1.5_rtl.patch
+PORT_TRACE_RTL_PATCH := derivative/release_1.5_rtl.patch derivative/revision_0x03_rtl.patch
+PORT_TRACE_REFERENCE_RTL_PATCH := revision3/revision_0x03_rtl.patch
 PORT_TRACE_BAD_PATCH := tests/cases/port_trace_slot_late/write_slot_late.patch
 PORT_TRACE_BAD_CHANGE := the write slot moved a cycle late
 PORT_TRACE_REFUSALS := : differs at |: FAIL, the bad case
-PORT_TRACE_REFERENCE_SIDE := release_1.4
-PORT_TRACE_REFERENCE_NAME := release 1.4
+PORT_TRACE_REFERENCE_SIDE := release_1.6
+PORT_TRACE_REFERENCE_NAME := release 1.6
 PORT_TRACE_CANDIDATE_SIDE := release_1.5
 PORT_TRACE_CANDIDATE_NAME := release 1.5
-PORT_TRACE_RUNS := lowpower/design.json
+PORT_TRACE_RUNS := revision3/design.json
 PORT_TRACE_REFERENCE_MODELS := build/sim/bist_models/RM_IHPSG13_2P_1024x32_c2_bm_bist.v
 else
 $(error lowpower/port_trace.mk has no port trace for release $(RELEASE))
@@ -72,10 +73,11 @@ define port_trace_simulation
 endef
 
 # REFERENCE
-# The release's patch list without its RTL patch, so that both sides run
-# the release's own testbench.
+# The release's patch list without its RTL patches, and with the
+# reference's own RTL patch where it has one, so that both sides run the
+# release's own testbench.
 PORT_TRACE_REFERENCE := $(PORT_TRACE)/$(PORT_TRACE_REFERENCE_SIDE)/source
-PORT_TRACE_REFERENCE_PATCHES := $(filter-out $(PORT_TRACE_RTL_PATCH),$(RELEASE_SOURCE_PATCHES))
+PORT_TRACE_REFERENCE_PATCHES := $(filter-out $(PORT_TRACE_RTL_PATCH),$(RELEASE_SOURCE_PATCHES)) $(PORT_TRACE_REFERENCE_RTL_PATCH)
 
 $(PORT_TRACE_REFERENCE)/inputs.sha: flow-stamps
 	$(call content_stamp,$@,$(sort $(wildcard rtl/*.sv tb/*.sv tb/*/*.sv tb/*/*.v sim/*.sv)) $(PORT_TRACE_REFERENCE_PATCHES))
@@ -136,10 +138,11 @@ $(PORT_TRACE)/%/runs.txt: $(PORT_TRACE)/%/obj/port_trace $(DESIGN_JSON) $(PORT_T
 # sides on the reference's RTL, and a missing or empty one too, so each of
 # these is refused.
 port-trace: $(PORT_TRACE)/$(PORT_TRACE_REFERENCE_SIDE)/runs.txt $(PORT_TRACE)/$(PORT_TRACE_CANDIDATE_SIDE)/runs.txt
-	@if [ -z "$(filter $(PORT_TRACE_RTL_PATCH),$(RELEASE_SOURCE_PATCHES))" ]; then \
-	  echo "$(PORT_TRACE_RTL_PATCH) is not among RELEASE_SOURCE_PATCHES, so $(PORT_TRACE_CANDIDATE_NAME) would run $(PORT_TRACE_REFERENCE_NAME)'s RTL."; \
-	  exit 1; fi
-	@[ -s $(PORT_TRACE_RTL_PATCH) ] || { echo "$(PORT_TRACE_RTL_PATCH) is missing or empty, so both sides run the same RTL."; exit 1; }
+	@for patch in $(PORT_TRACE_RTL_PATCH); do \
+	  if ! echo " $(RELEASE_SOURCE_PATCHES) " | grep -q " $$patch "; then \
+	    echo "$$patch is not among RELEASE_SOURCE_PATCHES, so $(PORT_TRACE_CANDIDATE_NAME) would run $(PORT_TRACE_REFERENCE_NAME)'s RTL."; \
+	    exit 1; fi; \
+	  [ -s $$patch ] || { echo "$$patch is missing or empty, so both sides run the same RTL."; exit 1; }; done
 	flock $(PORT_TRACE_LOCK) python3 scripts/port_trace.py compare $(PORT_TRACE_DESIGNS) --jobs $(PORT_TRACE_JOBS) \
 	  --reference $(PORT_TRACE)/$(PORT_TRACE_REFERENCE_SIDE)/runs --reference-chip $(PORT_TRACE_REFERENCE)/rtl/edm_chip.sv \
 	  --candidate $(PORT_TRACE)/$(PORT_TRACE_CANDIDATE_SIDE)/runs --candidate-chip $(RELEASE_SOURCE)/rtl/edm_chip.sv \
