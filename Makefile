@@ -180,6 +180,7 @@ endif
 ifeq ($(RELEASE),1.5)
 FROZEN_START := RELEASE=1.0 final
 RELEASE_CHECKS := spare-check spare-check-bad antenna-strict-bad port-trace port-trace-bad revision-0x03-bad bist-halves-bad \
+  derivative-outline-bad \
   macro-check macro-check-bad bond-pads-check bond-pads-check-bad power-units-bad power-activity-bad macro-power-bad \
   proof-99 proof-99-bad proof-103 proof-103-bad
 AFTER_SIGNOFF_CHECKS := macro-power-goal POWER_RUN=$(BUILD_DIR)/signoff/$(SIGNOFF_NAME)

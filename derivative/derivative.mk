@@ -5,8 +5,17 @@ include lowpower/lowpower.mk
 include derivative/bench.mk
 include derivative/macro_power.mk
 
+# OUTLINE OVER ITS GOAL
+# A die area goal that leaves too narrow a core for the starting
+# utilization's tolerance must be refused.
+.PHONY: derivative-outline-bad
+derivative-outline-bad: $(BUILD_DIR)/synth/edm_chip.v
+	@if tclsh $(OUTLINE_SCRIPT) $(BUILD_DIR)/synth/cell_count.txt tests/cases/derivative_outline_over_goal/limits.toml \
+	  > /dev/null; then echo "The outline script passed a core over its utilization tolerance."; exit 1; \
+	else echo "The outline script refused the core over its utilization tolerance, as it must."; fi
+
 REV3_RTL_PATCH := derivative/revision_0x03_rtl.patch
-REV3_BAD_RUNS := echo_pair bist_live
+REV3_FAULTS := pairs bist
 include revision3/bench.mk
 
 .PHONY: macro-check macro-check-bad bond-pads bond-pads-check bond-pads-check-bad

@@ -84,9 +84,7 @@
       "+test=triggers",
       "+test=bist",
       "+test=bist_fault +stuck_macro=u_ref_b1",
-      "+test=drain",
-      "+test=echo_pair",
-      "+test=bist_live"
+      "+test=revision3"
     ]
   },
   "spec": "doc/plan.rst",

@@ -39,9 +39,34 @@ set die_height [expr {$west_pads * $pad_width + 2 * ($corner + $pad_margin)}]
 set core_rows [expr {int(floor(($die_height - 2 * $ring_depth) / $row_height))}]
 set core_height [expr {$core_rows * $row_height}]
 
+# DIE AREA GOAL
+# The derivative's configuration holds the die area derived from the first
+# synthesis, and the die may not outgrow it.
+set limits [open [lindex $argv 1]]
+set goal [regexp -inline {figure\s*=\s*"die_area_um2"\s*\nmax\s*=\s*([0-9.]+)} [read $limits]]
+close $limits
+if {[llength $goal] != 2} {
+  puts stderr "No die area goal in [lindex $argv 1]."
+  exit 1
+}
+
 # CORE WIDTH
-# The width follows from the starting utilization, on the site grid.
+# The width follows from the starting utilization, on the site grid. Where
+# that would widen the die past its goal, the core keeps the widest grid
+# width inside the goal, as long as the starting utilization stays within the
+# floorplan check's half percent of its target.
+set utilization_tolerance 0.005
 set core_sites [expr {int(ceil($placed_area / $utilization / $core_height / $site_width))}]
+set goal_sites [expr {int(floor((floor([lindex $goal 1] / $die_height) - 2 * $ring_depth) / $site_width))}]
+if {$core_sites > $goal_sites} {
+  set goal_utilization [expr {$placed_area / ($goal_sites * $site_width * $core_height)}]
+  if {$goal_utilization > $utilization + $utilization_tolerance} {
+    puts stderr [format "The die area goal leaves a core of %.1f um, at %.2f%% starting utilization." \
+      [expr {$goal_sites * $site_width}] [expr {100.0 * $goal_utilization}]]
+    exit 1
+  }
+  set core_sites $goal_sites
+}
 set core_width [expr {$core_sites * $site_width}]
 if {$core_width < $strip_length} {
   puts stderr [format "Core of %.1f um is narrower than a macro strip of %.1f um." $core_width $strip_length]
@@ -66,16 +91,7 @@ if {$die_width - 2 * ($corner + $pad_margin) < $pad_span} {
 set core_x [expr {round(($die_width - $core_width) / 2 / $site_width) * $site_width}]
 set core_y [expr {round(($die_height - $core_height) / 2 / $row_height) * $row_height}]
 
-# DIE AREA GOAL
-# The derivative's configuration holds the die area derived from the first
-# synthesis, and the die may not outgrow it.
-set limits [open [lindex $argv 1]]
-set goal [regexp -inline {figure\s*=\s*"die_area_um2"\s*\nmax\s*=\s*([0-9.]+)} [read $limits]]
-close $limits
-if {[llength $goal] != 2} {
-  puts stderr "No die area goal in [lindex $argv 1]."
-  exit 1
-}
+# DIE AREA CHECK
 set die_area [expr {$die_width * $die_height}]
 if {$die_area > [lindex $goal 1]} {
   puts stderr [format "Die of %.0f um2 exceeds the derived outline's %.0f um2." $die_area [lindex $goal 1]]

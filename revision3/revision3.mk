@@ -5,5 +5,5 @@
 include lowpower/lowpower.mk
 
 REV3_RTL_PATCH := revision3/revision_0x03_rtl.patch
-REV3_BAD_RUNS := drain echo_pair bist_live
+REV3_FAULTS := drain pairs bist
 include revision3/bench.mk
