@@ -9,8 +9,9 @@ LR-2 come from a review of the signed-off layout route-7, and rows RR-1 to
 RR-11 from a review of release 1.0's hand-off and of the plan for release
 1.1, whose layout is route-9. Rows RR-12 to RR-16 review the plan of release
 1.2, rows R13-1 to R13-6 the plan of release 1.3, the 125 MHz grade, and
-rows R14-1 to R14-5 the plan of release 1.4, the low-power part, and rows
-R15-1 to R15-5 the plan of release 1.5, the single-port derivative. Each fault was
+rows R14-1 to R14-5 the plan of release 1.4, the low-power part, rows
+R15-1 to R15-5 the plan of release 1.5, the single-port derivative, and rows
+R16-1 to R16-10 the plan of revision 0x03 (releases 1.6 and 1.5). Each fault was
 fixed in the plan, the specification or the flow. A bench run is a run of the
 top-level testbench, which the sign-off bench check runs on the RTL. Rows
 marked layout name the routed layout run that checked them (records in runs/);
@@ -550,3 +551,89 @@ route-8 passed the whole sign-off signoff-3 and the release run release-1.
        both parities, against the model) with the slot assertions in every
        run; port trace of the eleven runs equal to release 1.4 (make
        RELEASE=1.5 port-trace, with its bad case, a write slot a cycle late)
+   * - R16-1
+     - Three echoes in a row, a strong one of 100,000 at bin 100, 3,000 at
+       bin 115 and 5,000 at bin 130, with ``THRESHOLD`` 1: the candidate at
+       130 has the weaker maximum at 115 as its nearest below, so it is not
+       masked, and the strong echo saturates its window from lag -16 to 1.
+       With ``THRESHOLD`` 4,000 bin 115 is no maximum and it is masked.
+     - high
+     - The plan's wording is corrected to the rule as specified (the nearest
+       maximum on each side, and only where it is stronger), and section
+       Lane samples states the limit. Not mended: a stack of maxima per side
+       costs more area than the frozen die leaves (a running minimum per
+       list entry grew the peak search by 69,500 um2).
+     - specification, section Lane samples; the revision 0x03 bench run
+       covers adjacent pairs only
+   * - R16-2
+     - A strong echo whose tail starts at bin 0, with the weak candidate at
+       bin 25: bins 0 and 2,047 are never maxima, so nothing is masked and
+       the tail saturates the window.
+     - medium
+     - Stated as a limit in section Lane samples. Not mended, for the same
+       reason as R16-1.
+     - specification, section Lane samples
+   * - R16-3
+     - A run started through the ring right after a frame's end waits for
+       that frame's report and ends near *F* + 20,660, twice the run time
+       given, and done and the fail flags were not said to clear at the
+       start.
+     - medium
+     - The interface gives the start edge, that done and the fail flags
+       clear there, when the march begins and the longest waits.
+     - bench run ``revision3`` (BIST requested during a shot, during the
+       fits and at a shot's end, done timed from the quiet units)
+   * - R16-4
+     - A trigger whose edge *E* + 2 is the start edge, or a frame whose last
+       shot ends there, had two possible outcomes.
+     - medium
+     - The interface ignores such a trigger and drops such a frame, as the
+       RTL does.
+     - specification; no bench run places a trigger on the start edge
+       exactly
+   * - R16-5
+     - A ring read of the correlation memory taken a cycle before a run
+       starts, waiting for a fit's idle cycle, was both "answered error while
+       BIST runs" and waited for by the march.
+     - medium
+     - The interface completes an access taken before the start as usual
+       and answers 11 from the start on; the march waits for it.
+     - specification; RTL (the register file's memory state is part of the
+       idle condition); no bench run times an access onto the start
+   * - R16-6
+     - A weak candidate at bin 1,000 and a strong echo peaking at 1,048:
+       the strong echo is 48 bins away and not counted, while its flank
+       from bin 1,038 is read from lag 6 on.
+     - low
+     - Stated as a limit in section Lane samples.
+     - specification, section Lane samples
+   * - R16-7
+     - A kept frame whose report falls while ``bist_mode`` is high: whether
+       ``FRAMES`` counts it, and what a report half covered shows.
+     - low
+     - The interface says that ``FRAMES`` counts it and that a report
+       covered in part is seen in part.
+     - bench run ``revision3`` (the report of a frame fitted during a run
+       is checked on time)
+   * - R16-8
+     - The utilization of 52.3% could not be reproduced from the plan's
+       sizes, and the peak search's new clock gates were not described.
+     - low
+     - The plan gives release 1.0's core area and the measured starting
+       utilization, and describes the new gates as load enables of data
+       registers.
+     - own ``check-targets`` on release 1.6's layout (52.4%)
+   * - R16-9
+     - About 200 new registers in the peak search's group could push it
+       past 28%, as release 1.5's 146 did.
+     - low
+     - Release 1.6's group 2 reached 29.0% on its second layout, so its
+       last two correlator lanes move to group 3; the plan gives the shares.
+     - own ``check-targets`` (group 2 at 26.0%), release 1.6 layout r3-3
+   * - R16-10
+     - If busy fell with ``BIST_EN``, a template read in the next cycle
+       would enable the macro in the cycle after ``BIST_EN`` falls.
+     - low
+     - The interface states that busy falls eight or more cycles after
+       ``BIST_EN`` falls.
+     - the SRAM wrappers' assertions in every bench run

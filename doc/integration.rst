@@ -309,9 +309,10 @@ We recommend this start-up sequence:
 1. Power both supplies with ``rst_n`` and ``ring_rst_n`` low, and with
    ``test_mode``, ``scan_en``, ``bist_mode`` and ``laser_trig`` low.
 2. Start ``adc_clk`` and ``ring_clk``. Once both run, hold ``rst_n`` low for
-   at least 20 ``adc_clk`` cycles and ``ring_rst_n`` for at least 4
-   ``ring_clk`` cycles (200 ns each at 100 and 20 MHz). When both resets are
-   released together, the longer of the two applies.
+   at least the longer of 20 ``adc_clk`` cycles and 3 ``ring_clk`` cycles,
+   and ``ring_rst_n`` for at least 4 ``ring_clk`` cycles (200 ns each at 100
+   and 20 MHz). Both clocks must run during a core reset. When both resets
+   are released together, the longer of the two applies.
 3. Release the resets. The core takes ring accesses from the third ``adc_clk``
    edge after ``rst_n`` rises.
 4. Read ``ID`` (``LANES`` in bits 7..0) and ``LATENCY``.
@@ -377,7 +378,10 @@ The host must keep to these rules:
   buffer. A read that reaches the chip in the first five cycles after
   capture goes idle can otherwise return a bin without the last shot's
   sample, or undefined data (Bhiwandi-EDM interface, section Register map).
-  Release 1.5 waits for the accumulator itself.
+  Revision 0x03 (releases 1.5 and 1.6) waits for the accumulator itself.
+- On releases 1.0 to 1.4 BIST is started only while ``STATUS`` bits 0 to 3
+  read 0, from the pin as well as through the ring, because a run there
+  does not wait for the units and meets their memory accesses.
 - BIST destroys the templates, which must be loaded again afterwards.
 - A trigger that is high when ``rst_n`` rises is not taken. The first shot
   after a core reset needs a rising edge seen after the reset.
@@ -405,6 +409,15 @@ From the pin:
    ``bist_mode`` is high.
 5. To run again, lower ``bist_mode`` and raise it, or hold it high and pulse
    ``rst_n``, since a core reset that ends with the pin high starts a run too.
+
+A run from the pin can start at any time on revision 0x03. It drops a frame
+still open in capture, without a report, and waits until the shot in
+progress, the processing of an ended frame with its report, and any ring
+access to a memory are done before the march begins. The report of that
+frame falls while ``bist_mode`` is high, so its words are lost, and the
+tracker takes the frame as usual. With small window delays the wait is at
+most about 10,400 cycles. A shot with a long measurement delay adds its
+length.
 
 Through the ring, write ``CTRL`` with bit 2 (``bist_start``) set while
 ``STATUS`` bits 0 to 3 read 0. A request at any other time is ignored.
@@ -682,7 +695,7 @@ with ``make RELEASE=1.4 ...``.
 Single-port derivative
 ----------------------
 
-Release 1.5 is a cheaper part for the same board: release 1.4's function on
+Release 1.5 is a cheaper part for the same board: release 1.6's function on
 seven SRAMs, on a die of 2,379 x 2,640 um (6.28 mm2, 19.7% less than
 7.82 mm2). It is a new layout of every mask, built with ``make RELEASE=1.5
 ...``.
@@ -691,19 +704,16 @@ seven SRAMs, on a die of 2,379 x 2,640 um (6.28 mm2, 19.7% less than
   netlist does not change. The die is narrower, so the bond pads of the
   north, south and east rows move. The west row keeps its positions, since
   the die keeps its height. The table below gives every bond pad centre.
-- Pins, budgets, clocks and function are release 1.4's: ``adc_clk`` and
-  ``host_clk`` at 10.0 ns, the ring at 20 MHz, scan shift at 25 MHz, the ADC
-  bus valid 4.5 ns after ``adc_clk``, the host sampling 5.0 ns before the
-  next ``host_clk`` edge, the ring at 20 ns each way, 10 pF loads, and the
-  report 10,240 cycles after a frame's last sample. Every output is the same
-  as release 1.4's in every cycle of every run of release 1.4's testbench.
-- ``ID`` reads 0xED0A0209 and the register map is unchanged, so software
-  cannot tell the derivative from releases 1.2 to 1.4. The board must record
-  which part it carries.
-- A buffer read through the ring waits until the accumulator has written
-  the shot's last bins, a few cycles after capture goes idle, and the answer
-  comes at the ring's next strobe as before. Releases 1.0 to 1.4 need the
-  host rule in section Host rules.
+- Pins, budgets, clocks and function are release 1.6's, revision 0x03:
+  ``adc_clk`` and ``host_clk`` at 10.0 ns, the ring at 20 MHz, scan shift at
+  25 MHz, the ADC bus valid 4.5 ns after ``adc_clk``, the host sampling
+  5.0 ns before the next ``host_clk`` edge, the ring at 20 ns each way,
+  10 pF loads, and the report 10,240 cycles after a frame's last sample.
+  Every output is the same as release 1.6's in every cycle of every run of
+  release 1.6's testbench.
+- ``ID`` reads 0xED0A0309 and the register map is unchanged, so software
+  cannot tell the derivative from release 1.6. The board must record which
+  part it carries.
 - BIST tests seven macros, and the nine fail flags keep their meaning. Flags
   0 and 1 report the even bins (bits 31..0) and odd bins (bits 63..32) of
   buffer 0's single macro, and flags 2 and 3 those of buffer 1. A run takes
@@ -736,6 +746,28 @@ seven SRAMs, on a die of 2,379 x 2,640 um (6.28 mm2, 19.7% less than
   counted power.
 
 .. include:: bond_pads_1_5.rst
+
+Revision 0x03
+-------------
+
+Release 1.6 is revision 0x03 of the chip at 100 MHz, laid out afresh with
+release 1.4's flow settings, release 1.0's pinout, pin shapes and outline,
+so the same package and board take it. It is built with ``make RELEASE=1.6
+...``. Release 1.5 is the single-port part of the same revision. The host
+tells revision 0x03 by ``ID`` bits 15..8, 0xED0A0309.
+
+- A weak echo whose nearest neighbouring echo is stronger and within 47
+  bins is fitted on its own echo, up to the lowest bin between them, and
+  keeps its own bin and class. On
+  revisions 0x01 and 0x02 such a candidate can be moved to the stronger
+  echo and classed background. Fits of lone echoes, and of the stronger of
+  two, are unchanged.
+- A BIST run waits until the units are idle, as in section Memory BIST, so
+  it can be started from the pin at any time.
+- A buffer read waits until the accumulator has written the shot's last
+  bins, so the host rule of releases 1.0 to 1.4 is not needed.
+- Pins, budgets, clocks, latency, register map and report format are those
+  of release 1.4.
 
 Hand-off
 --------

@@ -41,7 +41,8 @@ Ports
    * - ``host_data[15:0]``
      - out
      - east
-     - report word; bits 7..0 are ``scan_out[7:0]`` while ``test_mode`` is high
+     - report word, 0 while ``host_valid`` is low outside the BIST display;
+       bits 7..0 are ``scan_out[7:0]`` while ``test_mode`` is high
    * - ``ring_clk``
      - in
      - north
@@ -137,16 +138,18 @@ own domain. In test mode both synchronizers are bypassed.
      - minimum low time
      - effect
    * - ``rst_n`` alone
-     - 20 ``adc_clk`` cycles (200 ns)
+     - the longer of 20 ``adc_clk`` cycles and 3 ``ring_clk`` cycles.
+       ``adc_clk`` and ``ring_clk`` must run during a core reset.
      - stops capture and frame processing, empties the report stream, clears
        the tracker, the frame counter and every register of the register
        file to its reset value. ``host_valid`` and ``host_data`` are cleared
        at the next ``adc_clk`` edge, never between edges. The ring keeps its
        state and answers every command that reaches the core side during the
-       reset with status ``error``; an access that was pending when the reset
-       came is answered ``error`` too.
+       reset with status ``error``. An access not yet carried out when
+       ``rst_n`` falls is answered ``11``; one carried out before can be
+       answered ``01`` or ``11``.
    * - ``ring_rst_n`` alone
-     - 4 ``ring_clk`` cycles (200 ns)
+     - 4 ``ring_clk`` cycles (200 ns at 20 MHz)
      - clears the ring shift register, the pending command and the response.
        The core keeps running. The reset also reaches the core through a
        synchronizer, where it discards a ring access that has not been
@@ -158,16 +161,18 @@ own domain. In test mode both synchronizers are bypassed.
 
 The minimum times cover both synchronizers of each reset with margin: a core
 reset must be seen by the ring side (three ``ring_clk`` edges), and a ring
-reset by the core side (three ``adc_clk`` edges). The ``adc_clk`` must run
-during a core reset. After ``rst_n`` rises, the core takes part in ring
-accesses from the third ``adc_clk`` edge on. A command strobed in the first
-ring cycle after either reset is accepted and carried out once both sides of
-the crossing are idle, at most three ring cycles later, and its answer is
-never the result of an access from before the reset.
+reset by the core side (three ``adc_clk`` edges). After ``rst_n`` rises, the
+core takes part in ring accesses from the third ``adc_clk`` edge on. The ring
+shifts and takes strobes from the third ``ring_clk`` edge after ``ring_rst_n``
+rises. A command strobed at the third ``ring_clk`` edge after either reset
+is accepted and carried out once both sides of the crossing are idle, at
+most three ring cycles later, and its answer is never the result of an
+access from before the reset.
 
 The memories keep their contents through both resets. A write that a core
 reset answers with status ``11`` may or may not have been done, so the host
-writes it again.
+writes it again. A core reset within five cycles after capture goes idle can
+leave that shot's last bins unwritten, in every release.
 
 Register ring
 -------------
@@ -200,12 +205,13 @@ Command and response words:
      - address of the access answered
    * - 31..0
      - write data
-     - read data (0 for a write and for an error)
+     - read data (0 for a write, a refusal and an error)
 
 At each strobe:
 
 1. If the previous access is still pending, the new command is refused and
    discarded, and the response is ``10`` with the pending access's address.
+   A refused answer (status ``10``) has data 0.
 2. Otherwise the response is the result of the last access if it finished
    since the previous strobe (status ``01`` or ``11``), else all zeros. A
    command with operation 01 or 10 is then accepted and becomes pending.
@@ -236,7 +242,7 @@ such point and never changes the frame in progress.
    * - 0x0000
      - ``ID``
      - RO
-     - 0xED0A02\ *LL*
+     - 0xED0A03\ *LL*
      - bits 7..0 hold ``LANES``, bits 15..8 the revision (see Revisions)
    * - 0x0001
      - ``CTRL``
@@ -250,8 +256,10 @@ such point and never changes the frame in progress.
      - RO
      - 0
      - bit 0 capture busy; bit 1 frame open (a shot of an unfinished frame
-       was accepted); bit 2 processing busy; bit 3 BIST busy; bit 4 BIST
-       done; bit 5 BIST fail
+       was accepted); bit 2 processing busy, which for a kept frame rises at
+       edge *F* + 2 and falls at edge *F* + R + 117, the edge that drives
+       the report's last word; bit 3 BIST busy; bit 4 BIST done; bit 5 BIST
+       fail
    * - 0x0003
      - ``SHOTS``
      - RW
@@ -313,7 +321,8 @@ such point and never changes the frame in progress.
      - ``FRAMES``
      - RO
      - 0
-     - bits 15..0 number of reports sent since reset
+     - bits 15..0 number of reports sent since reset, counted at the edge
+       that drives a report's last word
    * - 0x000E
      - ``BIST_RESULT``
      - RO
@@ -354,7 +363,8 @@ Memory windows:
      - template, word *a* at address 0x0400 + *a*, data in bits 15..0
      - RW
      - at once while the correlator is idle, else in the idle cycle that ends
-       the current fit pass (at most 66 cycles)
+       the current fit pass (at most 66 cycles). A write during the fits can
+       reach part of a fit; write templates while ``STATUS`` bit 2 reads 0.
    * - 0x0800 to 0x0BFF
      - correlation values, entry *a* at 0x0800 + *a*
      - RO
@@ -369,28 +379,30 @@ Memory windows:
      - measurement buffer 0 and 1, bin *k* at base + *k*
      - RO
      - only while ``CTRL.enable`` is 0 and capture and processing are idle,
-       else status ``11``. In release 1.5 the read then waits until the
+       else status ``11``. From revision 0x03 the read then waits until the
        accumulator is empty (see below).
    * - 0x3000 to 0x30FF, 0x3100 to 0x31FF
      - reference buffer 0 and 1, bin *k* at base + *k*
      - RO
      - as the measurement buffers
 
-Addresses outside the registers and windows are unmapped.
+The first kept frame after a core reset fills buffer 0, each later kept
+frame the other buffer. Addresses outside the registers and windows are
+unmapped.
 
 Capture goes idle when the last window of a shot has delivered its last
 sample, but the accumulator writes the last bins for a few cycles more. A
 buffer read that executes in those cycles meets the following outcomes:
 
+- Revision 0x03 (releases 1.5 and 1.6) holds the read until the
+  accumulator holds no sample, then serves it. The answer returns at the
+  ring's next strobe as before, so the host sees no difference in timing,
+  and the bin holds every shot of the frame.
 - Releases 1.0 to 1.4 return a bin without the last shot's sample, or
   undefined data where the read meets the write of its own word (bins 2,043
   to 2,047, up to five cycles). A host avoids this by reading ``STATUS`` and
   seeing capture idle before it reads a buffer, because that status access
   takes longer than the accumulator needs.
-- Release 1.5 holds the read until the accumulator holds no sample, then
-  serves it. The answer returns at the ring's next strobe as before, so the
-  host sees no difference in timing, and the bin holds every shot of the
-  frame.
 
 In release 1.5 each measurement buffer is one single-port macro that the
 accumulator shares with the peak search and the ring. The accumulator reads
@@ -411,6 +423,8 @@ two ``adc_clk`` cycles each. Let *E* be the edge at which ``laser_trig``
 is sampled high after it was sampled low. The edge detector resets to the
 high state, so after a core reset the trigger must first be sampled low, and a
 trigger that is already high when the reset ends is not taken.
+``laser_trig`` is first sampled at the third ``adc_clk`` edge after ``rst_n``
+rises, and a trigger high there is not taken.
 
 The trigger is accepted when, at edge *E* + 2, ``CTRL.enable`` is 1, BIST is
 not running and capture is not busy. Otherwise it is ignored, and it is
@@ -532,21 +546,42 @@ BIST tests all nine macros with a March C- algorithm (write 0 up; read 0 and
 write 1 up; read 1 and write 0 up; read 0 and write 1 down; read 1 and write
 0 down; read 0 down) with all-zero and all-one words, through the macros'
 BIST ports, all macros at once. On the two-port macros the writes use port B
-and the reads port A. A run takes about 10,300 cycles and destroys the memory
+and the reads port A. A march takes about 10,300 cycles and destroys the memory
 contents, templates included. Release 1.5 has seven macros. Its
 single-port measurement buffers are written and read on their one port, one
 access a cycle as before, and each half of a word has its own fail flag.
 
-- ``CTRL.bist_start`` starts a run when capture and processing are idle, and
-  is ignored otherwise. ``STATUS`` and ``BIST_RESULT`` show busy, done and the
-  fail flags.
+- ``CTRL.bist_start`` starts a run while ``STATUS`` bits 0 to 3 read 0, and
+  is ignored otherwise. ``STATUS`` and ``BIST_RESULT`` show busy, done and
+  the fail flags.
 - A rising edge of ``bist_mode`` starts a run too, and so does ``bist_mode``
   held high when a core reset ends, so a tester can hold the pin and pulse
   ``rst_n`` to run BIST again. While ``bist_mode`` is
   high the host pins show BIST: ``host_valid`` is the done flag,
   ``host_data[8:0]`` the fail flags and ``host_data[15]`` busy, the other bits
-  0.
-- Triggers are ignored while BIST runs.
+  0. Report words that fall while ``bist_mode`` is high are lost, and a
+  report that ``bist_mode`` covers in part is seen in part.
+- A run starts at the edge that sets BIST busy (``STATUS`` bit 3) and
+  clears done and the fail flags. A trigger whose edge *E* + 2 is that edge
+  or later is ignored, and ring accesses to the memory windows taken from it
+  on are answered ``11``. An access that the core took before it completes
+  as usual. A frame whose last shot ends at that edge or later is dropped
+  without a report, as when ``CTRL.enable`` is cleared, and the shot in
+  progress completes. A frame that had already ended is processed and
+  reported on its schedule and updates the tracker, and ``FRAMES`` counts
+  its report even when ``bist_mode`` hides it. A run leaves the tracker as
+  it is.
+- The march begins two cycles after the first cycle in which capture and
+  processing are idle, the accumulator has written its last bins and no
+  ring access to a memory is in progress, so at once when the units are
+  idle at the start. It waits for a shot in progress, whose last writes
+  come up to five cycles after its edge *L*, for a frame in processing until
+  its report ends at *F* + R + 117, and for a waiting ring access up to 66
+  cycles more. Busy falls eight or more cycles after ``BIST_EN`` falls.
+  In releases 1.0 to 1.4 the march begins two cycles after the start
+  whatever the units do, so a run from the pin during a shot or a fit meets
+  their accesses and its result and the frame are not reliable. On those
+  releases BIST is run only while ``STATUS`` bits 0 to 3 read 0.
 
 Scan
 ----
@@ -565,9 +600,9 @@ is high.
 Revisions
 ---------
 
-The revision field of ``ID`` (bits 15..8) tells the revisions apart. Nothing
-else in this note differs between them: ports, clocks, modes, latency,
-report format, scan chains and every other register are the same.
+The revision field of ``ID`` (bits 15..8) tells the revisions apart. Ports,
+clocks, modes, latency, report format, scan chains and every other register
+are the same in all of them.
 
 .. list-table::
    :header-rows: 1
@@ -582,8 +617,16 @@ report format, scan chains and every other register are the same.
      - first revision; ``TRIG_IGNORED`` also counts triggers that arrive
        while ``CTRL.enable`` is 0
    * - 0x02
-     - 1.2
+     - 1.2, 1.3, 1.4
      - 0xED0A02\ *LL*
      - ``TRIG_IGNORED`` counts only triggers ignored while ``CTRL.enable``
        is 1, so that it shows the shots lost to a busy capture or to BIST
        and no longer saturates while the instrument is idle
+   * - 0x03
+     - 1.5, 1.6
+     - 0xED0A03\ *LL*
+     - a candidate whose nearest neighbouring maximum is stronger is fitted
+       on its own echo (Bhiwandi-EDM specification, section Lane samples); a BIST run
+       waits until the units are idle and drops an open frame (section
+       Memory BIST); a buffer read waits until the accumulator has written
+       the shot's last bins (section Register map)

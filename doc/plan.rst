@@ -223,7 +223,12 @@ cover 1.51 mm2.
 We tie all ``BM`` and ``BIST_BM`` pins high and the ``DIN`` of each port that
 never writes. Each macro's ``BIST_DIN`` pins share one background net.
 ``A_DLY`` and ``B_DLY`` are tied to 1. ``BIST_EN`` changes only while the
-memory enables have been low for a cycle and stay low for a cycle after it.
+memory enables have been low for a cycle and stay low for a cycle after it,
+and while it is high no functional access reaches a macro. From revision
+0x03 the BIST sequencer holds its quiet state until capture, the
+accumulator, processing and the ring's memory accesses are idle, and a
+frame still open is dropped. Revisions 0x01 and 0x02 leave the units
+running through a run started from the pin (section Revision 0x03).
 
 Two-port macros
 ~~~~~~~~~~~~~~~
@@ -242,8 +247,8 @@ The design never makes such a pair:
   accumulator still writes the last bins of the shot (2,043 to 2,047) for up
   to five cycles. A ring read that executes in those cycles returns a bin
   without the last shot's sample, or undefined data where it meets the write
-  of its own word. Release 1.5 holds such a read until the accumulator is
-  empty (section Single-port measurement buffers). For the earlier releases
+  of its own word. Revision 0x03 holds such a read until the accumulator is
+  empty (section Single-port measurement buffers). For releases 1.0 to 1.4
   the host reads ``STATUS`` and sees capture idle before it reads a buffer,
   as the Bhiwandi-EDM integration notes, section Host rules, say.
 - BIST reads and writes an address in different cycles.
@@ -930,8 +935,9 @@ Single-port derivative
 
 Release 1.5 is release 1.4 with single-port measurement buffers (section
 Single-port measurement buffers) on a smaller die, for a cheaper part that
-drops into the same board. The function is release 1.4's cycle for cycle,
-with its low-power RTL, ``ID`` 0xED0A0209 and the same register map. The
+drops into the same board. It carries revision 0x03 (section Revision 0x03),
+so its function is release 1.6's cycle for cycle, with the low-power RTL,
+``ID`` 0xED0A0309 and the same register map. The
 clocks, the 76 pads with their sides and their order on each side, the nine
 lanes, release 1.1's spare clusters and every locked limit stay. Only the
 outline and the pad positions change. It is built with ``make RELEASE=1.5``
@@ -967,7 +973,11 @@ A core that keeps 2.2 mm of width and shrinks in height would save nothing,
 because the west pad row holds the die height. ``derivative/outline.tcl``
 computes the outline from each synthesis and stops when the core cannot hold
 a strip or the channel macros, when the pad rows do not fit, or when the die
-exceeds the configuration's goal.
+exceeds the configuration's goal. Revision 0x03 adds logic, and a core at
+52% would outgrow the goal. The core then keeps the goal's width, 3,372
+sites, as long as the starting utilization stays within the floorplan
+check's half percent. Revision 0x03's first synthesis gives 611,973 um2 of
+cells, 52.4% of that core.
 
 The strips stand along the north and south core edges as before, with the
 single-port macro at the west and the reference macro at the east. The
@@ -990,6 +1000,48 @@ both buffers, about 6 um of core width at 52%. It is 82 um longer, though, so
 each strip would grow from 1,497 to 1,579 um and keep about 33 um at its
 east end instead of 121 um, and the reference accumulation would come under
 the slot rule too.
+
+Revision 0x03
+~~~~~~~~~~~~~
+
+Release 1.6 is revision 0x03 at 100 MHz, laid out afresh with release 1.4's
+flow settings on release 1.0's outline and pins. Release 1.5 takes the same
+revision on its single-port buffers. Revision 0x03 mends three faults of the
+earlier revisions and changes nothing else:
+
+- A candidate whose nearest local maximum on a side lies within 47 bins and
+  is stronger is fitted on its own echo (section Lane samples). The peak search follows the last
+  local maximum and the running minimum of the bins after it, both on its
+  pair stage, and gives each listed candidate the distance from its bin to
+  the lowest bin on either side, or none. The correlator streams turn the
+  distances into two counters a pass and zero the samples outside.
+- A BIST run waits in its quiet state until no shot is in capture, the
+  accumulator's pipelines are empty, processing is idle and no ring access
+  to a memory is in progress, and a frame still open at the request is
+  dropped as when ``CTRL.enable`` is cleared. Each SRAM wrapper asserts that
+  its functional enables are low from a cycle before each change of
+  ``BIST_EN`` to a cycle after it and while it is high.
+- A ring read of a buffer waits until the accumulator's pipelines are empty,
+  as in release 1.5 (section Single-port measurement buffers).
+
+The peak search and the streams grow by about 13,200 um2. To keep release
+1.0's die and a starting utilization within half a percent of 52%, the peak
+search's list entries and the two halves of its reference search take clock
+gates of their own, each enabled when its registers load, which removes
+their hold multiplexers. These gates open only on a load, so they need no
+closing conditions beyond the register's own. Release 1.6's synthesis
+gives 618,534 um2 of cells, which with the nine macros fills 52.4% of
+release 1.0's core of 4,067,115 um2. Release 1.4's gave 604,811 um2.
+
+The new registers sit in the peak search's shift-clock group 2, which
+reached 29.0% of the scan registers on release 1.6's second layout. The last
+two of the nine correlator lanes therefore move from group 2 to group 3,
+which leaves group 2 with 26.0% of 7,332 scan registers on the third layout.
+Release 1.5 keeps its groups, with group 2 (accumulator and peak search)
+the largest at 27.2% of the synthesized registers.
+
+A candidate whose nearer local maxima are weaker, or more than 47 bins
+away, is fitted exactly as in revision 0x02.
 
 Power
 -----

@@ -33,8 +33,9 @@ Every kept frame is processed on a fixed schedule counted from its end *F*.
      - first report word, R = 10,240
 
 *Nfit* is 7,800 at 7 lanes, 6,240 at 8 to 10 lanes and 4,680 at 11 or 12
-lanes. ``THRESHOLD`` is taken at *F* + 16, ``GATE`` and ``GAINS`` when the
-tracker starts, which is after the fits end.
+lanes. ``THRESHOLD`` is taken at *F* + 16, ``GATE``, ``GAINS`` and
+``track_clear`` when the tracker starts, which is after the fits end. A write
+between the end of the fits and *F* + R acts in this update or the next.
 
 Bins
 ~~~~
@@ -73,6 +74,23 @@ most 23. A bin value *x* becomes the 10-bit lane sample
 and is then saturated to -512 to 511. A peak of 1,000 gives *e* = 1 and a
 sample of 500; a peak of 100,000 gives *e* = 8 and 391.
 
+From revision 0x03 on, a candidate beside a stronger echo is fitted on its
+own echo alone. Let *m* be the nearest local maximum above *p*\ [*c*], as
+defined in Peak search. If *m* <= *p*\ [*c*] + 47 and *v*\ [*m*] >
+*v*\ [*p*\ [*c*]], *z*\ [*c*] is the bin of the smallest value among
+*p*\ [*c*] + 1 to *m* - 1, the lowest such bin on a tie, and otherwise
+*z*\ [*c*] is 2,047. In the same way, with *m* the nearest local maximum
+below *p*\ [*c*], if *m* >= *p*\ [*c*] - 47 and *v*\ [*m*] >
+*v*\ [*p*\ [*c*]], *a*\ [*c*] is the bin of the smallest value among *m* + 1
+to *p*\ [*c*] - 1, the lowest such bin on a tie, and otherwise *a*\ [*c*] is
+0. In the fits of candidate *c* every bin outside *a*\ [*c*] to *z*\ [*c*]
+gives the lane sample 0. A lone echo, and the stronger of two, is fitted as
+before. Only the nearest maximum on each side counts, and bins 0 and 2,047
+are never maxima, so a stronger echo beyond a weaker one, more than 47 bins
+away, or cut by the window's end can still reach the window. Without the mask the stronger echo saturates the weak one's samples
+over many bins, the correlation then rises towards it at every lag near 0,
+and the weak candidate is fitted there and classed background.
+
 Correlation
 ~~~~~~~~~~~
 
@@ -100,9 +118,7 @@ For each template, lag *l* is a local maximum of *C* when *l* = -16 or
 *C*\ (*l*) > *C*\ (*l*-1), and *l* = 15 or *C*\ (*l*) >= *C*\ (*l*\ +1). The
 best lag *b*\ :sub:`t` is the local maximum nearest lag 0. Of two at the same
 distance the one with the larger value is taken, and of equal values the
-negative lag. Choosing the nearest maximum, and not the largest, keeps a weak
-echo beside a strong one at its own bin. The score of template *t* is
-*C*\ (*b*\ :sub:`t`).
+negative lag. The score of template *t* is *C*\ (*b*\ :sub:`t`).
 
 A template is eligible when its best lag lies within two bins of the
 candidate, -2 <= *b*\ :sub:`t` <= 2. The candidate's class is the eligible
