@@ -709,8 +709,10 @@ seven SRAMs, on a die of 2,379 x 2,640 um (6.28 mm2, 19.7% less than
   25 MHz, the ADC bus valid 4.5 ns after ``adc_clk``, the host sampling
   5.0 ns before the next ``host_clk`` edge, the ring at 20 ns each way,
   10 pF loads, and the report 10,240 cycles after a frame's last sample.
-  Every output is the same as release 1.6's in every cycle of every run of
-  release 1.6's testbench.
+  Every output is the same as release 1.6's in every cycle of the eleven
+  runs of release 1.4's testbench. A BIST run that waits for a shot ends a
+  cycle sooner, because the single-port accumulator writes the shot's last
+  bins a cycle sooner.
 - ``ID`` reads 0xED0A0309 and the register map is unchanged, so software
   cannot tell the derivative from release 1.6. The board must record which
   part it carries.

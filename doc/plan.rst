@@ -937,7 +937,9 @@ Release 1.5 is release 1.4 with single-port measurement buffers (section
 Single-port measurement buffers) on a smaller die, for a cheaper part that
 drops into the same board. It carries revision 0x03 (section Revision 0x03),
 so its function is release 1.6's cycle for cycle, with the low-power RTL,
-``ID`` 0xED0A0309 and the same register map. The
+``ID`` 0xED0A0309 and the same register map. The one difference is the end
+of a BIST run that waits for a shot, a cycle sooner, since the single-port
+accumulator writes the shot's last bins a cycle sooner. The
 clocks, the 76 pads with their sides and their order on each side, the nine
 lanes, release 1.1's spare clusters and every locked limit stay. Only the
 outline and the pad positions change. It is built with ``make RELEASE=1.5``

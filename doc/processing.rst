@@ -87,9 +87,10 @@ to *p*\ [*c*] - 1, the lowest such bin on a tie, and otherwise *a*\ [*c*] is
 gives the lane sample 0. A lone echo, and the stronger of two, is fitted as
 before. Only the nearest maximum on each side counts, and bins 0 and 2,047
 are never maxima, so a stronger echo beyond a weaker one, more than 47 bins
-away, or cut by the window's end can still reach the window. Without the mask the stronger echo saturates the weak one's samples
-over many bins, the correlation then rises towards it at every lag near 0,
-and the weak candidate is fitted there and classed background.
+away, or cut by the window's end can still reach the window. The mask
+keeps a stronger neighbour from saturating a weak candidate's samples over
+many bins, where its correlation would rise towards the neighbour at every
+lag near 0.
 
 Correlation
 ~~~~~~~~~~~

@@ -17,9 +17,12 @@ endif
 # RELEASES
 # Release 1.4's clock gates against revision 0x02, over every run of its
 # bench. Release 1.5's single-port buffers against release 1.6, the
-# two-port part of the same revision, over release 1.6's runs. Release 1.6's
-# RTL needs the two-port model of its measurement halves. The bad case of
-# release 1.5 may also be refused by a failing run.
+# two-port part of the same revision, over the eleven runs of release 1.4's
+# bench. Revision 0x03's run is left out: a BIST run that waits for a shot
+# begins its march when the accumulator has written its last bins, which the
+# single-port accumulator does a cycle sooner. Release 1.6's RTL needs the
+# two-port model of its measurement halves. The bad case of release 1.5 may
+# also be refused by a failing run.
 ifeq ($(RELEASE),1.4)
 PORT_TRACE_RTL_PATCH := lowpower/release_1.4_rtl.patch
 PORT_TRACE_BAD_PATCH := tests/cases/port_trace_bad/gate_early.patch
@@ -41,7 +44,7 @@ PORT_TRACE_REFERENCE_SIDE := release_1.6
 PORT_TRACE_REFERENCE_NAME := release 1.6
 PORT_TRACE_CANDIDATE_SIDE := release_1.5
 PORT_TRACE_CANDIDATE_NAME := release 1.5
-PORT_TRACE_RUNS := revision3/design.json
+PORT_TRACE_RUNS := lowpower/design.json
 PORT_TRACE_REFERENCE_MODELS := build/sim/bist_models/RM_IHPSG13_2P_1024x32_c2_bm_bist.v
 else
 $(error lowpower/port_trace.mk has no port trace for release $(RELEASE))
