@@ -283,3 +283,39 @@ beside this table.
      - 0
      - 0 router markers
      - 788,565
+   * - r3-1
+     - working tree before commit ebecbdc: release 1.6 (revision 0x03) with the first compact peak search
+     - final; own targets
+     - +0.587 (ECO)
+     - 0
+     - +0.166 (fast, ECO)
+     - 0
+     - 0 router markers
+     - 833,318
+   * - r3-2
+     - working tree before commit ebecbdc: r3-1 with the peak search's area cut
+     - final; own targets (group 2 at 29.0% of the scan registers, over 28%)
+     - +0.941 (ECO)
+     - 0
+     - +0.157 (fast, ECO)
+     - 0
+     - 0 router markers
+     - 815,872
+   * - r3-3
+     - commit ebecbdc: r3-2 with correlator lanes 7 and 8 in shift-clock group 3
+     - final; own targets, then the whole sign-off
+     - +0.727 (ECO)
+     - 0
+     - +0.149 (fast, ECO)
+     - 0
+     - 0 router markers
+     - 822,936
+   * - sp-3
+     - commit 72d54d3: release 1.5 at revision 0x03, on its die goal at 52.4% starting utilization
+     - final; the whole sign-off
+     - +0.827 (ECO)
+     - 0
+     - +0.165 (fast, ECO)
+     - 0
+     - 0 router markers
+     - 800,404
