@@ -64,10 +64,35 @@ def sv_number(match):
     return str(int(digits, {"b": 2, "o": 8, "d": 10, "h": 16}[base]))
 
 
+def conditional(text):
+    """An expression with its outermost a ? b : c written as Python's b if a else c."""
+    depth = 0
+    question = None
+    nested = 0
+    for index, char in enumerate(text):
+        if char in "([{":
+            depth += 1
+        elif char in ")]}":
+            depth -= 1
+        elif depth == 0 and char == "?":
+            if question is None:
+                question = index
+            else:
+                nested += 1
+        elif depth == 0 and char == ":" and question is not None:
+            if nested:
+                nested -= 1
+                continue
+            return "(({}) if ({}) else ({}))".format(conditional(text[question + 1:index]),
+                                                   conditional(text[:question]),
+                                                   conditional(text[index + 1:]))
+    return text
+
+
 def evaluate(expr, env):
     text = re.sub(r"\d*'s?([bodhBODH])([0-9a-fA-F_]+)", sv_number, expr)
     text = text.replace("/", "//")
-    return int(eval(text, {"__builtins__": {}}, dict(env)))
+    return int(eval(conditional(text), {"__builtins__": {}}, dict(env)))
 
 
 def substitute(text, values):
