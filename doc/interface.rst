@@ -562,9 +562,9 @@ access a cycle as before, and each half of a word has its own fail flag.
   0. Report words that fall while ``bist_mode`` is high are lost, and a
   report that ``bist_mode`` covers in part is seen in part.
 - A run starts at the edge that sets BIST busy (``STATUS`` bit 3) and
-  clears done and the fail flags. A trigger whose edge *E* + 2 is that edge
-  or later is ignored, and ring accesses to the memory windows taken from it
-  on are answered ``11``. An access that the core took before it completes
+  clears done and the fail flags. From that edge until busy falls, a trigger
+  whose edge *E* + 2 falls there is ignored, and ring accesses to the
+  memory windows are answered ``11``. An access that the core took before it completes
   as usual. A frame whose last shot ends at that edge or later is dropped
   without a report, as when ``CTRL.enable`` is cleared, and the shot in
   progress completes. A frame that had already ended is processed and

@@ -298,3 +298,55 @@ dropped one at a time (``proof-99-bad``), each gives a difference.
 place of the register file, and finds a difference at step 8. The checks
 in the RTL are cut from the proof's copies, as for proof 29, since the
 proof's reader does not take their implication; they drive no logic.
+
+Revision 0x03
+-------------
+
+The draws of the whole sign-offs signoff-19 (release 1.6, commit 3f6a201)
+and signoff-20 (release 1.5, commit 72d54d3) caught 27 of 30 over all
+modules in both, and 17 of 20 and 16 of 20 in the control draws. Every
+survivor is of a kind that survives in the earlier releases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release 1.6
+     - release 1.5
+     - mutant
+     - standing
+   * - 0
+     - 0
+     - shift-slot decode inverted
+     - acts only in test mode; the netlist scan simulation covers it
+   * - 19
+     - 19
+     - test input of the core reset mux stuck at 0
+     - acts only in test mode
+   * - 29
+     - 30
+     - ``bist_mode_q`` never reset
+     - release 1.4's proved 29; the proof ran on release 1.4's BIST
+       sequencer, and revision 0x03's quiet wait was not proved
+   * - 94
+     - 94
+     - ``armed`` inverted after a taken request
+     - release 1.0's proved 95 (``make proof-95``, on release 1.0's RTL)
+   * - 100
+     - 101
+     - ``ring_issue`` stuck at 1 where it loads ``ring_is_ref``
+     - release 1.0's proved 102 and release 1.5's proved 103 (``make
+       RELEASE=1.5 proof-103``, which passed in signoff-20 on revision
+       0x03's RTL); not proved on release 1.6's accumulator
+   * - 
+     - 97
+     - ``~meas_first`` stuck at 1 in the single-port read request
+     - release 1.5's proved 99 (``make RELEASE=1.5 proof-99``, which passed
+       in signoff-20 on revision 0x03's RTL)
+   * - 107
+     - 108
+     - candidate compare inverted where it writes ``res_valid``
+     - release 1.0's 110, which rests on the schedule argument and the
+       side-by-side simulations
+
+No survivor lies in the logic that revision 0x03 adds to the peak search,
+the correlator streams or the BIST wait.

@@ -101,17 +101,39 @@ edm_chip_1_5,bench_second_end_ns,759415
 edm_chip_1_5,bench_second_start_ns,756865
 edm_chip_1_5,bench_workload_end_ns,1.45074e+06
 edm_chip_1_5,bench_workload_start_ns,14939
-edm_chip_1_5,cell_area_um2,788565
-edm_chip_1_5,core_area_um2,3.03982e+06
+edm_chip_1_5,cell_area_um2,800404
+edm_chip_1_5,core_area_um2,3.04072e+06
 edm_chip_1_5,die_area_um2,6.28056e+06
-edm_chip_1_5,excepted_endpoints,29388
+edm_chip_1_5,excepted_endpoints,30186
 edm_chip_1_5,exceptions,20
-edm_chip_1_5,hold_slack_ns,0.161051
+edm_chip_1_5,hold_slack_ns,0.14883
 edm_chip_1_5,max_delays_ns,10
 edm_chip_1_5,period_ns,10
-edm_chip_1_5,power_mw,56.1191
+edm_chip_1_5,power_mw,55.874
 edm_chip_1_5,report_latency_spread,0
-edm_chip_1_5,setup_slack_ns,0.785256
-edm_chip_1_5,synth_cells,33830
-edm_chip_1_5,timed_endpoints,87505
-edm_chip_1_5,wire_length_um,2.78317e+06
+edm_chip_1_5,setup_slack_ns,0.958192
+edm_chip_1_5,synth_cells,34542
+edm_chip_1_5,timed_endpoints,89847
+edm_chip_1_5,wire_length_um,2.86195e+06
+edm_chip_1_6,bench_fit_cycles,6240
+edm_chip_1_6,bench_peak_end_ns,733415
+edm_chip_1_6,bench_peak_start_ns,730865
+edm_chip_1_6,bench_report_latency_cycles,10240
+edm_chip_1_6,bench_second_end_ns,759415
+edm_chip_1_6,bench_second_start_ns,756865
+edm_chip_1_6,bench_workload_end_ns,1.45074e+06
+edm_chip_1_6,bench_workload_start_ns,14939
+edm_chip_1_6,cell_area_um2,822936
+edm_chip_1_6,core_area_um2,4.06712e+06
+edm_chip_1_6,die_area_um2,7.81704e+06
+edm_chip_1_6,excepted_endpoints,30844
+edm_chip_1_6,exceptions,20
+edm_chip_1_6,hold_slack_ns,0.142652
+edm_chip_1_6,max_delays_ns,10
+edm_chip_1_6,period_ns,10
+edm_chip_1_6,power_mw,54.3982
+edm_chip_1_6,report_latency_spread,0
+edm_chip_1_6,setup_slack_ns,0.761545
+edm_chip_1_6,synth_cells,34716
+edm_chip_1_6,timed_endpoints,92203
+edm_chip_1_6,wire_length_um,3.12362e+06

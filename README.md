@@ -102,28 +102,42 @@ passed again with the lock that now holds 1.4's bench patch (signoff-16, a
 clean clone of commit 043ac00, exit 0), and 1.4's final DEF, netlist and GDS
 digest from two clean builds are now its record.
 
-**Release 1.5** is the single-port derivative of release 1.4, a cheaper part
-for the same board: the same function cycle for cycle, pins, pad order,
-clocks and limits, with each measurement buffer in one single-port 1024x64
-SRAM (seven SRAMs instead of nine) and a die of 2,379 x 2,640 um, 19.7%
-smaller. It is built with `make RELEASE=1.5 ...` in `build/release_1.5`,
-with its own configuration (signoff/edm_chip_1_5.toml) and design file
+**Release 1.6** is revision 0x03 at 100 MHz, laid out afresh with release
+1.4's flow settings on release 1.0's outline and pins. It mends three faults
+of the earlier revisions: a memory BIST run from the pin met the units'
+live accesses to the SRAMs, a weak echo beside a stronger one was fitted at
+the stronger one and classed background, and a buffer read in the first
+cycles after capture went idle missed the shot's last sample. `ID` reads
+0xED0A0309. It is built with `make RELEASE=1.6 ...` in `build/release_1.6`,
+with its own configuration (signoff/edm_chip_1_6.toml) and design file
+(revision3/design.json). `make RELEASE=1.6 signoff
+SIGNOFF_ARGS=--record` on a clean clone of commit 3f6a201, with the locked
+files beside it, gave **SIGNOFF PASS** (signoff-19), 30 passed, in one
+invocation that exited with 0, every own check passing and every bad case
+refused. @@REL@@
+
+**Release 1.5** is the single-port derivative, a cheaper part for the same
+board: release 1.6's function (revision 0x03), pins, pad order, clocks and
+limits, with each measurement buffer in one single-port 1024x64 SRAM (seven
+SRAMs instead of nine) and a die of 2,379 x 2,640 um, 19.7% smaller. It is
+built with `make RELEASE=1.5 ...` in `build/release_1.5`, with its own
+configuration (signoff/edm_chip_1_5.toml) and design file
 (derivative/design.json). **It is not signed off.** `make RELEASE=1.5
-signoff SIGNOFF_ARGS=--record` on a clean clone of commit ea5752b, with
-the locked files beside it, exited with 0 in one invocation
-(signoff-18): every own check passed and every bad case was refused, and
-the sign-off gave **SIGNOFF OPEN**, 29 passed, with the power goal open.
-The one open item is the power goal of 55.04 mW in the second shot, which
-the sign-off reads as 56.12 mW. That figure rests on a fault of the
-sign-off's power check, which weights each state of an SRAM clock pin by the
-product of its enables' separate duties, so it under-counts every release's
-SRAMs and the single-port ones least. It is listed in signoff/pending with a
-'tool:' reason, and an own check counts the SRAM energy edge by edge in its
-place: release 1.5 draws 61.28 mW against the same goal on the same
-count, 63.50 mW (`make RELEASE=1.5 macro-power-goal`). No release run
-was made, since an item is open. After release 1.5's changes to shared flow
-files, releases 1.0 to 1.4 rebuilt equal to their records at commits
-0e599ef and 474098b.
+signoff SIGNOFF_ARGS=--record` on a clean clone of commit 72d54d3, with the
+locked files beside it, gave **SIGNOFF OPEN** (signoff-20), 29 passed. The
+invocation exited with 2, because the own check of the counted SRAM energy
+stopped on a parse error after the sign-off; commit a7e153c mends the
+script, and run again on the same build the check passed. Every other own
+check passed and every bad case was refused. Its power goal of 55.04 mW in the second
+shot stays open in signoff/pending as a fault of the sign-off's power check,
+which weights each state of an SRAM clock pin by the product of its enables'
+separate duties, so it under-counts every release's SRAMs and the
+single-port ones least. An own check counts the SRAM energy edge by edge in
+its place (`make RELEASE=1.5 macro-power-goal`). The layout of revision
+0x02 (sp-2, signoff-18 at commit ea5752b) is superseded. After the changes
+to shared flow files for releases 1.6 and 1.5, releases 1.0 to 1.4 rebuilt
+equal to their records at commit 28cc1fe, and later commits change no file
+that their layouts read.
 
 **RTL freeze** is declared at commit 421a906, and the outline is frozen with
 it: the die of 2,961 x 2,640 um meets the limits' die area goal of
@@ -401,7 +415,8 @@ working tree (final DEF equal by SHA-256, runs/power_1_4.rst).
 
 Release 1.5 is built by `make RELEASE=1.5 ...` into `build/release_1.5`
 from release 1.4's RTL with release 1.5's own RTL patch
-(derivative/release_1.5_rtl.patch), on an outline that
+(derivative/release_1.5_rtl.patch) and revision 0x03's single-port patches
+(derivative/revision_0x03_rtl.patch and _tb.patch), on an outline that
 derivative/outline.tcl derives from its synthesis. `make RELEASE=1.5
 handoff` writes its views at 10 ns, extracted as the sign-off extracts. The
 run record is runs/derivative_1_5.rst, and its layout picture
@@ -415,15 +430,21 @@ runs/edm_chip_1_5.png. What changed from 1.4:
   accumulation pipelines are empty. Each half of a word has its own BIST
   flag, so flags 0 to 3 keep their meaning. RTL assertions check one access
   a cycle, the slots, that no sample is dropped or added, and the ring wait.
-- Function: every output equals release 1.4's RTL at every change in all
-  eleven runs of 1.4's bench (`make RELEASE=1.5 port-trace`, with a bad case
-  that moves a write slot); the bench patch adds the run `drain`, which reads
-  the buffers in every cycle of the accumulator's tail and fails on release
-  1.4's RTL (`make RELEASE=1.5 drain-bad`).
+- Function: revision 0x03, as release 1.6. Every output equals release
+  1.6's RTL at every change in the eleven runs of 1.4's bench (`make
+  RELEASE=1.5 port-trace`, with a bad case that moves a write slot). A BIST
+  run that waits for a shot ends a cycle sooner than on release 1.6, since
+  the single-port accumulator writes the shot's last bins a cycle sooner.
+  The run `drain` of release 1.5's bench patch, which reads the buffers in
+  every cycle of the accumulator's tail, is now part of revision 0x03's run
+  `revision3`.
 - Outline: the west pad row holds the die at 2,640 um, the core takes the
   497 rows under it, and 52% of 598,748 um2 of cells and 981,916 um2 of
-  macros makes it 1,618.08 um wide; the die is 2,379 x 2,640 um
-  (6,280,560 um2, the goal on `die_area_um2`). Pads keep their sides and
+  macros made it 1,618.08 um wide; the die is 2,379 x 2,640 um
+  (6,280,560 um2, the goal on `die_area_um2`). Revision 0x03's 611,973 um2
+  of cells keep the goal's width at 52.4% starting utilization, within the
+  floorplan check's half percent (`derivative-outline-bad` shows the
+  refusal past it). Pads keep their sides and
   order; doc/bond_pads_1_5.rst gives the new bond pad centres, generated
   from the final DEF and held to it by `make RELEASE=1.5 bond-pads-check`.
 - Scan: the accumulator and the correlator lanes trade shift-clock groups,
@@ -435,34 +456,94 @@ runs/edm_chip_1_5.png. What changed from 1.4:
   (`bist-halves-bad`), the counted SRAM energy (`macro-power-goal`), and
   the proofs of mutants 99 and 103 (`proof-99`, `proof-103`).
 
-Figures of release 1.5 come from commit ea5752b, layout sp-2: `make
-RELEASE=1.5 signoff SIGNOFF_ARGS=--record` on a clean clone (signoff-18),
-and the power windows, unit tables and worst paths of the same layout built
-in the working tree (final DEF equal by SHA-256).
+Figures of release 1.5 come from commit 72d54d3, layout sp-3: `make
+RELEASE=1.5 signoff SIGNOFF_ARGS=--record` on a clean clone (signoff-20),
+with the counted SRAM energy run again on that build at commit a7e153c.
+The power windows, unit tables and worst paths of runs/derivative_1_5.rst
+are those of sp-2 at revision 0x02 (signoff-18, commit ea5752b).
 
 | target (release 1.5) | measured | source |
 |---|---|---|
-| die area at most the derived outline, 6,280,560 um2; beside release 1.4's | 2,379 x 2,640 um, 6,280,560 um2, against 7,817,040 um2 (-19.7%) | sign-off goals, signoff-18 |
-| starting utilization 52% +/- 0.5% on the new outline | 52.0% (58.2% final) | own `check-targets`, signoff-18 build |
-| seven SRAMs, `u_meas_b0` and `u_meas_b1` on the 1P 1024x64 | the seven of derivative/macros.txt, by instance and master; 1.0's nine refused | own `macro-check`, signoff-18 build |
-| function: every output equal to release 1.4's RTL at every change in every run of 1.4's bench; locked bench passes; the added run passes on 1.5 and fails on 1.4's RTL | 11 runs equal, bad case refused; 12 runs pass; `drain` fails on 1.4's RTL | own `port-trace`, `drain-bad`; sign-off bench, signoff-18 |
-| power in the second shot at most 55.04 mW (1.4's goal) | **open**: 56.12 mW by the sign-off's check, which under-counts SRAMs (signoff/pending); counted, 61.28 mW against the same goal counted, 63.50 mW | sign-off power and goals, signoff-18; own `macro-power-goal` |
-| first shot and run average beside 1.4's | 46.22 and 29.47 mW against 47.52 and 29.30 mW (counted: 52.04 and 34.81 against 53.57 and 35.76 mW) | `make RELEASE=1.5 power-windows` on sp-2; runs/derivative_1_5.rst |
-| setup at 10.0 ns, func and bist, slow, extracted, 5% OCV, 300 ps; goal +0.30 ns | +0.785 ns (1.4: +0.830 ns) | sign-off slack and goals, signoff-18 |
-| hold in every mode, fast and slow, 50 ps; project bar +0.10 ns fast | +0.161 ns fast, in every mode | sign-off slack and goals, signoff-18 |
-| crossings and asynchronous inputs bounded to 10.0 ns | every bound 10 ns, crossings 13 of 13 | sign-off sdc, crossings and goals, signoff-18 |
-| ports: ADC 4.5 ns, host 5.0 ns, ring 20 ns, 10 pF | pass; port skew 0.07 ns (1.4: 0.37 ns) | sign-off sdc, electrical, clocks, signoff-18 |
-| core clock insertion at most 3.5 ns | 2.82 ns; clock slew 110 ps at typical against 150 ps | own `check-targets` and sign-off clocks, signoff-18 |
-| report latency 10,240 cycles, fit at most 8,192 | 10,240 in every report, spread 0; fit 6,240 cycles | sign-off bench and goals, signoff-18 |
-| static IR drop in the second shot, 1.6% (2% at 1.25 times) | 0.31% at 56.1 mW (0.34% scaled to the counted 61.3 mW) | sign-off power and ir, signoff-18 |
-| static IR drop at 1.25 times shift power with random fill | VDD 0.23%, VSS 0.17%; shift power 16.10 mW against 14.90 mW for 1.4 | own `ir-shift`, signoff-18 build |
-| hold buffers under 8% of cell area, 3% at SRAM inputs | 3.17%, of which 0.51% at SRAM inputs | own `check-targets`, signoff-18 build |
-| eight chains within 5%, at most 30% on one shift edge | 874 a chain; 25.8% in group 2, every group 24.1 to 25.8% | own `check-targets` and `final-sims`, signoff-18 build |
-| spare clusters 1 to 2%, every register within 200 um, tie fanout 8 | 39 clusters, 741 cells, 1.25%; farthest register 179 um; tie fanout 8 | own `spare-check`, signoff-18 build |
-| Metal1 to TopMetal1, no overflow; DRC with seal ring and fill; LVS; stricter antenna rules | overflow 0, router markers 0; DRC 0; LVS 28 of 28; no antenna violation, worst 199.9 against 200 | sp-2, sign-off routing, drc, lvs, signoff-18; own `antenna-strict` |
-| pin for pin: ports and pin order of 1.0's final DEF | ports and pin order, 0 changes each; pins and outline change by design | sign-off frozen, signoff-18 |
-| coverage 90%; mutants 85% of 30, 70% of 20; bench within 12 runs and 40 s | 99.3% lines, 99.0% branches; mutants 90% (27 of 30) and 80% (16 of 20), the two new survivors proved equal (`proof-99`, `proof-103`); 12 runs in 27.4 s | sign-off coverage, mutants and bench, signoff-18 |
-| scan, start-up, BIST on the final netlist; timed scan at 40 ns, timed BIST at 10 ns, slow and fast | pass, each bad case refused; BIST 10,257 cycles, each of the nine runs raising its own flag | own `final-sims` and `timed-sims`, signoff-18 build |
+| die area at most the derived outline, 6,280,560 um2; beside release 1.4's | 2,379 x 2,640 um, 6,280,560 um2, against 7,817,040 um2 (-19.7%) | sign-off goals, signoff-20 |
+| starting utilization 52% +/- 0.5% on the new outline | 52.4% on the goal's core (58.6% final) | own `check-targets`, signoff-20 build |
+| seven SRAMs, `u_meas_b0` and `u_meas_b1` on the 1P 1024x64 | the seven of derivative/macros.txt, by instance and master; 1.0's nine refused | own `macro-check`, signoff-20 build |
+| function: every output equal to release 1.6's RTL at every change in the eleven runs of 1.4's bench; the revision's run passes and fails on the RTL before it | 11 runs equal, bad case refused; 12 runs pass; `revision3` fails on revision 0x02's single-port RTL on the echo pairs and the BIST wait | own `port-trace`, `revision-0x03-bad`; sign-off bench, signoff-20 |
+| power in the second shot at most 55.04 mW (1.4's goal) | **open**: 55.87 mW by the sign-off's check, which under-counts SRAMs (signoff/pending); counted, 61.03 mW against the same goal counted, 63.50 mW | sign-off power and goals, signoff-20; own `macro-power-goal` |
+| setup at 10.0 ns, func and bist, slow, extracted, 5% OCV, 300 ps; goal +0.30 ns | +0.958 ns | sign-off slack and goals, signoff-20 |
+| hold in every mode, fast and slow, 50 ps; project bar +0.10 ns fast | +0.149 ns fast, in every mode | sign-off slack and goals, signoff-20 |
+| crossings and asynchronous inputs bounded to 10.0 ns | every bound 10 ns, crossings 13 of 13 | sign-off sdc, crossings and goals, signoff-20 |
+| ports: ADC 4.5 ns, host 5.0 ns, ring 20 ns, 10 pF | pass; port skew 0.21 ns | sign-off sdc, electrical, clocks, signoff-20 |
+| core clock insertion at most 3.5 ns | 2.96 ns; clock slew 123 ps at typical against 150 ps | own `check-targets` and sign-off clocks, signoff-20 |
+| report latency 10,240 cycles, fit at most 8,192 | 10,240 in every report, spread 0; fit 6,240 cycles | sign-off bench and goals, signoff-20 |
+| static IR drop in the second shot, 1.6% (2% at 1.25 times) | 0.32% at 55.9 mW | sign-off power and ir, signoff-20 |
+| static IR drop at 1.25 times shift power with random fill | VDD 0.18%, VSS 0.16%; shift power 15.40 mW | own `ir-shift`, signoff-20 build |
+| hold buffers under 8% of cell area, 3% at SRAM inputs | 2.90%, of which 0.57% at SRAM inputs | own `check-targets`, signoff-20 build |
+| eight chains within 5%, at most 30% on one shift edge | 898 to 899 a chain; 27.2% in group 2 | own `check-targets` and `final-sims`, signoff-20 build |
+| spare clusters 1 to 2%, every register within 200 um, tie fanout 8 | 1.23% of the cell area; farthest register 181 um; tie fanout 8 | own `spare-check`, signoff-20 build |
+| Metal1 to TopMetal1, no overflow; DRC with seal ring and fill; LVS; stricter antenna rules | overflow 0, router markers 0; DRC 0; LVS 28 of 28; no antenna violation, worst 199.9 against 200 | sp-3, sign-off routing, drc, lvs, signoff-20; own `antenna-strict` |
+| pin for pin: ports and pin order of 1.0's final DEF | ports and pin order, 0 changes each; pins and outline change by design | sign-off frozen, signoff-20 |
+| coverage 90%; mutants 85% of 30, 70% of 20; bench within 12 runs | 99.3% lines, 98.9% branches; mutants 90% (27 of 30) and 80% (16 of 20), survivors of the earlier kinds (runs/mutants.rst); 12 runs | sign-off coverage, mutants and bench, signoff-20 |
+| scan, start-up, BIST on the final netlist; timed scan at 40 ns, timed BIST at 10 ns, slow and fast | pass, each bad case refused; BIST 10,257 cycles, each of the nine runs raising its own flag | own `final-sims` and `timed-sims`, signoff-20 build |
+
+### Release 1.6
+
+Release 1.6 is built by `make RELEASE=1.6 ...` into `build/release_1.6`
+from release 1.4's RTL with revision 0x03's patches
+(revision3/revision_0x03_rtl.patch, _tb.patch and _sim.patch), on release
+1.0's outline, pads and pins with release 1.1's spare clusters and release
+1.4's flow settings; `make RELEASE=1.6 handoff` writes its views at 10 ns,
+extracted as the sign-off extracts. The run record is
+runs/revision_0x03.rst, and its layout picture runs/edm_chip_1_6.png. What
+changed from 1.4, each in section Revision 0x03 of the specification:
+- BIST: the sequencer's quiet state waits until no shot is in capture, the
+  accumulator's pipelines are empty, processing is idle and no ring access
+  to a memory is under way; a frame open at the request is dropped as when
+  `CTRL.enable` is cleared. Every SRAM wrapper asserts that no functional
+  access comes within a cycle of a change of `BIST_EN` or while it is high.
+  A run requested while the units are idle is cycle for cycle as before.
+- Fits: a candidate whose nearest local maximum on a side lies within 47
+  bins and is stronger is fitted on its own echo, up to the lowest bin
+  between them (section Lane samples). The peak search follows the last
+  maximum and the running minimum after it, and the correlator streams
+  zero the samples outside.
+- Buffer reads: a ring read waits until the accumulator's pipelines are
+  empty, as release 1.5's does, so the host rule of releases 1.0 to 1.4 is
+  not needed.
+- Area and scan: the peak search's list entries and reference halves take
+  load-enabled clock gates, which keeps the starting utilization at 52.4%
+  on release 1.0's core, and the last two correlator lanes move to
+  shift-clock group 3, which keeps group 2 at 26.0%.
+- Bench: release 1.6's bench patch adds the run `revision3` (buffer reads
+  from a cycle before capture goes idle to ten after, echo pairs at 8 and 10
+  bins with ratios 5 to 100, and BIST requested during a shot, during the
+  fits and at a shot's end), the new rule and BIST behaviour in the model,
+  and revision 0x03's ID. `make RELEASE=1.6 revision-0x03-bad` runs it on
+  release 1.4's RTL, where it fails on each fault; release 1.5 has the same
+  check on its RTL of revision 0x02.
+
+Figures of release 1.6 come from commit 3f6a201, layout r3-3: `make
+RELEASE=1.6 signoff SIGNOFF_ARGS=--record` on a clean clone (signoff-19).
+
+| target (release 1.6) | measured | source |
+|---|---|---|
+| die within release 1.0's frozen outline, 7,817,040 um2; ports, pins and pin order of 1.0 | 2,961 x 2,640 um; ports, pins, pin order and outline unchanged | sign-off frozen and goals, signoff-19 |
+| starting utilization 52% +/- 0.5% | 52.4% (57.4% final) | own `check-targets`, signoff-19 build |
+| function: revision 0x03; the locked bench and the revision's run pass; the run fails on release 1.4's RTL on each fault | 12 runs pass; `revision3` fails on release 1.4's RTL on the buffer reads, the echo pairs and the BIST wait | sign-off bench, signoff-19; own `revision-0x03-bad` |
+| power in the second shot at most 55.04 mW (release 1.4's goal) | 54.40 mW (release 1.4: 54.73 mW) | sign-off power and goals, signoff-19 |
+| setup at 10.0 ns, func and bist, slow, extracted, 5% OCV, 300 ps; goal +0.30 ns | +0.762 ns | sign-off slack and goals, signoff-19 |
+| hold in every mode, fast and slow, 50 ps; project bar +0.10 ns fast | +0.143 ns fast, in every mode | sign-off slack and goals, signoff-19 |
+| crossings and asynchronous inputs bounded to 10.0 ns | every bound 10 ns, crossings 13 of 13 | sign-off sdc, crossings and goals, signoff-19 |
+| ports: ADC 4.5 ns, host 5.0 ns, ring 20 ns, 10 pF | pass; port skew 0.32 ns | sign-off sdc, electrical, clocks, signoff-19 |
+| core clock insertion at most 3.5 ns | 3.11 ns; clock slew 100 ps at typical against 150 ps | own `check-targets` and sign-off clocks, signoff-19 |
+| report latency 10,240 cycles, fit at most 8,192 | 10,240 in every report, spread 0; fit 6,240 cycles | sign-off bench and goals, signoff-19 |
+| static IR drop in the second shot, 1.6% (2% at 1.25 times) | 0.33% at 54.4 mW | sign-off power and ir, signoff-19 |
+| static IR drop at 1.25 times shift power with random fill | VDD 0.16%, VSS 0.18%; shift power 15.10 mW | own `ir-shift`, signoff-19 build |
+| hold buffers under 8% of cell area, 3% at SRAM inputs | 3.58%, of which 0.78% at SRAM inputs | own `check-targets`, signoff-19 build |
+| eight chains within 5%, at most 30% on one shift edge | 916 to 917 a chain; 26.0% in group 2 | own `check-targets` and `final-sims`, signoff-19 build |
+| spare clusters 1 to 2%, every register within 200 um, tie fanout 8 | 43 clusters, 817 cells, 1.32%; farthest register 176 um; tie fanout 8 | own `spare-check`, signoff-19 build |
+| Metal1 to TopMetal1, no overflow; DRC with seal ring and fill; LVS; stricter antenna rules | overflow 0, router markers 0; DRC 0; LVS 28 of 28; no antenna violation, worst 199.5 against 200 | r3-3, sign-off routing, drc, lvs, signoff-19; own `antenna-strict` |
+| coverage 90%; mutants 85% of 30, 70% of 20; bench within 12 runs | 99.3% lines, 98.9% branches; mutants 90% (27 of 30) and 85% (17 of 20), survivors of the earlier kinds (runs/mutants.rst); 12 runs | sign-off coverage, mutants and bench, signoff-19 |
+| scan, start-up, BIST on the final netlist; timed scan at 40 ns, timed BIST at 10 ns, slow and fast | pass, each bad case refused; BIST 10,257 cycles | own `final-sims` and `timed-sims`, signoff-19 build |
 
 ### Closed
 - Specification, interface, integration notes with the hand-off, and review
@@ -529,11 +610,29 @@ in the working tree (final DEF equal by SHA-256).
 - Property proofs of mutants 95 and 102 (`make proof-95`, `make proof-102`,
   each with a bad case), and the trace of the core clock's later arrival in
   1.1 (runs/clock_arrival.rst).
+- Revision 0x03, releases 1.6 and 1.5: the specification of the three mends
+  (own-echo mask, BIST waiting for idle units, buffer reads waiting for the
+  accumulator) and its review (rows R16-1 to R16-10); the RTL patches for
+  both parts with the SRAM wrappers' assertions; the bench patches with the
+  run `revision3` and its failure on the RTL before the revision on every
+  fault; release 1.6's build, design file and configuration; release 1.5's
+  outline kept at its die goal within the utilization tolerance; layouts
+  r3-3 and sp-3; releases 1.0 to 1.4 rebuilt equal to their records
+  (runs/revision_0x03.rst).
+- The interface and integration notes give the core reset's minimum against
+  `ring_clk`, when `CTRL.bist_start` is taken, template writes during the
+  fits, which buffer a frame fills, the edges of `STATUS` bit 2 and of
+  `FRAMES`, the data of a refused answer, the first ring edge and trigger
+  sample after the resets, `host_data` between reports, when the tracker
+  takes its settings, the ring reset's minimum, a core reset just after a
+  shot, which access a core reset answers with error, and reports under the
+  BIST display.
 
 ### Open
 Release 1.5's power goal is open in sign-off (signoff/pending), as a fault
 of the sign-off's power check; release 1.5 is therefore not signed off and
-has no release run. Nothing is open in sign-off for releases 1.0 to 1.4.
+has no release run. Nothing is open in sign-off for releases 1.0 to 1.4 and
+1.6.
 These weaknesses are known and listed:
 - The sign-off's power check weights each state of an SRAM clock pin by the
   product of its enables' separate duties. The wrappers' enables are
@@ -550,7 +649,43 @@ These weaknesses are known and listed:
   that executes in the first five cycles after capture goes idle returns a
   bin without the last shot's sample, or undefined data. The host must read
   `STATUS` and see capture idle before it reads a buffer (integration notes,
-  section Host rules). Release 1.5 waits for the accumulator itself.
+  section Host rules). Revision 0x03 (releases 1.5 and 1.6) waits for the
+  accumulator itself.
+- In releases 1.0 to 1.4 a BIST run started from the pin during a shot or
+  a frame's processing meets the units' accesses to the SRAMs; the host
+  starts BIST there only while `STATUS` bits 0 to 3 read 0. Revision 0x03
+  waits for the units.
+- Revision 0x03's echo mask looks only at the nearest local maximum on each
+  side, within 47 bins, and bins 0 and 2,047 are never maxima. A stronger
+  echo beyond a weaker one, one just over 47 bins away, or one cut by the
+  window's end still reaches a weak candidate's window, and `THRESHOLD` can
+  decide which maxima count (review rows R16-1, R16-2 and R16-6). Not
+  mended: a stack of maxima per side would cost more area than the frozen
+  dies leave.
+- The stronger of two echoes of the same shape 8 or 10 bins apart at a
+  ratio of 5 comes out as background at lag -1 in revisions 0x02 and 0x03
+  (run `revision3`, which prints the stronger echo's class and does not
+  judge it). Its range is within a bin of its own.
+- A unit check of the fit rule found that a correlator stream whose pass
+  starts on an even bin reads one pair too few, so the last sample of that
+  pass comes from the wrong bin. In noisy frames 8 to 40 of a frame's 768
+  correlation values of the background template, at lags 8 to 15, differ
+  from the specification's rule, and no bench run shows it. It is in every
+  release and is not mended, since revision 0x03 mends only its three
+  faults.
+- The bench's run `revision3` places no trigger and no ring memory access
+  exactly on a BIST start edge (review rows R16-4 and R16-5); the
+  specification gives the outcome and the RTL follows it.
+- Release 1.5's port trace against release 1.6 compares the eleven runs of
+  release 1.4's bench and leaves out `revision3`, in which a BIST run that
+  waits for a shot ends a cycle sooner on the single-port part.
+- Release 1.6's bench patch changes one line of the released bench's
+  `edges` run: its weak-echo scene checked that the background template
+  peaked on the prism's flank, which revision 0x03 forbids, and now checks
+  that it fits at the weak echo's own bin.
+- Revision 0x03 also gives the peak search's list entries and reference
+  halves their own load-enabled clock gates, logic outside the three mends,
+  to stay within the frozen dies' utilization.
 - Release 1.5's port-trace bad case, a write slot a cycle late, is refused
   because the RTL's own slot assertion stops ten of the eleven runs, not by
   a difference at a port. A slot parity flipped from reset changed no port
@@ -701,8 +836,9 @@ the placed design, the floorplan and scan check, and the project's own
 simulations on the placed netlist, release 1.3's bench at 8 ns (the
 lock, design and bench groups of its configuration), release 1.4's
 bench, its port trace against revision 0x02 and the bad cases of its power
-tables, and release 1.5's bench, its port trace against release 1.4 with
-its bad case and the drain run on release 1.4's RTL. Each own check is also
+tables, release 1.6's bench and its run `revision3` on release 1.4's RTL,
+and release 1.5's bench, its port trace against release 1.6 with its bad
+case and its run `revision3` on its RTL of revision 0x02. Each own check is also
 run on a bad case that it must refuse. A clean clone of commit 16aaad3 passed `.ci/run` in 12.5 minutes on
 this machine (15 cores); one of 6b843b5 took 12.1 minutes with a whole
 sign-off run beside it.
@@ -732,11 +868,15 @@ release 1.4 at 10 ns and adds the port trace, the proof of mutant 29 and
 the bad cases of the power tables; it took 91 minutes in signoff-15, with
 other runs beside it. `make RELEASE=1.5 signoff` builds release 1.0's final
 layout for the frozen check and release 1.5's layout, GDS and views, and
-adds the port trace against release 1.4, the drain run on 1.4's RTL, the
-BIST check with the half flags swapped, the seven macros, the bond pad
+adds the port trace against release 1.6, the run `revision3` on its RTL of
+revision 0x02, the outline's bad case, the BIST check with the half flags
+swapped, the seven macros, the bond pad
 table, the proofs of mutants 99 and 103 and, after the sign-off, the
-counted SRAM energy against the power goal; it took 71 minutes in signoff-18, with a rebuild of releases 1.0 to 1.4,
-power runs and a CI run beside it. `make records-check` holds the final DEF and netlist
+counted SRAM energy against the power goal. `make RELEASE=1.6 signoff`
+builds release 1.0's final layout for the frozen check and release 1.6's
+layout, GDS and views, and adds to release 1.4's checks the run
+`revision3` on release 1.4's RTL; it took 93 minutes in signoff-19, with release 1.5's sign-off and a CI
+run beside it. `make records-check` holds the final DEF and netlist
 of releases 1.0 to 1.4 to their records and the GDS of 1.3 and 1.4 to their
 digests, once each is built. `make RELEASE=1.3 grade-start` times release 1.2's
 layout at 8 ns, and `make RELEASE=1.3 grade-paths` sorts a layout's
@@ -774,7 +914,8 @@ committed, and `make` rebuilds it from the committed files.
 | eco/ | release 1.2: the RTL, testbench and start-up patches, the patch file, the patch stage and its checks |
 | grade/ | release 1.3: design file, settings, host output delays and their balance in the ECO, endpoint classes, and the bench patch |
 | lowpower/ | release 1.4: design file, settings, RTL and bench patches, clock gate placement and power recovery hooks, power windows, activity and port trace rules |
-| derivative/ | release 1.5: design file, settings, outline script, RTL and bench patches, half-aware stuck-cell model, macro list, bench, macro and power checks |
+| derivative/ | release 1.5: design file, settings, outline script, RTL and bench patches with revision 0x03's single-port patches, half-aware stuck-cell model, macro list, bench, macro and power checks |
+| revision3/ | release 1.6 and revision 0x03: design file, settings, RTL, bench and start-up patches, and the check of the revision's run on the RTL before it |
 | proofs/ | property proofs of mutant survivors |
 | doc/ | specification and notes |
 | runs/ | run table, records, sign-off figures (signoff.csv) and layout pictures |
