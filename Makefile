@@ -227,17 +227,18 @@ signoff-release:
 # RELEASE RECORDS
 # The final DEF and netlist of each release are held to their SHA-256
 # records. The GDS's bytes follow the fill's threads and the write date, so
-# those of releases 1.3 and 1.4 are held to a digest of their content
+# those of releases 1.3, 1.4 and 1.6 are held to a digest of their content
 # (scripts/gds_digest.py), which must tell the filled GDS from the unfilled
 # merge.
 .PHONY: records-check records-check-bad
 RELEASE_RECORDS := eco/release_1.0.sha256 eco/release_1.1.sha256 eco/release_1.2.sha256 grade/release_1.3.sha256 \
-  lowpower/release_1.4.sha256
+  lowpower/release_1.4.sha256 revision3/release_1.6.sha256
 
 records-check:
 	status=0; for record in $(RELEASE_RECORDS); do sha256sum --check $$record || status=1; done; \
 	python3 scripts/gds_digest.py build/release_1.3/final/edm_chip.gds | diff - grade/release_1.3_gds.sha256 || status=1; \
 	python3 scripts/gds_digest.py build/release_1.4/final/edm_chip.gds | diff - lowpower/release_1.4_gds.sha256 || status=1; \
+	python3 scripts/gds_digest.py build/release_1.6/final/edm_chip.gds | diff - revision3/release_1.6_gds.sha256 || status=1; \
 	exit $$status
 
 records-check-bad:

@@ -878,8 +878,8 @@ builds release 1.0's final layout for the frozen check and release 1.6's
 layout, GDS and views, and adds to release 1.4's checks the run
 `revision3` on release 1.4's RTL; it took 93 minutes in signoff-19, with release 1.5's sign-off and a CI
 run beside it. `make records-check` holds the final DEF and netlist
-of releases 1.0 to 1.4 to their records and the GDS of 1.3 and 1.4 to their
-digests, once each is built. `make RELEASE=1.3 grade-start` times release 1.2's
+of releases 1.0 to 1.4 and 1.6 to their records and the GDS of 1.3, 1.4 and
+1.6 to their digests, once each is built. `make RELEASE=1.3 grade-start` times release 1.2's
 layout at 8 ns, and `make RELEASE=1.3 grade-paths` sorts a layout's
 endpoints by unit.
 
