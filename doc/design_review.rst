@@ -501,10 +501,10 @@ route-8 passed the whole sign-off signoff-3 and the release run release-1.
        corrected. The integration notes, the interface and the README list
        the case for releases 1.0 to 1.4 with the host's workaround (read
        ``STATUS`` and see capture idle first).
-     - bench run ``drain`` (release 1.5's bench patch): 36 reads from one
-       cycle before capture goes idle to ten after, each against the model,
-       passes on release 1.5 and fails on release 1.4's RTL (make
-       RELEASE=1.5 drain-bad, in CI)
+     - the drain part of bench run ``revision3``: 36 reads from one cycle
+       before capture goes idle to ten after, each against the model,
+       passes on releases 1.5 and 1.6 and fails on release 1.4's RTL (make
+       RELEASE=1.6 revision-0x03-bad, in CI)
    * - R15-2
      - The final-netlist BIST check plants its stuck cell by the run's name,
        so the runs for ``u_meas_bN_lo`` and ``_hi`` would find no cell in
