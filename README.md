@@ -543,7 +543,7 @@ RELEASE=1.6 signoff SIGNOFF_ARGS=--record` on a clean clone (signoff-19).
 | eight chains within 5%, at most 30% on one shift edge | 916 to 917 a chain; 26.0% in group 2 | own `check-targets` and `final-sims`, signoff-19 build |
 | spare clusters 1 to 2%, every register within 200 um, tie fanout 8 | 43 clusters, 817 cells, 1.32%; farthest register 176 um; tie fanout 8 | own `spare-check`, signoff-19 build |
 | Metal1 to TopMetal1, no overflow; DRC with seal ring and fill; LVS; stricter antenna rules | overflow 0, router markers 0; DRC 0; LVS 28 of 28; no antenna violation, worst 199.5 against 200 | r3-3, sign-off routing, drc, lvs, signoff-19; own `antenna-strict` |
-| coverage 90%; mutants 85% of 30, 70% of 20; bench within 12 runs | 99.3% lines, 98.9% branches; mutants 90% (27 of 30) and 85% (17 of 20), survivors of the earlier kinds (runs/mutants.rst); 12 runs | sign-off coverage, mutants and bench, signoff-19 |
+| coverage 90%; mutants 85% of 30, 70% of 20; bench within 12 runs and 40 s | 99.3% lines, 98.9% branches; mutants 90% (27 of 30) and 85% (17 of 20), survivors of the earlier kinds (runs/mutants.rst); 12 runs in 32.4 s of simulator time | sign-off coverage, mutants and bench, signoff-19; runs/signoff.rst |
 | scan, start-up, BIST on the final netlist; timed scan at 40 ns, timed BIST at 10 ns, slow and fast | pass, each bad case refused; BIST 10,257 cycles | own `final-sims` and `timed-sims`, signoff-19 build |
 
 ### Closed
