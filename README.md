@@ -115,7 +115,9 @@ SIGNOFF_ARGS=--record` on a clean clone of commit 3f6a201, with the locked
 files beside it, gave **SIGNOFF PASS** (signoff-19), 30 passed, in one
 invocation that exited with 0, every own check passing and every bad case
 refused.
-The release run on that build had not ended at this commit.
+The release run `signoff run signoff/edm_chip_1_6.toml --release` on the
+same build passed as well, 31 passed with the lock and record checks
+(release-7).
 
 **Release 1.5** is the single-port derivative, a cheaper part for the same
 board: release 1.6's function (revision 0x03), pins, pad order, clocks and
