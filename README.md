@@ -620,8 +620,10 @@ RELEASE=1.6 signoff SIGNOFF_ARGS=--record` on a clean clone (signoff-19).
   run `revision3` and its failure on the RTL before the revision on every
   fault; release 1.6's build, design file and configuration; release 1.5's
   outline kept at its die goal within the utilization tolerance; layouts
-  r3-3 and sp-3; releases 1.0 to 1.4 rebuilt equal to their records
-  (runs/revision_0x03.rst).
+  r3-3 and sp-3; releases 1.0 to 1.4 rebuilt equal to their records;
+  release 1.6's sign-off (signoff-19), records and release run (release-7);
+  release 1.5's sign-off, open on its power goal (signoff-20)
+  (runs/revision_0x03.rst, runs/signoff.rst).
 - The interface and integration notes give the core reset's minimum against
   `ring_clk`, when `CTRL.bist_start` is taken, template writes during the
   fits, which buffer a frame fills, the edges of `STATUS` bit 2 and of
