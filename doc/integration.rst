@@ -770,6 +770,10 @@ tells revision 0x03 by ``ID`` bits 15..8, 0xED0A0309.
   bins, so the host rule of releases 1.0 to 1.4 is not needed.
 - Pins, budgets, clocks, latency, register map and report format are those
   of release 1.4.
+- The sign-off's power check gives 54.4 mW in the second shot of a frame,
+  against release 1.4's 54.7 mW. It under-counts the SRAMs as it does for
+  release 1.4 (section Low-power part), by about 8.5 mW there, and the
+  supply should be sized for release 1.4's counted figures.
 
 Hand-off
 --------
