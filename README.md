@@ -844,10 +844,11 @@ bench, its port trace against revision 0x02 and the bad cases of its power
 tables, release 1.6's bench and its run `revision3` on release 1.4's RTL,
 and release 1.5's bench, its port trace against release 1.6 with its bad
 case and its run `revision3` on its RTL of revision 0x02. Each own check is also
-run on a bad case that it must refuse. A clean clone of commit a64a608
-passed `.ci/run` in 21.2 minutes on this machine (15 cores), with release
-1.6's release run beside it, and one of fcaccf3 in 21.7 minutes with two
-whole sign-off runs beside it.
+run on a bad case that it must refuse. A clean clone of commit 3f0acb1
+passed `.ci/run` in 17.4 minutes on this machine (15 cores) with nothing
+beside it, one of a64a608 in 21.2 minutes with release 1.6's release run
+beside it, and one of fcaccf3 in 21.7 minutes with two whole sign-off runs
+beside it.
 
 `make signoff` rebuilds everything from a clean checkout: the layout to GDS
 with seal ring and fill and the hand-off views with their manifest, the scan
