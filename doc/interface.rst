@@ -565,8 +565,8 @@ access a cycle as before, and each half of a word has its own fail flag.
   clears done and the fail flags. From that edge until busy falls, a trigger
   whose edge *E* + 2 falls there is ignored, and ring accesses to the
   memory windows are answered ``11``. An access that the core took before it completes
-  as usual. A frame whose last shot ends at that edge or later is dropped
-  without a report, as when ``CTRL.enable`` is cleared, and the shot in
+  as usual. A frame whose last shot ends at the edge before that edge or
+  later is dropped without a report, as when ``CTRL.enable`` is cleared, and the shot in
   progress completes. A frame that had already ended is processed and
   reported on its schedule and updates the tracker, and ``FRAMES`` counts
   its report even when ``bist_mode`` hides it. A run leaves the tracker as

@@ -671,13 +671,6 @@ These weaknesses are known and listed:
   ratio of 5 comes out as background at lag -1 in revisions 0x02 and 0x03
   (run `revision3`, which prints the stronger echo's class and does not
   judge it). Its range is within a bin of its own.
-- A unit check of the fit rule found that a correlator stream whose pass
-  starts on an even bin reads one pair too few, so the last sample of that
-  pass comes from the wrong bin. In noisy frames 8 to 40 of a frame's 768
-  correlation values of the background template, at lags 8 to 15, differ
-  from the specification's rule, and no bench run shows it. It is in every
-  release and is not mended, since revision 0x03 mends only its three
-  faults.
 - The bench's run `revision3` places no trigger and no ring memory access
   exactly on a BIST start edge (review rows R16-4 and R16-5); the
   specification gives the outcome and the RTL follows it.
