@@ -23,8 +23,10 @@ endef
 
 # LAYOUT
 # The stock flow's stages run on laypnr with the flow's configuration.
+# A release may read the configuration through a file of its own.
+LAYOUT_CONFIG ?= flow/config.mk
 LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=flow/config.mk WORK_HOME=$(BUILD_DIR)/orfs \
+  DESIGN_CONFIG=$(LAYOUT_CONFIG) WORK_HOME=$(BUILD_DIR)/orfs \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TOOL_THREADS)
 
 LAYOUT_RESULTS := $(BUILD_DIR)/orfs/results/ihp-sg13g2/edm_chip/base
@@ -37,10 +39,10 @@ LAYOUT_REPORTS := $(BUILD_DIR)/orfs/reports/ihp-sg13g2/edm_chip/base
 # Leaves drive eight pins at most, the kit's fanout limit.
 export CTS_ARGS := -sink_clustering_size 8 -latency_as_skew
 
-# Releases 1.4 to 1.6 let the leaves aim at 0.2 ns of slew at the slow corner in
+# Releases 1.4 to 1.7 let the leaves aim at 0.2 ns of slew at the slow corner in
 # place of the libraries' pace (84 ps), which left 1,412 tree cells for
 # 1,675 and 106 ps at the typical corner against the 150 ps limit.
-ifneq ($(filter $(RELEASE),1.4 1.5 1.6),)
+ifneq ($(filter $(RELEASE),1.4 1.5 1.6 1.7),)
 export CTS_ARGS := -sink_clustering_size 8 -latency_as_skew -max_slew 0.2
 endif
 
