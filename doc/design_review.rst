@@ -11,7 +11,8 @@ RR-11 from a review of release 1.0's hand-off and of the plan for release
 1.2, rows R13-1 to R13-6 the plan of release 1.3, the 125 MHz grade, and
 rows R14-1 to R14-5 the plan of release 1.4, the low-power part, rows
 R15-1 to R15-5 the plan of release 1.5, the single-port derivative, and rows
-R16-1 to R16-10 the plan of revision 0x03 (releases 1.6 and 1.5). Each fault was
+R16-1 to R16-10 the plan of revision 0x03 (release 1.6), and rows R17-1 to
+R17-7 the plan of revision 0x04 (releases 1.7 and 1.5). Each fault was
 fixed in the plan, the specification or the flow. A bench run is a run of the
 top-level testbench, which the sign-off bench check runs on the RTL. Rows
 marked layout name the routed layout run that checked them (records in runs/);
@@ -558,21 +559,21 @@ route-8 passed the whole sign-off signoff-3 and the release run release-1.
        masked, and the strong echo saturates its window from lag -16 to 1.
        With ``THRESHOLD`` 4,000 bin 115 is no maximum and it is masked.
      - high
-     - The plan's wording is corrected to the rule as specified (the nearest
-       maximum on each side, and only where it is stronger), and section
-       Lane samples states the limit. Not mended: a stack of maxima per side
-       costs more area than the frozen die leaves (a running minimum per
-       list entry grew the peak search by 69,500 um2).
-     - specification, section Lane samples; the revision 0x03 bench run
-       covers adjacent pairs only
+     - Revision 0x03 states the limit. Revision 0x04 mends it: every bin of
+       the window counts, read again after the list is complete, so one
+       running minimum serves all eight candidates in turn. Release 1.6
+       keeps the limit.
+     - bench run ``revision4``, three echoes in a row (the candidate at 130
+       must fit exactly as a lone echo of its height)
    * - R16-2
      - A strong echo whose tail starts at bin 0, with the weak candidate at
        bin 25: bins 0 and 2,047 are never maxima, so nothing is masked and
        the tail saturates the window.
      - medium
-     - Stated as a limit in section Lane samples. Not mended, for the same
-       reason as R16-1.
-     - specification, section Lane samples
+     - Revision 0x03 states the limit. Revision 0x04 mends it, since every
+       bin counts, bins 0 and 2,047 included.
+     - bench run ``revision4``, input 2 (a strong echo that peaks at bin
+       2,047)
    * - R16-3
      - A run started through the ring right after a frame's end waits for
        that frame's report and ends near *F* + 20,660, twice the run time
@@ -605,8 +606,10 @@ route-8 passed the whole sign-off signoff-3 and the release run release-1.
        the strong echo is 48 bins away and not counted, while its flank
        from bin 1,038 is read from lag 6 on.
      - low
-     - Stated as a limit in section Lane samples.
-     - specification, section Lane samples
+     - Revision 0x03 states the limit. Revision 0x04 mends it for the flank
+       bins that exceed the candidate's peak in magnitude, which are the
+       ones that saturate.
+     - specification, section Lane samples; bench run ``revision4``
    * - R16-7
      - A kept frame whose report falls while ``bist_mode`` is high: whether
        ``FRAMES`` counts it, and what a report half covered shows.
@@ -637,3 +640,67 @@ route-8 passed the whole sign-off signoff-3 and the release run release-1.
      - The interface states that busy falls eight or more cycles after
        ``BIST_EN`` falls.
      - the SRAM wrappers' assertions in every bench run
+   * - R17-1
+     - A candidate of 3,000 at bin 1,000 twenty bins above a stronger echo of
+       400,000 whose undershoot holds -6,000 in bins 986 to 990. Only bins
+       above 3,000 counted, so the undershoot stayed in the window, its
+       lane samples saturated at -512, and the foil template's best lag moved
+       to +3 and the class to prism.
+     - high
+     - A bin counts as stronger when its magnitude exceeds the candidate's
+       peak, on both sides. The bins' one's complement with the sign below
+       the LSB keeps it to one comparator a bin.
+     - bench run ``revision4``, case undershoot; the model and the RTL in
+       every run
+   * - R17-2
+     - The window reads fold 96 bins where the window holds 95, and the
+       plan did not say whether the bin at 48, bins outside the buffer or
+       the candidate's own bin are folded, or whether the minimum starts
+       again at the candidate: an echo at bin 952 cut a candidate at 1,000
+       only when the candidate's bin was even.
+     - high
+     - The plan states that the bin at 48, bins outside 0 to 2,047 and the
+       candidate's bin are not folded and that the minimum starts again at
+       the candidate, as the specification's rule needs.
+     - the model against the RTL in every bench run; runs with echoes near
+       both ends of the frame (``revision4`` input 2)
+   * - R17-3
+     - On a tie the lowest bin was taken on both sides, which is the bin
+       nearer the stronger echo below the candidate: a side lobe of the
+       stronger echo in a flat zero valley stayed in the window below the
+       candidate and was cut above it.
+     - medium
+     - A tie goes to the bin nearer the candidate on both sides.
+     - the model against the RTL in every bench run
+   * - R17-4
+     - The register map gave ``ID`` 0xED0A03\ *LL* after reset, against
+       the revisions table.
+     - medium
+     - The register map gives 0xED0A\ *RR*\ *LL* with the revision from
+       the revisions table.
+     - bench run ``registers`` and the start-up simulation read 0xED0A0409
+   * - R17-5
+     - The latency budget counted the first delay line load twice, and a
+       template access at the fit start seemed to wait 88 cycles against
+       the 66 stated.
+     - medium
+     - The hand-over row is only margin. The interface says that the
+       template memory is free in every cycle outside the 64 tap cycles of
+       a pass, the delay line load included, so the bound of 66 holds.
+     - specification; bench runs ``registers`` and ``revision4`` (template
+       reads during the fits)
+   * - R17-6
+     - The low-power gate of the peak search was said to stay open until
+       ``meas_done``, which the window reads outlast.
+     - medium
+     - The plan names ``mask_done`` in its place. The gate's enable
+       (``busy``) already covers the window reads.
+     - the peak search's gate assertions in every bench run
+   * - R17-7
+     - *m* and *z* named both the stronger bin and mask end of Lane samples
+       and the tracker's measurement and range, and "lowest bin" meant both
+       the smallest value and the lowest number.
+     - low
+     - The tracker's measurements are *x*\ [*i*], the stronger bin is *w*,
+       and the rules say "bin of smallest value".
+     - specification

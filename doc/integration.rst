@@ -378,7 +378,8 @@ The host must keep to these rules:
   buffer. A read that reaches the chip in the first five cycles after
   capture goes idle can otherwise return a bin without the last shot's
   sample, or undefined data (Bhiwandi-EDM interface, section Register map).
-  Revision 0x03 (releases 1.5 and 1.6) waits for the accumulator itself.
+  Revisions 0x03 and 0x04 (releases 1.5 to 1.7) wait for the accumulator
+  itself.
 - On releases 1.0 to 1.4 BIST is started only while ``STATUS`` bits 0 to 3
   read 0, from the pin as well as through the ring, because a run there
   does not wait for the units and meets their memory accesses.
@@ -410,7 +411,7 @@ From the pin:
 5. To run again, lower ``bist_mode`` and raise it, or hold it high and pulse
    ``rst_n``, since a core reset that ends with the pin high starts a run too.
 
-A run from the pin can start at any time on revision 0x03. It drops a frame
+A run from the pin can start at any time from revision 0x03 on. It drops a frame
 still open in capture, without a report, and waits until the shot in
 progress, the processing of an ended frame with its report, and any ring
 access to a memory are done before the march begins. The report of that
@@ -695,7 +696,7 @@ with ``make RELEASE=1.4 ...``.
 Single-port derivative
 ----------------------
 
-Release 1.5 is a cheaper part for the same board: release 1.6's function on
+Release 1.5 is a cheaper part for the same board: release 1.7's function on
 seven SRAMs, on a die of 2,379 x 2,640 um (6.28 mm2, 19.7% less than
 7.82 mm2). It is a new layout of every mask, built with ``make RELEASE=1.5
 ...``.
@@ -704,17 +705,17 @@ seven SRAMs, on a die of 2,379 x 2,640 um (6.28 mm2, 19.7% less than
   netlist does not change. The die is narrower, so the bond pads of the
   north, south and east rows move. The west row keeps its positions, since
   the die keeps its height. The table below gives every bond pad centre.
-- Pins, budgets, clocks and function are release 1.6's, revision 0x03:
+- Pins, budgets, clocks and function are release 1.7's, revision 0x04:
   ``adc_clk`` and ``host_clk`` at 10.0 ns, the ring at 20 MHz, scan shift at
   25 MHz, the ADC bus valid 4.5 ns after ``adc_clk``, the host sampling
   5.0 ns before the next ``host_clk`` edge, the ring at 20 ns each way,
   10 pF loads, and the report 10,240 cycles after a frame's last sample.
-  Every output is the same as release 1.6's in every cycle of the eleven
+  Every output is the same as release 1.7's in every cycle of the eleven
   runs of release 1.4's testbench. A BIST run that waits for a shot ends a
   cycle sooner, because the single-port accumulator writes the shot's last
   bins a cycle sooner.
-- ``ID`` reads 0xED0A0309 and the register map is unchanged, so software
-  cannot tell the derivative from release 1.6. The board must record which
+- ``ID`` reads 0xED0A0409 and the register map is unchanged, so software
+  cannot tell the derivative from release 1.7. The board must record which
   part it carries.
 - BIST tests seven macros, and the nine fail flags keep their meaning. Flags
   0 and 1 report the even bins (bits 31..0) and odd bins (bits 63..32) of
@@ -774,6 +775,29 @@ tells revision 0x03 by ``ID`` bits 15..8, 0xED0A0309.
   against release 1.4's 54.7 mW. It under-counts the SRAMs as it does for
   release 1.4 (section Low-power part), by about 8.5 mW there, and the
   supply should be sized for release 1.4's counted figures.
+
+Revision 0x04
+-------------
+
+Release 1.7 is revision 0x04 of the chip at 100 MHz, laid out afresh with
+release 1.6's flow settings, release 1.0's pinout, pin shapes and outline,
+so the same package and board take it. It is built with ``make RELEASE=1.7
+...``. Release 1.5 is the single-port part of the same revision. The host
+tells revision 0x04 by ``ID`` bits 15..8, 0xED0A0409.
+
+- A weak echo is fitted on its own echo whenever a bin of its window
+  exceeds its peak in magnitude, up to the bin of smallest value before
+  that bin. Weaker maxima between, noise on the stronger echo's flank, a
+  stronger echo at the frame's ends or just beyond 47 bins, and an
+  undershoot deeper than the weak peak no longer move it. On release 1.6
+  only the nearest maximum on each side counts, so such a weak candidate
+  can still be moved to the stronger echo and classed background.
+- Report word 3 reads 1,536, the cycle after the frame end at which the
+  fits start, where releases 1.0 to 1.6 read 1,088. The report still leaves
+  10,240 cycles after the frame end, and every other word keeps its
+  meaning.
+- BIST, buffer reads, pins, budgets, clocks, latency, register map and
+  report format are those of release 1.6.
 
 Hand-off
 --------

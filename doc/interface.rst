@@ -242,8 +242,9 @@ such point and never changes the frame in progress.
    * - 0x0000
      - ``ID``
      - RO
-     - 0xED0A03\ *LL*
-     - bits 7..0 hold ``LANES``, bits 15..8 the revision (see Revisions)
+     - 0xED0A\ *RR*\ *LL*
+     - bits 7..0 hold ``LANES``, bits 15..8 the revision *RR* (see
+       Revisions)
    * - 0x0001
      - ``CTRL``
      - RW
@@ -362,8 +363,8 @@ Memory windows:
    * - 0x0400 to 0x04FF
      - template, word *a* at address 0x0400 + *a*, data in bits 15..0
      - RW
-     - at once while the correlator is idle, else in the idle cycle that ends
-       the current fit pass (at most 66 cycles). A write during the fits can
+     - at once in any cycle outside the 64 tap cycles of a fit pass, else in
+       the idle cycle that ends the pass (at most 66 cycles). A write during the fits can
        reach part of a fit; write templates while ``STATUS`` bit 2 reads 0.
    * - 0x0800 to 0x0BFF
      - correlation values, entry *a* at 0x0800 + *a*
@@ -394,7 +395,7 @@ Capture goes idle when the last window of a shot has delivered its last
 sample, but the accumulator writes the last bins for a few cycles more. A
 buffer read that executes in those cycles meets the following outcomes:
 
-- Revision 0x03 (releases 1.5 and 1.6) holds the read until the
+- Revisions 0x03 and 0x04 (releases 1.5 to 1.7) hold the read until the
   accumulator holds no sample, then serves it. The answer returns at the
   ring's next strobe as before, so the host sees no difference in timing,
   and the bin holds every shot of the frame.
@@ -487,7 +488,7 @@ A report has 118 words of 16 bits, in this order.
        candidate count (0 to 8); bits 4..0 track count (0 to 16)
    * - 3
      - fit start, cycles from *F* to the cycle in which the correlator takes
-       the candidates
+       the candidates: 1,536 from revision 0x04, 1,088 before
    * - 4
      - fit cycles, the length of the pass schedule, which starts 24 cycles
        after the fit start
@@ -623,10 +624,17 @@ are the same in all of them.
        is 1, so that it shows the shots lost to a busy capture or to BIST
        and no longer saturates while the instrument is idle
    * - 0x03
-     - 1.5, 1.6
+     - 1.6
      - 0xED0A03\ *LL*
      - a candidate whose nearest neighbouring maximum is stronger is fitted
        on its own echo (Bhiwandi-EDM specification, section Lane samples); a BIST run
        waits until the units are idle and drops an open frame (section
        Memory BIST); a buffer read waits until the accumulator has written
        the shot's last bins (section Register map)
+   * - 0x04
+     - 1.5, 1.7
+     - 0xED0A04\ *LL*
+     - every bin of a candidate's window that is stronger than its peak
+       bounds its fits, not only the nearest maximum (Bhiwandi-EDM
+       specification, section Lane samples); the fits start at *F* + 1,536,
+       which report word 3 gives

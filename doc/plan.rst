@@ -129,21 +129,28 @@ timeline fits inside it as follows.
      - 16
      - under 16
    * - peak and reference search, 2,048 bins at two per cycle
-     - 16 to 1,072
-     - 1,056
+     - 16 to 1,046
+     - 1,030
      - 1,024 plus pipeline
-   * - candidate hand-over and first delay line load
-     - 1,072 to 1,088
-     - 16
-     - under 16
+   * - window reads of the eight candidates (revision 0x04)
+     - 1,046 to 1,494
+     - 448
+     - 8 x (48 reads, 4 latency, 4 to fold and rotate)
+   * - candidate hand-over and margin
+     - 1,494 to 1,536
+     - 42
+     - 1
    * - fits
-     - 1,088 to 9,280
+     - 1,536 to 9,728
      - 8,192
      - 24 load, 6,240 passes, under 64 drain
    * - interpolation, tracker update, history write, report assembly
-     - 9,280 to 10,240
-     - 960
+     - 9,728 to 10,240
+     - 512
      - about 400 (estimate)
+
+Revisions before 0x04 have no window reads and start the fits at *F* +
+1,088, which leaves 960 cycles after the fits.
 
 The fit time is *Nfit* = 24 x ceil(32 / ``LANES``) x 65 cycles.
 
@@ -153,19 +160,21 @@ The fit time is *Nfit* = 24 x ceil(32 / ``LANES``) x 65 cycles.
    * - ``LANES``
      - passes per fit
      - *Nfit*
-     - pass schedule ends
+     - pass schedule ends from revision 0x04
    * - 7
      - 5
      - 7,800
-     - *F* + 8,912
+     - *F* + 9,360
    * - 8 to 10
      - 4
      - 6,240
-     - *F* + 7,352
+     - *F* + 7,800
    * - 11, 12
      - 3
      - 4,680
-     - *F* + 5,792
+     - *F* + 6,240
+
+Before revision 0x04 the pass schedule ends 448 cycles sooner.
 
 Each accepted lane count therefore meets the 8,192-cycle fit budget. With a
 delay line that is refilled at each pass, 7 lanes would take 70 cycles per
@@ -897,7 +906,9 @@ an edge, whatever the state. The other gates rest on the order of events:
   and the controller takes it one cycle later. DRAIN lasts nine cycles, so
   every pulse arrives while the controller is busy.
 - Every read request, pipeline stage and divider step of a peak search ends
-  before the later of ``meas_done`` and ``ref_done`` is set. ``peak_done``
+  before the later of ``meas_done`` and ``ref_done`` is set. From revision
+  0x04 ``mask_done``, set when the last window is folded, takes the place
+  of ``meas_done``. ``peak_done``
   falls one cycle after ``busy``, which is why it holds the gate open.
 - A saturated counter is still clocked at each further event and keeps its
   value. The saturation compare is left out of the enable to keep it short.
@@ -935,9 +946,9 @@ Single-port derivative
 
 Release 1.5 is release 1.4 with single-port measurement buffers (section
 Single-port measurement buffers) on a smaller die, for a cheaper part that
-drops into the same board. It carries revision 0x03 (section Revision 0x03),
-so its function is release 1.6's cycle for cycle, with the low-power RTL,
-``ID`` 0xED0A0309 and the same register map. The one difference is the end
+drops into the same board. It carries revision 0x04 (section Revision 0x04),
+so its function is release 1.7's cycle for cycle, with the low-power RTL,
+``ID`` 0xED0A0409 and the same register map. The one difference is the end
 of a BIST run that waits for a shot, a cycle sooner, since the single-port
 accumulator writes the shot's last bins a cycle sooner. The
 clocks, the 76 pads with their sides and their order on each side, the nine
@@ -1007,9 +1018,9 @@ Revision 0x03
 ~~~~~~~~~~~~~
 
 Release 1.6 is revision 0x03 at 100 MHz, laid out afresh with release 1.4's
-flow settings on release 1.0's outline and pins. Release 1.5 takes the same
-revision on its single-port buffers. Revision 0x03 mends three faults of the
-earlier revisions and changes nothing else:
+flow settings on release 1.0's outline and pins. Revision 0x04 (releases 1.5
+and 1.7) keeps all of it but the rule of the first item. Revision 0x03 mends
+three faults of the earlier revisions and changes nothing else:
 
 - A candidate whose nearest local maximum on a side lies within 47 bins and
   is stronger is fitted on its own echo (section Lane samples). The peak search follows the last
@@ -1044,6 +1055,59 @@ the largest at 27.2% of the synthesized registers.
 
 A candidate whose nearer local maxima are weaker, or more than 47 bins
 away, is fitted exactly as in revision 0x02.
+
+Revision 0x04
+~~~~~~~~~~~~~
+
+Release 1.7 is revision 0x04 at 100 MHz, laid out afresh with release 1.6's
+flow settings on release 1.0's outline and pins. Release 1.5 takes the same
+revision on its single-port buffers. Revision 0x04 mends the own-echo mask
+of revision 0x03 and changes nothing else. Under revision 0x03 only the
+nearest local maximum on each side could bound a candidate's fits, so a
+weaker maximum between (a ripple of a few counts a shot, noise or a third
+echo), a stronger echo that peaks at bin 0 or 2,047, or one just beyond 47
+bins let the stronger echo's saturated samples into a weak candidate's
+window. Revision 0x04 compares the magnitude of every bin of the window with
+the candidate's peak (section Lane samples).
+
+- The peak search builds its list of eight as before. It then reads the
+  window of each listed candidate as 48 pairs of bins, bins *p* - 48 to
+  *p* + 47 for an even *p* and *p* - 47 to *p* + 48 for an odd one. Pairs
+  outside the buffer are not read. The bin at 48 from the candidate and
+  bins outside 0 to 2,047 are not folded, and neither is the candidate's
+  own bin.
+- Two bins a cycle are folded into one running minimum, the even bin first.
+  Below the candidate a stronger bin empties the minimum, so at the
+  candidate it holds the bin of smallest value after the last stronger one.
+  The minimum then starts again, and above the candidate the first stronger
+  bin fixes the end at the minimum so far. A stronger bin next to the
+  candidate, with nothing folded between, puts the end at the candidate.
+- The gaps from the candidate to each end are held in 6 bits, with 63 for
+  no end, which lies beyond the window. Revision 0x03 held 0 for no end. The
+  correlator streams are otherwise unchanged.
+- The list rotates by one entry after each window, so the entry under test
+  always sits in the last place, and after eight windows the list is back in
+  order. The windows take 8 x 56 = 448 cycles, from *F* + 1,046 to *F* +
+  1,494, and the fits start at *F* + 1,536 (section Latency budget).
+
+The report latency stays 10,240 cycles. At 7 lanes the fits end by *F* +
+9,424. In the bench's workload run on revision 0x04's RTL at 9 lanes the
+tracker update ends 33 to 142 cycles after the fits (run record Revision
+0x04), so the 816 cycles leave a wide margin.
+
+The peak search keeps bins, its list values and its running minimum in 25
+bits, which hold any sum of 4,096 shots of 13-bit samples, and an
+assertion checks every bin that it reads. Its register that holds a found
+maximum during the search holds the running minimum during the window
+reads. With these, release 1.7's synthesis gives 612,036 um2 of cells,
+6,498 um2 less than release 1.6's, which with the nine macros fills 52.2%
+of release 1.0's core. Release 1.5's gives 605,252 um2, 52.2% of its core
+of 3,040,724 um2. The register count falls by about a hundred, so the
+shift-clock groups keep their shares.
+
+A stronger echo whose peak lies beyond the window, and whose bins inside
+the window stay within the candidate's peak in magnitude, is not cut. Such
+bins give lane samples no larger in magnitude than the candidate's own.
 
 Power
 -----

@@ -18,14 +18,19 @@ Every kept frame is processed on a fixed schedule counted from its end *F*.
      - step
    * - *F* + 16
      - peak search starts on the buffers of the frame just ended
-   * - *F* + 1,088
+   * - *F* + 1,046
+     - from revision 0x04, the peak search reads each listed candidate's
+       window in turn to find its echo bounds (section Lane samples), 56
+       cycles a candidate
+   * - *F* + *S*
      - fit start: the correlator takes the candidates and loads the first
-       pass's delay line (report word 3 holds 1,088)
-   * - *F* + 1,112
+       pass's delay line, *S* = 1,536 from revision 0x04 and 1,088 before
+       (report word 3 holds *S*)
+   * - *F* + *S* + 24
      - first tap cycle of the pass schedule
-   * - *F* + 1,112 + *Nfit*
+   * - *F* + *S* + 24 + *Nfit*
      - pass schedule ends, *Nfit* = 24 ceil(32 / ``LANES``) 65 (report word 4)
-   * - *F* + 1,112 + *Nfit* + 64
+   * - *F* + *S* + 24 + *Nfit* + 64
      - last correlation value written, fit results ready, at the latest
    * - before *F* + R
      - interpolation, tracker update, history write, report assembly
@@ -74,23 +79,32 @@ most 23. A bin value *x* becomes the 10-bit lane sample
 and is then saturated to -512 to 511. A peak of 1,000 gives *e* = 1 and a
 sample of 500; a peak of 100,000 gives *e* = 8 and 391.
 
-From revision 0x03 on, a candidate beside a stronger echo is fitted on its
-own echo alone. Let *m* be the nearest local maximum above *p*\ [*c*], as
-defined in Peak search. If *m* <= *p*\ [*c*] + 47 and *v*\ [*m*] >
-*v*\ [*p*\ [*c*]], *z*\ [*c*] is the bin of the smallest value among
-*p*\ [*c*] + 1 to *m* - 1, the lowest such bin on a tie, and otherwise
-*z*\ [*c*] is 2,047. In the same way, with *m* the nearest local maximum
-below *p*\ [*c*], if *m* >= *p*\ [*c*] - 47 and *v*\ [*m*] >
-*v*\ [*p*\ [*c*]], *a*\ [*c*] is the bin of the smallest value among *m* + 1
-to *p*\ [*c*] - 1, the lowest such bin on a tie, and otherwise *a*\ [*c*] is
-0. In the fits of candidate *c* every bin outside *a*\ [*c*] to *z*\ [*c*]
-gives the lane sample 0. A lone echo, and the stronger of two, is fitted as
-before. Only the nearest maximum on each side counts, and bins 0 and 2,047
-are never maxima, so a stronger echo beyond a weaker one, more than 47 bins
-away, or cut by the window's end can still reach the window. The mask
-keeps a stronger neighbour from saturating a weak candidate's samples over
-many bins, where its correlation would rise towards the neighbour at every
-lag near 0.
+From revision 0x04 on, no bin of a candidate's window whose magnitude
+exceeds the candidate's peak reaches its fits. Let *w* be the lowest bin
+among *p*\ [*c*] + 1 to min(*p*\ [*c*] + 47, 2,047) with abs(*v*\ [*w*]) >
+*v*\ [*p*\ [*c*]]. If there is one, *z*\ [*c*] is the bin of smallest value
+among *p*\ [*c*] + 1 to *w* - 1, the lowest such bin on a tie, or
+*p*\ [*c*] when *w* = *p*\ [*c*] + 1. Otherwise *z*\ [*c*] is 2,047. In the
+same way, with *w* the highest bin among max(*p*\ [*c*] - 47, 0) to
+*p*\ [*c*] - 1 with abs(*v*\ [*w*]) > *v*\ [*p*\ [*c*]], *a*\ [*c*] is the
+bin of smallest value among *w* + 1 to *p*\ [*c*] - 1, the highest such bin
+on a tie, or *p*\ [*c*] when *w* = *p*\ [*c*] - 1, and otherwise *a*\ [*c*]
+is 0. A tie thus goes to the bin nearer the candidate on both sides. In the
+fits of candidate *c* every bin outside *a*\ [*c*] to *z*\ [*c*] gives the
+lane sample 0. Bins outside 0 to 2,047 take no part in this rule.
+
+Every bin counts, not only local maxima. A stronger echo is therefore cut at
+the bin of smallest value before it even with weaker maxima between, with
+its peak beyond 47 bins but its flank inside the window, or with its peak at
+bin 0 or 2,047, and so is an undershoot deeper than the candidate's peak. A
+candidate that no bin of its window exceeds in magnitude is fitted
+unmasked. The mask keeps a stronger neighbour from saturating a weak
+candidate's samples over many bins, where its correlation would rise
+towards the neighbour at every lag near 0.
+
+Revision 0x03 (release 1.6) takes for *w* the nearest local maximum on each
+side instead, only when it lies within 47 bins and *v*\ [*w*] >
+*v*\ [*p*\ [*c*]], and takes the lowest bin on a tie on both sides.
 
 Correlation
 ~~~~~~~~~~~
@@ -159,20 +173,20 @@ Tracker
 The tracker holds 16 slots of valid flag, range *R* (32 bits, 1/64 bin), rate
 *V* (16 bits, 1/64 bin per frame) and score *S* (0 to 15). The frame's
 measurements are its valid candidates of class 0 or 1, in candidate order,
-with their ranges *z*\ [*m*]. ``alpha`` and ``beta`` are the ``GAINS`` fields
+with their ranges *x*\ [*i*]. ``alpha`` and ``beta`` are the ``GAINS`` fields
 and *G* the ``GATE``.
 
 1. If ``track_clear`` was written since the last update, every slot is freed
    first.
 2. For each valid slot in order 0 to 15: the prediction is *P* = *R* + *V*.
    Among measurements not yet taken, the one nearest *P* is chosen, the
-   lower *m* on a tie. If abs(*z* - *P*) <= *G*, the slot takes it:
-   with *u* = *z* - *P*, *R* becomes *P* + ((``alpha`` *u*) >>> 8), *V*
+   lower *i* on a tie. If abs(*x* - *P*) <= *G*, the slot takes it:
+   with *u* = *x* - *P*, *R* becomes *P* + ((``alpha`` *u*) >>> 8), *V*
    becomes *V* + ((``beta`` *u*) >>> 8) saturated to 16 bits, and *S*
    becomes min(*S* + 1, 15). Otherwise *R* becomes *P* and *S* becomes
    max(*S* - 2, 0), and a slot whose score reaches 0 is freed.
-3. Each measurement not taken, in order of *m*, starts a track in the lowest
-   free slot with *R* = *z*, *V* = 0 and *S* = 2. Without a free slot it is
+3. Each measurement not taken, in order of *i*, starts a track in the lowest
+   free slot with *R* = *x*, *V* = 0 and *S* = 2. Without a free slot it is
    dropped.
 
 A freed slot has all fields 0. *P*, *u* and the products are computed without
