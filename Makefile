@@ -14,7 +14,8 @@ export TMPDIR := /tmp
 # layout of revision 0x02 at 100 MHz, again a new layout of every mask.
 # Release 1.5 is its single-port derivative on a smaller die, with seven
 # SRAMs and a new layout of every mask. Release 1.6 is revision 0x03 with
-# release 1.4's flow settings, and release 1.5 takes revision 0x03 too.
+# release 1.4's flow settings, release 1.7 is revision 0x04 with the same
+# settings, and release 1.5 takes revision 0x04 too.
 RELEASE ?= 1.0
 ifeq ($(RELEASE),1.0)
 BUILD_DIR := build
@@ -42,8 +43,13 @@ else ifeq ($(RELEASE),1.6)
 BUILD_DIR := build/release_1.6
 SIGNOFF_NAME := edm_chip_1_6
 DESIGN_JSON := revision3/design.json
+else ifeq ($(RELEASE),1.7)
+BUILD_DIR := build/release_1.7
+SIGNOFF_NAME := edm_chip_1_7
+DESIGN_JSON := revision4/design.json
+LAYOUT_CONFIG := revision4/config.mk
 else
-$(error RELEASE must be 1.0, 1.1, 1.2, 1.3, 1.4, 1.5 or 1.6)
+$(error RELEASE must be 1.0, 1.1, 1.2, 1.3, 1.4, 1.5, 1.6 or 1.7)
 endif
 export RELEASE BUILD_DIR
 
@@ -83,8 +89,9 @@ help:
 	@echo "RELEASE=1.2      any target above for release 1.2 (revision 0x02, metal-only), built in build/release_1.2"
 	@echo "RELEASE=1.3      any target above for release 1.3 (revision 0x02 at 125 MHz, every mask), built in build/release_1.3"
 	@echo "RELEASE=1.4      any target above for release 1.4 (revision 0x02 at low power, every mask), built in build/release_1.4"
-	@echo "RELEASE=1.5      any target above for release 1.5 (single-port derivative of revision 0x03, every mask), built in build/release_1.5"
+	@echo "RELEASE=1.5      any target above for release 1.5 (single-port derivative of revision 0x04, every mask), built in build/release_1.5"
 	@echo "RELEASE=1.6      any target above for release 1.6 (revision 0x03 at low power, every mask), built in build/release_1.6"
+	@echo "RELEASE=1.7      any target above for release 1.7 (revision 0x04 at low power, every mask), built in build/release_1.7"
 	@echo "make spare-check | antenna-strict  (release 1.1) spare clusters; the kit's stricter antenna rules on the GDS"
 	@echo "make eco-checks | eco-paths | eco-masks | eco-equivalence  (release 1.2) the patch, its paths and masks"
 	@echo "make proof-95 | proof-102 | proof-110  property proofs of three mutant survivors (110 is undecided)"
@@ -92,8 +99,10 @@ help:
 	@echo "make RELEASE=1.5 proof-99 | proof-103  property proofs of two survivors of release 1.5's draw"
 	@echo "make RELEASE=1.4 power-start | power-windows | power-units | power-activity | power-paths | port-trace  (release 1.4) power in three windows, by unit, gate activity, worst paths, port trace"
 
-	@echo "make RELEASE=1.5 bist-halves-bad | macro-check | bond-pads | port-trace  (release 1.5) BIST halves swapped, seven macros, bond pad table, port trace against 1.6"
-	@echo "make RELEASE=1.5|1.6 revision-0x03-bad  revision 0x03's new bench runs on the RTL before it, which must fail"
+	@echo "make RELEASE=1.5 bist-halves-bad | macro-check | bond-pads | port-trace  (release 1.5) BIST halves swapped, seven macros, bond pad table, port trace against 1.7"
+	@echo "make RELEASE=1.5|1.6|1.7 revision-0x03-bad  revision 0x03's new bench runs on the RTL before it, which must fail"
+	@echo "make RELEASE=1.5|1.7 revision-0x04-bad  revision 0x04's new bench checks on the RTL before it, which must fail"
+	@echo "make RELEASE=1.5|1.7 window-check | window-check-bad  the peak search's window bounds against the rule, and on revision 0x03"
 
 tools-check:
 	@for tool in signoff python3 tclsh openroad verilator; do \
@@ -179,7 +188,8 @@ endif
 # trace (derivative/macro_power.mk), on the sign-off's own power run.
 ifeq ($(RELEASE),1.5)
 FROZEN_START := RELEASE=1.0 final
-RELEASE_CHECKS := spare-check spare-check-bad antenna-strict-bad port-trace port-trace-bad revision-0x03-bad bist-halves-bad \
+RELEASE_CHECKS := spare-check spare-check-bad antenna-strict-bad port-trace port-trace-bad revision-0x03-bad revision-0x04-bad \
+  window-check window-check-bad bist-halves-bad \
   derivative-outline-bad \
   macro-check macro-check-bad bond-pads-check bond-pads-check-bad power-units-bad power-activity-bad macro-power-bad \
   proof-99 proof-99-bad proof-103 proof-103-bad
@@ -196,6 +206,20 @@ endif
 ifeq ($(RELEASE),1.6)
 FROZEN_START := RELEASE=1.0 final
 RELEASE_CHECKS := spare-check spare-check-bad antenna-strict-bad revision-0x03-bad power-units-bad power-activity-bad
+BACKGROUND_CHECKS := antenna-strict
+BACKGROUND_BUILT := $(BUILD_DIR)/final/edm_chip.gds $(BUILD_DIR)/final/edm_chip.def
+signoff: frozen-start
+endif
+
+# Release 1.7 is revision 0x04 with the same settings and spare clusters as
+# release 1.6, and its sign-off holds the same ports, pins, pin order and
+# outline. Its checks add the bench checks of revision 0x04 on release 1.6's
+# RTL and those of revision 0x03 on release 1.4's, which must fail, and the
+# peak search's window bounds on their own.
+ifeq ($(RELEASE),1.7)
+FROZEN_START := RELEASE=1.0 final
+RELEASE_CHECKS := spare-check spare-check-bad antenna-strict-bad revision-0x04-bad revision-0x03-bad \
+  window-check window-check-bad power-units-bad power-activity-bad
 BACKGROUND_CHECKS := antenna-strict
 BACKGROUND_BUILT := $(BUILD_DIR)/final/edm_chip.gds $(BUILD_DIR)/final/edm_chip.def
 signoff: frozen-start
@@ -250,10 +274,11 @@ records-check-bad:
 # CONTINUOUS INTEGRATION
 # The speed grade's testbench also runs at its 8 ns core period, and the
 # low-power release's with its own patches, with its port trace against
-# revision 0x02 and the bad cases of its power tables. Revision 0x03's two
-# parts follow: release 1.6's bench, and release 1.5's with its port trace
-# against release 1.6, each with its new runs on the RTL before the
-# revision, which must fail.
+# revision 0x02 and the bad cases of its power tables. Release 1.6's bench
+# follows with revision 0x03's runs on the RTL before it, then revision
+# 0x04's two parts: release 1.7's bench with the peak search's window check,
+# and release 1.5's with its port trace against release 1.7, each with the
+# new checks on the RTL before the revision, which must fail.
 .PHONY: ci-grade
 ci: function place equivalence early check-floorplan check-floorplan-bad outline-bad sim-checks sim-checks-bad ci-grade
 
@@ -261,4 +286,5 @@ ci-grade:
 	$(MAKE) --no-print-directory RELEASE=1.3 bench
 	$(MAKE) --no-print-directory RELEASE=1.4 bench port-trace port-trace-bad power-units-bad power-activity-bad
 	$(MAKE) --no-print-directory RELEASE=1.6 bench revision-0x03-bad
-	$(MAKE) --no-print-directory RELEASE=1.5 bench port-trace port-trace-bad revision-0x03-bad
+	$(MAKE) --no-print-directory RELEASE=1.7 bench revision-0x04-bad window-check window-check-bad
+	$(MAKE) --no-print-directory RELEASE=1.5 bench port-trace port-trace-bad revision-0x04-bad

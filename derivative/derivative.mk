@@ -14,9 +14,12 @@ derivative-outline-bad: $(BUILD_DIR)/synth/edm_chip.v
 	  > /dev/null; then echo "The outline script passed a core over its utilization tolerance."; exit 1; \
 	else echo "The outline script refused the core over its utilization tolerance, as it must."; fi
 
-REV3_RTL_PATCH := derivative/revision_0x03_rtl.patch
-REV3_FAULTS := pairs bist
-include revision3/bench.mk
+# Revision 0x03's run on the single-port RTL of revision 0x02, and revision
+# 0x04's on that of revision 0x03
+include flow/revision_bench.mk
+$(eval $(call revision_bench_check,revision-0x03-bad,revision_0x03_before,derivative/revision_0x03_rtl.patch revision4/revision_0x04_rtl.patch,revision3,pairs bist))
+$(eval $(call revision_bench_check,revision-0x04-bad,revision_0x04_before,revision4/revision_0x04_rtl.patch,revision4,input1 input2 three undershoot))
+include revision4/window_check.mk
 
 .PHONY: macro-check macro-check-bad bond-pads bond-pads-check bond-pads-check-bad
 

@@ -84,7 +84,7 @@
       "+test=triggers",
       "+test=bist",
       "+test=bist_fault +stuck_macro=u_ref_b1",
-      "+test=revision3"
+      "+test=revision4"
     ]
   },
   "spec": "doc/plan.rst",

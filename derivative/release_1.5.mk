@@ -1,8 +1,8 @@
 # RELEASE 1.5
 # Settings that set release 1.5 apart: the single-port derivative of
-# release 1.4 on a smaller die, at revision 0x03. Each measurement buffer is
+# release 1.4 on a smaller die, at revision 0x04. Each measurement buffer is
 # one single-port 1024x64 macro in place of two two-port 1024x32, so the chip
-# has seven SRAMs. The function, pins and clocks are release 1.6's. Its
+# has seven SRAMs. The function, pins and clocks are release 1.7's. Its
 # stages and checks beyond the flow's own are in derivative/derivative.mk.
 include flow/release_1.1.mk
 
@@ -15,12 +15,13 @@ SRAM_MACROS := RM_IHPSG13_1P_1024x64_c2_bm_bist \
 
 # SOURCES
 # rtl/ and tb/ stay as released. Revision 0x02's patches, release 1.4's,
-# this release's own and revision 0x03's for the single-port buffers are
-# applied to a copy, which derivative/design.json names.
+# this release's own, revision 0x03's for the single-port buffers and
+# revision 0x04's are applied to a copy, which derivative/design.json names.
 RELEASE_SOURCE_PATCHES := eco/revision_0x02_rtl.patch eco/revision_0x02_tb.patch eco/revision_0x02_sim.patch \
   lowpower/release_1.4_tb.patch lowpower/release_1.4_rtl.patch \
   derivative/release_1.5_tb.patch derivative/release_1.5_rtl.patch \
-  derivative/revision_0x03_tb.patch derivative/revision_0x03_rtl.patch revision3/revision_0x03_sim.patch
+  derivative/revision_0x03_tb.patch derivative/revision_0x03_rtl.patch revision3/revision_0x03_sim.patch \
+  revision4/revision_0x04_tb.patch revision4/revision_0x04_rtl.patch revision4/revision_0x04_sim.patch
 
 # OUTLINE
 # The core takes the rows that the west pad row leaves, and its width

@@ -19,6 +19,9 @@ endif
 ifeq ($(RELEASE),1.6)
 include revision3/release_1.6.mk
 endif
+ifeq ($(RELEASE),1.7)
+include revision4/release_1.7.mk
+endif
 
 # DESIGN
 DESIGN_TOP := edm_chip
@@ -42,7 +45,7 @@ endif
 ifeq ($(RELEASE),1.3)
 FLOW_SETTINGS += flow/release_1.1.mk $(filter-out $(BACKEND_SCRIPTS),$(RELEASE_1.1_SCRIPTS)) $(GRADE_SETTINGS)
 endif
-ifneq ($(filter $(RELEASE),1.4 1.6),)
+ifneq ($(filter $(RELEASE),1.4 1.6 1.7),)
 FLOW_SETTINGS += flow/release_1.1.mk $(filter-out $(BACKEND_SCRIPTS),$(RELEASE_1.1_SCRIPTS)) $(LOWPOWER_SETTINGS)
 endif
 ifeq ($(RELEASE),1.5)
@@ -127,7 +130,7 @@ floorplan: $(BUILD_DIR)/floorplan/floorplan.def
 # PLACEMENT
 # Tables that the placement stage writes for the checks.
 PLACE_TABLES := scan_chains.tsv
-ifneq ($(filter $(RELEASE),1.1 1.3 1.4 1.5 1.6),)
+ifneq ($(filter $(RELEASE),1.1 1.3 1.4 1.5 1.6 1.7),)
 PLACE_TABLES += spare_cells.tsv
 endif
 
@@ -334,8 +337,8 @@ ifeq ($(RELEASE),1.2)
 include eco/eco.mk
 endif
 
-# RELEASES 1.3 TO 1.6
-ifneq ($(filter $(RELEASE),1.3 1.4 1.5 1.6),)
+# RELEASES 1.3 TO 1.7
+ifneq ($(filter $(RELEASE),1.3 1.4 1.5 1.6 1.7),)
 include flow/release_sources.mk
 endif
 ifeq ($(RELEASE),1.3)
@@ -349,4 +352,7 @@ include derivative/derivative.mk
 endif
 ifeq ($(RELEASE),1.6)
 include revision3/revision3.mk
+endif
+ifeq ($(RELEASE),1.7)
+include revision4/revision4.mk
 endif

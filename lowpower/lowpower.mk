@@ -1,6 +1,6 @@
 # RELEASE 1.4 STAGES
 include lowpower/activity.mk
-ifneq ($(RELEASE),1.6)
+ifeq ($(filter $(RELEASE),1.6 1.7),)
 include lowpower/port_trace.mk
 endif
 

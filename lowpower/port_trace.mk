@@ -16,11 +16,11 @@ endif
 
 # RELEASES
 # Release 1.4's clock gates against revision 0x02, over every run of its
-# bench. Release 1.5's single-port buffers against release 1.6, the
+# bench. Release 1.5's single-port buffers against release 1.7, the
 # two-port part of the same revision, over the eleven runs of release 1.4's
-# bench. Revision 0x03's run is left out: a BIST run that waits for a shot
+# bench. The revision run is left out: a BIST run that waits for a shot
 # begins its march when the accumulator has written its last bins, which the
-# single-port accumulator does a cycle sooner. Release 1.6's RTL needs the
+# single-port accumulator does a cycle sooner. Release 1.7's RTL needs the
 # two-port model of its measurement halves. The bad case of release 1.5 may
 # also be refused by a failing run.
 ifeq ($(RELEASE),1.4)
@@ -35,13 +35,13 @@ PORT_TRACE_CANDIDATE_NAME := release 1.4
 PORT_TRACE_RUNS := $(DESIGN_JSON)
 PORT_TRACE_REFERENCE_MODELS :=
 else ifeq ($(RELEASE),1.5)
-PORT_TRACE_RTL_PATCH := derivative/release_1.5_rtl.patch derivative/revision_0x03_rtl.patch
-PORT_TRACE_REFERENCE_RTL_PATCH := revision3/revision_0x03_rtl.patch
+PORT_TRACE_RTL_PATCH := derivative/release_1.5_rtl.patch derivative/revision_0x03_rtl.patch revision4/revision_0x04_rtl.patch
+PORT_TRACE_REFERENCE_RTL_PATCH := revision3/revision_0x03_rtl.patch revision4/revision_0x04_rtl.patch
 PORT_TRACE_BAD_PATCH := tests/cases/port_trace_slot_late/write_slot_late.patch
 PORT_TRACE_BAD_CHANGE := the write slot moved a cycle late
 PORT_TRACE_REFUSALS := : differs at |: FAIL, the bad case
-PORT_TRACE_REFERENCE_SIDE := release_1.6
-PORT_TRACE_REFERENCE_NAME := release 1.6
+PORT_TRACE_REFERENCE_SIDE := release_1.7
+PORT_TRACE_REFERENCE_NAME := release 1.7
 PORT_TRACE_CANDIDATE_SIDE := release_1.5
 PORT_TRACE_CANDIDATE_NAME := release 1.5
 PORT_TRACE_RUNS := lowpower/design.json
