@@ -44,9 +44,13 @@ HANDOFF_PARASITICS := signoff
 
 # CLOCK TREE
 # As in release 1.4, each clock gate moves to the median of its registers
-# before the tree is built.
+# before the tree is built. After it, a leaf with a load more than 200 um
+# away takes the strongest cell of its kind.
 export PRE_CTS_TCL = lowpower/pre_cts.tcl
-CTS_EXTRA_INPUTS := lowpower/pre_cts.tcl
+export POST_CTS_TCL = derivative/post_cts.tcl
+export CTS_LEAF_REACH = 200
+CTS_EXTRA_INPUTS := lowpower/pre_cts.tcl derivative/post_cts.tcl
+CTS_EXTRA_VARIABLES := CTS_LEAF_REACH
 
 # GLOBAL ROUTE
 # Power recovery on global routes with release 1.4's floor.
