@@ -103,6 +103,7 @@ help:
 	@echo "make RELEASE=1.5|1.6|1.7 revision-0x03-bad  revision 0x03's new bench runs on the RTL before it, which must fail"
 	@echo "make RELEASE=1.5|1.7 revision-0x04-bad  revision 0x04's new bench checks on the RTL before it, which must fail"
 	@echo "make RELEASE=1.5|1.7 window-check | window-check-bad  the peak search's window bounds against the rule, and on revision 0x03"
+	@echo "make RELEASE=1.7 mutant-92-bad  the run revision4 on the RTL of mutant 92 of release 1.7's draw, which must fail"
 
 tools-check:
 	@for tool in signoff python3 tclsh openroad verilator; do \
@@ -214,12 +215,13 @@ endif
 # Release 1.7 is revision 0x04 with the same settings and spare clusters as
 # release 1.6, and its sign-off holds the same ports, pins, pin order and
 # outline. Its checks add the bench checks of revision 0x04 on release 1.6's
-# RTL and those of revision 0x03 on release 1.4's, which must fail, and the
-# peak search's window bounds on their own.
+# RTL and those of revision 0x03 on release 1.4's, which must fail, the peak
+# search's window bounds on their own, and the run that catches mutant 92
+# of its control draw.
 ifeq ($(RELEASE),1.7)
 FROZEN_START := RELEASE=1.0 final
 RELEASE_CHECKS := spare-check spare-check-bad antenna-strict-bad revision-0x04-bad revision-0x03-bad \
-  window-check window-check-bad power-units-bad power-activity-bad
+  window-check window-check-bad mutant-92-bad power-units-bad power-activity-bad
 BACKGROUND_CHECKS := antenna-strict
 BACKGROUND_BUILT := $(BUILD_DIR)/final/edm_chip.gds $(BUILD_DIR)/final/edm_chip.def
 signoff: frozen-start
@@ -251,18 +253,19 @@ signoff-release:
 # RELEASE RECORDS
 # The final DEF and netlist of each release are held to their SHA-256
 # records. The GDS's bytes follow the fill's threads and the write date, so
-# those of releases 1.3, 1.4 and 1.6 are held to a digest of their content
+# those of releases 1.3, 1.4, 1.6 and 1.7 are held to a digest of their content
 # (scripts/gds_digest.py), which must tell the filled GDS from the unfilled
 # merge.
 .PHONY: records-check records-check-bad
 RELEASE_RECORDS := eco/release_1.0.sha256 eco/release_1.1.sha256 eco/release_1.2.sha256 grade/release_1.3.sha256 \
-  lowpower/release_1.4.sha256 revision3/release_1.6.sha256
+  lowpower/release_1.4.sha256 revision3/release_1.6.sha256 revision4/release_1.7.sha256
 
 records-check:
 	status=0; for record in $(RELEASE_RECORDS); do sha256sum --check $$record || status=1; done; \
 	python3 scripts/gds_digest.py build/release_1.3/final/edm_chip.gds | diff - grade/release_1.3_gds.sha256 || status=1; \
 	python3 scripts/gds_digest.py build/release_1.4/final/edm_chip.gds | diff - lowpower/release_1.4_gds.sha256 || status=1; \
 	python3 scripts/gds_digest.py build/release_1.6/final/edm_chip.gds | diff - revision3/release_1.6_gds.sha256 || status=1; \
+	python3 scripts/gds_digest.py build/release_1.7/final/edm_chip.gds | diff - revision4/release_1.7_gds.sha256 || status=1; \
 	exit $$status
 
 records-check-bad:
@@ -286,5 +289,5 @@ ci-grade:
 	$(MAKE) --no-print-directory RELEASE=1.3 bench
 	$(MAKE) --no-print-directory RELEASE=1.4 bench port-trace port-trace-bad power-units-bad power-activity-bad
 	$(MAKE) --no-print-directory RELEASE=1.6 bench revision-0x03-bad
-	$(MAKE) --no-print-directory RELEASE=1.7 bench revision-0x04-bad window-check window-check-bad
+	$(MAKE) --no-print-directory RELEASE=1.7 bench revision-0x04-bad window-check window-check-bad mutant-92-bad
 	$(MAKE) --no-print-directory RELEASE=1.5 bench port-trace port-trace-bad revision-0x04-bad

@@ -17,8 +17,8 @@ derivative-outline-bad: $(BUILD_DIR)/synth/edm_chip.v
 # Revision 0x03's run on the single-port RTL of revision 0x02, and revision
 # 0x04's on that of revision 0x03
 include flow/revision_bench.mk
-$(eval $(call revision_bench_check,revision-0x03-bad,revision_0x03_before,derivative/revision_0x03_rtl.patch revision4/revision_0x04_rtl.patch,revision3,pairs bist))
-$(eval $(call revision_bench_check,revision-0x04-bad,revision_0x04_before,revision4/revision_0x04_rtl.patch,revision4,input1 input2 three undershoot))
+$(eval $(call revision_bench_check,revision-0x03-bad,revision_0x03_before,derivative/revision_0x03_rtl.patch revision4/revision_0x04_rtl.patch,revision3,pairs bist,,the RTL before the revision))
+$(eval $(call revision_bench_check,revision-0x04-bad,revision_0x04_before,revision4/revision_0x04_rtl.patch,revision4,input1 input2 three undershoot,,the RTL before the revision))
 include revision4/window_check.mk
 
 .PHONY: macro-check macro-check-bad bond-pads bond-pads-check bond-pads-check-bad
