@@ -278,16 +278,17 @@ records-check-bad:
 # The speed grade's testbench also runs at its 8 ns core period, and the
 # low-power release's with its own patches, with its port trace against
 # revision 0x02 and the bad cases of its power tables. Release 1.6's bench
-# follows with revision 0x03's runs on the RTL before it, then revision
-# 0x04's two parts: release 1.7's bench with the peak search's window check,
-# and release 1.5's with its port trace against release 1.7, each with the
-# new checks on the RTL before the revision, which must fail.
+# follows, then revision 0x04's two parts: release 1.7's bench with the
+# peak search's window check, and release 1.5's with its port trace against
+# release 1.7, each with the new checks on the RTL before the revision,
+# which must fail. Revision 0x03's check and the mutant's run stay with the
+# sign-offs, to keep the run near 20 minutes.
 .PHONY: ci-grade
 ci: function place equivalence early check-floorplan check-floorplan-bad outline-bad sim-checks sim-checks-bad ci-grade
 
 ci-grade:
 	$(MAKE) --no-print-directory RELEASE=1.3 bench
 	$(MAKE) --no-print-directory RELEASE=1.4 bench port-trace port-trace-bad power-units-bad power-activity-bad
-	$(MAKE) --no-print-directory RELEASE=1.6 bench revision-0x03-bad
-	$(MAKE) --no-print-directory RELEASE=1.7 bench revision-0x04-bad window-check window-check-bad mutant-92-bad
+	$(MAKE) --no-print-directory RELEASE=1.6 bench
+	$(MAKE) --no-print-directory RELEASE=1.7 bench revision-0x04-bad window-check window-check-bad
 	$(MAKE) --no-print-directory RELEASE=1.5 bench port-trace port-trace-bad revision-0x04-bad
