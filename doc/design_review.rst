@@ -656,8 +656,8 @@ route-8 passed the whole sign-off signoff-3 and the release run release-1.
      - The window reads fold 96 bins where the window holds 95, and the
        plan did not say whether the bin at 48, bins outside the buffer or
        the candidate's own bin are folded, or whether the minimum starts
-       again at the candidate: an echo at bin 952 cut a candidate at 1,000
-       only when the candidate's bin was even.
+       again at the candidate: folded, an echo at bin 952 would cut a
+       candidate at 1,000 only when the candidate's bin was even.
      - high
      - The plan states that the bin at 48, bins outside 0 to 2,047 and the
        candidate's bin are not folded and that the minimum starts again at

@@ -798,6 +798,10 @@ tells revision 0x04 by ``ID`` bits 15..8, 0xED0A0409.
   meaning.
 - BIST, buffer reads, pins, budgets, clocks, latency, register map and
   report format are those of release 1.6.
+- The sign-off's power check gives 53.7 mW in the second shot of a frame,
+  against release 1.6's 54.4 mW. It under-counts the SRAMs as it does for
+  release 1.4 (section Low-power part), and the supply should be sized for
+  release 1.4's counted figures.
 
 Hand-off
 --------

@@ -48,7 +48,8 @@ Bins
 A measurement bin *v*\ [*k*], *k* = 0 to 2,047, and a reference bin
 *q*\ [*k*], *k* = 0 to 255, hold 32-bit sums over the frame's shots of
 (sample - offset), each term 13 bits wide. Bins outside 0 to 2,047 read as
-zero wherever a rule reaches them.
+zero wherever a rule reaches them, except in the window bounds of section
+Lane samples, which leave them out.
 
 Peak search
 ~~~~~~~~~~~
@@ -98,7 +99,8 @@ the bin of smallest value before it even with weaker maxima between, with
 its peak beyond 47 bins but its flank inside the window, or with its peak at
 bin 0 or 2,047, and so is an undershoot deeper than the candidate's peak. A
 candidate that no bin of its window exceeds in magnitude is fitted
-unmasked. The mask keeps a stronger neighbour from saturating a weak
+unmasked, and one whose peak is below 0, which only a negative
+``THRESHOLD`` lets in, is fitted on its own bin alone. The mask keeps a stronger neighbour from saturating a weak
 candidate's samples over many bins, where its correlation would rise
 towards the neighbour at every lag near 0.
 

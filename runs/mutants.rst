@@ -350,3 +350,76 @@ survivor is of a kind that survives in the earlier releases:
 
 No survivor lies in the logic that revision 0x03 adds to the peak search,
 the correlator streams or the BIST wait.
+
+Revision 0x04
+-------------
+
+The draws of the whole sign-offs signoff-21 (release 1.7, commit df77252)
+and signoff-23 (release 1.5, commit 90e52fc) caught 27 of 30 over all
+modules in both, and 16 of 20 and 15 of 20 in the control draws. Most
+survivors are of kinds that survive in the earlier releases, and two are
+new:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release 1.7
+     - release 1.5
+     - mutant
+     - standing
+   * - 0
+     - 0
+     - shift-slot decode inverted
+     - acts only in test mode; the netlist scan simulation covers it
+   * - 18
+     - 18
+     - test input of the core reset mux stuck at 0
+     - acts only in test mode
+   * - 29
+     - 30
+     - ``bist_mode_q`` never reset
+     - release 1.4's proved 29, not proved again on this RTL
+   * - 94
+     - 94
+     - ``armed`` inverted after a taken request
+     - release 1.0's proved 95 (``make proof-95``)
+   * - 101
+     - 102
+     - ``ring_issue`` stuck at 1 where it loads ``ring_is_ref``
+     - release 1.0's proved 102 and release 1.5's proved 103 (``make
+       RELEASE=1.5 proof-103``, which passed in signoff-23); not proved on
+       release 1.7's accumulator
+   * - 
+     - 97
+     - ``~meas_first`` stuck at 1 in the single-port read request
+     - release 1.5's proved 99 (``make RELEASE=1.5 proof-99``, which passed
+       in signoff-23)
+   * - 92
+     - 92
+     - the start of a division does not load ``zero_result`` in the
+       correlator's interpolation divider
+     - a new kind, missed because no scene had a candidate with its best
+       lag at -16 or 15 right after a division with a nonzero fraction;
+       the run ``revision4`` has one since commit 825a2c8 and fails on the
+       mutant at report word 23 (``make RELEASE=1.7 mutant-92-bad``)
+   * - 98
+     - 99
+     - the compare against the peak stuck at 0 above the candidate, in the
+       logic of ``low_set`` only
+     - equivalent, by the argument below; not proved
+
+Mutant 98 changes only what the running minimum's valid flag takes when a
+bin above the candidate is stronger: the real design keeps the flag, the
+mutant sets it where that bin is lower than the minimum. That bin closes
+the window, so ``stronger`` is 1 from then on, and above the candidate a
+set ``stronger`` skips every later bin of the slot. The flag is read again
+only at the candidate's own bin, which lies below every bin of the upper
+side, and the next slot's start clears it. The gap written at the close
+reads the flag before the change. No output can therefore differ. A proof
+by the property checker would have to reach the window reads, over 1,046
+cycles of the search, which the bounded reach checks of the other proofs do
+not cover.
+
+Both draws were made with the bench before commit 825a2c8. With its bench
+the function groups were run again on each release (runs/signoff.rst):
+release 1.7's control draw then caught 17 of 20 and release 1.5's 16 of 20.

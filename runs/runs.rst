@@ -319,3 +319,48 @@ beside this table.
      - 0
      - 0 router markers
      - 800,404
+   * - r4-1
+     - working tree before commit df77252: release 1.7 with the first rule of revision 0x04 (bins above the peak, lowest bin on a tie, 32 bits)
+     - final; own targets, sign-off slack and electrical (+0.733, +0.162 fast)
+     - +0.724 (ECO)
+     - 0
+     - +0.166 (fast, ECO)
+     - 0
+     - 0 router markers
+     - 826,445
+   * - sp-4
+     - working tree before commit df77252: release 1.5 with the same first rule
+     - final; own targets, sign-off slack and electrical (+0.800, +0.156 fast)
+     - +0.654 (ECO)
+     - 0
+     - +0.155 (fast, ECO)
+     - 0
+     - 0 router markers
+     - 800,241
+   * - r4-2
+     - commit df77252: release 1.7 at revision 0x04 (magnitudes, ties nearer the candidate, 25-bit peak search)
+     - final; own targets, sign-off slack and electrical, then the whole sign-off
+     - +0.385 (ECO)
+     - 0
+     - +0.155 (fast, ECO)
+     - 0
+     - 0 router markers
+     - 815,027
+   * - sp-5
+     - commit df77252: release 1.5 at revision 0x04, 52.2% starting utilization on its die goal
+     - final; own targets, sign-off slack and electrical, then the whole sign-off, which failed the clock slew at 8 pins behind one leaf (237.9 ps at typical against 150) and was then stopped by the machine's memory
+     - +0.682 (ECO)
+     - 0
+     - +0.159 (fast, ECO)
+     - 0
+     - 0 router markers
+     - 790,819
+   * - sp-6
+     - commit 90e52fc: sp-5 with every clock leaf whose farthest load lies beyond 200 um at the strongest cell of its kind (29 leaves)
+     - final; own targets, sign-off clocks, slack and electrical (+0.697, +0.157 fast), then the whole sign-off
+     - +0.561 (ECO)
+     - 0
+     - +0.158 (fast, ECO)
+     - 0
+     - 0 router markers
+     - 789,026

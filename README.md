@@ -117,30 +117,53 @@ invocation that exited with 0, every own check passing and every bad case
 refused.
 The release run `signoff run signoff/edm_chip_1_6.toml --release` on the
 same build passed as well, 31 passed with the lock and record checks
-(release-7).
+(release-7). Release 1.6 keeps revision 0x03's own-echo mask, which looks
+only at the nearest maximum on each side; release 1.7 mends it.
+
+**Release 1.7** is revision 0x04 at 100 MHz, laid out afresh with release
+1.6's flow settings on release 1.0's outline and pins. It mends the
+own-echo mask of revision 0x03: a weak echo is now fitted on its own echo
+whenever any bin of its window exceeds its peak in magnitude, whatever lies
+between them, so weaker maxima between, a stronger echo at the frame's ends
+or just beyond 47 bins, and an undershoot no longer move it. The fits start
+at *F* + 1,536 (report word 3), and `ID` reads 0xED0A0409. It is built with
+`make RELEASE=1.7 ...` in `build/release_1.7`, with its own configuration
+(signoff/edm_chip_1_7.toml) and design file (revision4/design.json).
+`make RELEASE=1.7 signoff SIGNOFF_ARGS=--record` on a clean clone of commit
+df77252, with the locked files beside it, gave **SIGNOFF PASS**
+(signoff-21), 30 passed, in one invocation that exited with 0, every own
+check passing and every bad case refused. The release run `signoff run
+signoff/edm_chip_1_7.toml --release` on the same build passed as well, 31
+passed with the lock and record checks (release-8). Its control mutants
+left one survivor of a new kind (mutant 92), which the bench of commit
+825a2c8 catches with an edge-lag case; the sign-off's function groups on
+that commit passed with 17 of 20 control mutants caught (runs/signoff.rst).
 
 **Release 1.5** is the single-port derivative, a cheaper part for the same
-board: release 1.6's function (revision 0x03), pins, pad order, clocks and
+board: release 1.7's function (revision 0x04), pins, pad order, clocks and
 limits, with each measurement buffer in one single-port 1024x64 SRAM (seven
 SRAMs instead of nine) and a die of 2,379 x 2,640 um, 19.7% smaller. It is
 built with `make RELEASE=1.5 ...` in `build/release_1.5`, with its own
 configuration (signoff/edm_chip_1_5.toml) and design file
-(derivative/design.json). **It is not signed off.** `make RELEASE=1.5
-signoff SIGNOFF_ARGS=--record` on a clean clone of commit 72d54d3, with the
-locked files beside it, gave **SIGNOFF OPEN** (signoff-20), 29 passed. The
-invocation exited with 2, because the own check of the counted SRAM energy
-stopped on a parse error after the sign-off; commit a7e153c mends the
-script, and run again on the same build the check passed. Every other own
-check passed and every bad case was refused. Its power goal of 55.04 mW in the second
-shot stays open in signoff/pending as a fault of the sign-off's power check,
-which weights each state of an SRAM clock pin by the product of its enables'
-separate duties, so it under-counts every release's SRAMs and the
-single-port ones least. An own check counts the SRAM energy edge by edge in
-its place (`make RELEASE=1.5 macro-power-goal`). The layout of revision
-0x02 (sp-2, signoff-18 at commit ea5752b) is superseded. After the changes
-to shared flow files for releases 1.6 and 1.5, releases 1.0 to 1.4 rebuilt
-equal to their records at commit 28cc1fe, and later commits change no file
-that their layouts read.
+(derivative/design.json). `make RELEASE=1.5 signoff SIGNOFF_ARGS=--record`
+on a clean clone of commit 90e52fc, with the locked files beside it, gave
+**SIGNOFF PASS** (signoff-23), 30 passed, in one invocation that exited
+with 0, every own check passing and every bad case refused. Its power goal
+of 55.04 mW in the second shot, open on the earlier layouts, is met at
+54.94 mW, so signoff/pending is empty. The sign-off's power check still
+weights each state of an SRAM clock pin by the product of its enables'
+separate duties and under-counts every release's SRAMs; the own check that
+counts the SRAM energy edge by edge (`make RELEASE=1.5 macro-power-goal`)
+passes as well, at 60.00 mW against 63.50 mW. The release run `signoff
+run signoff/edm_chip_1_5.toml --release` on the same build, with
+signoff/pending as at commit 6c11415, passed as well, 31 passed with the
+lock and record checks (release-9). The layouts of
+revisions 0x02 and 0x03 (sp-2, sp-3) and sp-5, whose clock slew failed,
+are superseded. Revision 0x04 changes no layout input of releases 1.0 to
+1.4 and 1.6: release 1.7 reads the flow's configuration through a file of
+its own (revision4/config.mk), and release 1.5's tree hook and its stamp
+variable are its own. At commit 6c11415 the final layouts of releases 1.0
+and 1.6 stayed up to date by content and equal to their records.
 
 **RTL freeze** is declared at commit 421a906, and the outline is frozen with
 it: the die of 2,961 x 2,640 um meets the limits' die area goal of
@@ -418,9 +441,10 @@ working tree (final DEF equal by SHA-256, runs/power_1_4.rst).
 
 Release 1.5 is built by `make RELEASE=1.5 ...` into `build/release_1.5`
 from release 1.4's RTL with release 1.5's own RTL patch
-(derivative/release_1.5_rtl.patch) and revision 0x03's single-port patches
-(derivative/revision_0x03_rtl.patch and _tb.patch), on an outline that
-derivative/outline.tcl derives from its synthesis. `make RELEASE=1.5
+(derivative/release_1.5_rtl.patch), revision 0x03's single-port patches
+(derivative/revision_0x03_rtl.patch and _tb.patch) and revision 0x04's
+patches (revision4/), on an outline that derivative/outline.tcl derives
+from its synthesis. `make RELEASE=1.5
 handoff` writes its views at 10 ns, extracted as the sign-off extracts. The
 run record is runs/derivative_1_5.rst, and its layout picture
 runs/edm_chip_1_5.png. What changed from 1.4:
@@ -433,19 +457,19 @@ runs/edm_chip_1_5.png. What changed from 1.4:
   accumulation pipelines are empty. Each half of a word has its own BIST
   flag, so flags 0 to 3 keep their meaning. RTL assertions check one access
   a cycle, the slots, that no sample is dropped or added, and the ring wait.
-- Function: revision 0x03, as release 1.6. Every output equals release
-  1.6's RTL at every change in the eleven runs of 1.4's bench (`make
+- Function: revision 0x04, as release 1.7. Every output equals release
+  1.7's RTL at every change in the eleven runs of 1.4's bench (`make
   RELEASE=1.5 port-trace`, with a bad case that moves a write slot). A BIST
-  run that waits for a shot ends a cycle sooner than on release 1.6, since
+  run that waits for a shot ends a cycle sooner than on release 1.7, since
   the single-port accumulator writes the shot's last bins a cycle sooner.
   The run `drain` of release 1.5's bench patch, which reads the buffers in
-  every cycle of the accumulator's tail, is now part of revision 0x03's run
-  `revision3`.
+  every cycle of the accumulator's tail, is part of the revision run
+  `revision4`.
 - Outline: the west pad row holds the die at 2,640 um, the core takes the
   497 rows under it, and 52% of 598,748 um2 of cells and 981,916 um2 of
   macros made it 1,618.08 um wide; the die is 2,379 x 2,640 um
-  (6,280,560 um2, the goal on `die_area_um2`). Revision 0x03's 611,973 um2
-  of cells keep the goal's width at 52.4% starting utilization, within the
+  (6,280,560 um2, the goal on `die_area_um2`). Revision 0x04's 605,252 um2
+  of cells keep the goal's width at 52.2% starting utilization, within the
   floorplan check's half percent (`derivative-outline-bad` shows the
   refusal past it). Pads keep their sides and
   order; doc/bond_pads_1_5.rst gives the new bond pad centres, generated
@@ -459,34 +483,35 @@ runs/edm_chip_1_5.png. What changed from 1.4:
   (`bist-halves-bad`), the counted SRAM energy (`macro-power-goal`), and
   the proofs of mutants 99 and 103 (`proof-99`, `proof-103`).
 
-Figures of release 1.5 come from commit 72d54d3, layout sp-3: `make
-RELEASE=1.5 signoff SIGNOFF_ARGS=--record` on a clean clone (signoff-20),
-with the counted SRAM energy run again on that build at commit a7e153c.
-The power windows, unit tables and worst paths of runs/derivative_1_5.rst
-are those of sp-2 at revision 0x02 (signoff-18, commit ea5752b).
+Figures of release 1.5 come from commit 90e52fc, layout sp-6: `make
+RELEASE=1.5 signoff SIGNOFF_ARGS=--record` on a clean clone (signoff-23);
+the bench, coverage and mutants with the bench of commit 825a2c8 come from
+`make RELEASE=1.5 function` on a clean clone of commit 9659381. The power
+windows, unit tables and worst paths of runs/derivative_1_5.rst are those
+of sp-2 at revision 0x02 (signoff-18, commit ea5752b).
 
 | target (release 1.5) | measured | source |
 |---|---|---|
-| die area at most the derived outline, 6,280,560 um2; beside release 1.4's | 2,379 x 2,640 um, 6,280,560 um2, against 7,817,040 um2 (-19.7%) | sign-off goals, signoff-20 |
-| starting utilization 52% +/- 0.5% on the new outline | 52.4% on the goal's core (58.6% final) | own `check-targets`, signoff-20 build |
-| seven SRAMs, `u_meas_b0` and `u_meas_b1` on the 1P 1024x64 | the seven of derivative/macros.txt, by instance and master; 1.0's nine refused | own `macro-check`, signoff-20 build |
-| function: every output equal to release 1.6's RTL at every change in the eleven runs of 1.4's bench; the revision's run passes and fails on the RTL before it | 11 runs equal, bad case refused; 12 runs pass; `revision3` fails on revision 0x02's single-port RTL on the echo pairs and the BIST wait | own `port-trace`, `revision-0x03-bad`; sign-off bench, signoff-20 |
-| power in the second shot at most 55.04 mW (1.4's goal) | **open**: 55.87 mW by the sign-off's check, which under-counts SRAMs (signoff/pending); counted, 61.03 mW against the same goal counted, 63.50 mW | sign-off power and goals, signoff-20; own `macro-power-goal` |
-| setup at 10.0 ns, func and bist, slow, extracted, 5% OCV, 300 ps; goal +0.30 ns | +0.958 ns | sign-off slack and goals, signoff-20 |
-| hold in every mode, fast and slow, 50 ps; project bar +0.10 ns fast | +0.149 ns fast, in every mode | sign-off slack and goals, signoff-20 |
-| crossings and asynchronous inputs bounded to 10.0 ns | every bound 10 ns, crossings 13 of 13 | sign-off sdc, crossings and goals, signoff-20 |
-| ports: ADC 4.5 ns, host 5.0 ns, ring 20 ns, 10 pF | pass; port skew 0.21 ns | sign-off sdc, electrical, clocks, signoff-20 |
-| core clock insertion at most 3.5 ns | 2.96 ns; clock slew 123 ps at typical against 150 ps | own `check-targets` and sign-off clocks, signoff-20 |
-| report latency 10,240 cycles, fit at most 8,192 | 10,240 in every report, spread 0; fit 6,240 cycles | sign-off bench and goals, signoff-20 |
-| static IR drop in the second shot, 1.6% (2% at 1.25 times) | 0.32% at 55.9 mW | sign-off power and ir, signoff-20 |
-| static IR drop at 1.25 times shift power with random fill | VDD 0.18%, VSS 0.16%; shift power 15.40 mW | own `ir-shift`, signoff-20 build |
-| hold buffers under 8% of cell area, 3% at SRAM inputs | 2.90%, of which 0.57% at SRAM inputs | own `check-targets`, signoff-20 build |
-| eight chains within 5%, at most 30% on one shift edge | 898 to 899 a chain; 27.2% in group 2 | own `check-targets` and `final-sims`, signoff-20 build |
-| spare clusters 1 to 2%, every register within 200 um, tie fanout 8 | 1.23% of the cell area; farthest register 181 um; tie fanout 8 | own `spare-check`, signoff-20 build |
-| Metal1 to TopMetal1, no overflow; DRC with seal ring and fill; LVS; stricter antenna rules | overflow 0, router markers 0; DRC 0; LVS 28 of 28; no antenna violation, worst 199.9 against 200 | sp-3, sign-off routing, drc, lvs, signoff-20; own `antenna-strict` |
-| pin for pin: ports and pin order of 1.0's final DEF | ports and pin order, 0 changes each; pins and outline change by design | sign-off frozen, signoff-20 |
-| coverage 90%; mutants 85% of 30, 70% of 20; bench within 12 runs | 99.3% lines, 98.9% branches; mutants 90% (27 of 30) and 80% (16 of 20), survivors of the earlier kinds (runs/mutants.rst); 12 runs | sign-off coverage, mutants and bench, signoff-20 |
-| scan, start-up, BIST on the final netlist; timed scan at 40 ns, timed BIST at 10 ns, slow and fast | pass, each bad case refused; BIST 10,257 cycles, each of the nine runs raising its own flag | own `final-sims` and `timed-sims`, signoff-20 build |
+| die area at most the derived outline, 6,280,560 um2; beside release 1.4's | 2,379 x 2,640 um, 6,280,560 um2, against 7,817,040 um2 (-19.7%) | sign-off goals, signoff-23 |
+| starting utilization 52% +/- 0.5% on the new outline | 52.2% on the goal's core (58.2% final) | own `check-targets`, signoff-23 build |
+| seven SRAMs, `u_meas_b0` and `u_meas_b1` on the 1P 1024x64 | the seven of derivative/macros.txt, by instance and master; 1.0's nine refused | own `macro-check`, signoff-23 build |
+| function: every output equal to release 1.7's RTL at every change in the eleven runs of 1.4's bench; the revision's run passes and fails on the RTL before it | 11 runs equal, bad case refused; 12 runs pass; `revision4` fails on the single-port RTL of revision 0x03 on inputs 1 and 2, the three echoes and the undershoot, `revision3` on that of revision 0x02 on the echo pairs and the BIST wait; window check 1,871 candidates, 0 wrong | own `port-trace`, `revision-0x04-bad`, `revision-0x03-bad`, `window-check`; sign-off bench, signoff-23 |
+| power in the second shot at most 55.04 mW (1.4's goal) | 54.94 mW by the sign-off's check, which under-counts SRAMs; counted, 60.00 mW against the same goal counted, 63.50 mW | sign-off power and goals, signoff-23; own `macro-power-goal` |
+| setup at 10.0 ns, func and bist, slow, extracted, 5% OCV, 300 ps; goal +0.30 ns | +0.697 ns | sign-off slack and goals, signoff-23 |
+| hold in every mode, fast and slow, 50 ps; project bar +0.10 ns fast | +0.157 ns fast, in every mode | sign-off slack and goals, signoff-23 |
+| crossings and asynchronous inputs bounded to 10.0 ns | every bound 10 ns, crossings 13 of 13 | sign-off sdc, crossings and goals, signoff-23 |
+| ports: ADC 4.5 ns, host 5.0 ns, ring 20 ns, 10 pF | pass; port skew 0.45 ns | sign-off sdc, electrical, clocks, signoff-23 |
+| core clock insertion at most 3.5 ns | 3.17 ns; clock slew 136 ps at typical against 150 ps | own `check-targets` and sign-off clocks, signoff-23 |
+| report latency 10,240 cycles, fit at most 8,192 | 10,240 in every report, spread 0; fit 6,240 cycles | sign-off bench and goals, signoff-23 |
+| static IR drop in the second shot, 1.6% (2% at 1.25 times) | 0.29% at 54.9 mW | sign-off power and ir, signoff-23 |
+| static IR drop at 1.25 times shift power with random fill | VDD 0.16%, VSS 0.22%; shift power 15.60 mW | own `ir-shift`, signoff-23 build |
+| hold buffers under 8% of cell area, 3% at SRAM inputs | 2.76%, of which 0.43% at SRAM inputs | own `check-targets`, signoff-23 build |
+| eight chains within 5%, at most 30% on one shift edge | 885 to 886 a chain; 26.1% in group 2 | own `check-targets` and `final-sims`, signoff-23 build |
+| spare clusters 1 to 2%, every register within 200 um, tie fanout 8 | 38 clusters, 1.29% of the logic; farthest register 179 um; tie fanout 8 | own `spare-check`, signoff-23 build |
+| Metal1 to TopMetal1, no overflow; DRC with seal ring and fill; LVS; stricter antenna rules | overflow 0, router markers 0; DRC 0; LVS 28 of 28; no antenna violation, worst 199.9 against 200 | sp-6, sign-off routing, drc, lvs, signoff-23; own `antenna-strict` |
+| pin for pin: ports and pin order of 1.0's final DEF | ports and pin order, 0 changes each; pins and outline change by design | sign-off frozen, signoff-23 |
+| coverage 90%; mutants 85% of 30, 70% of 20; bench within 12 runs | 99.28% lines, 98.89% branches; mutants 90% (27 of 30) and 80% (16 of 20) with the bench of 825a2c8 (75%, 15 of 20, in signoff-23), survivors in runs/mutants.rst; 12 runs in 41 s with other runs beside them | sign-off coverage, mutants and bench, function groups at 9659381 and signoff-23 |
+| scan, start-up, BIST on the final netlist; timed scan at 40 ns, timed BIST at 10 ns, slow and fast | pass, each bad case refused; BIST 10,257 cycles | own `final-sims` and `timed-sims`, signoff-23 build |
 
 ### Release 1.6
 
@@ -548,6 +573,62 @@ RELEASE=1.6 signoff SIGNOFF_ARGS=--record` on a clean clone (signoff-19).
 | coverage 90%; mutants 85% of 30, 70% of 20; bench within 12 runs and 40 s | 99.3% lines, 98.9% branches; mutants 90% (27 of 30) and 85% (17 of 20), survivors of the earlier kinds (runs/mutants.rst); 12 runs in 32.4 s of simulator time | sign-off coverage, mutants and bench, signoff-19; runs/signoff.rst |
 | scan, start-up, BIST on the final netlist; timed scan at 40 ns, timed BIST at 10 ns, slow and fast | pass, each bad case refused; BIST 10,257 cycles | own `final-sims` and `timed-sims`, signoff-19 build |
 
+### Release 1.7
+
+Release 1.7 is built by `make RELEASE=1.7 ...` into `build/release_1.7`
+from release 1.4's RTL with revision 0x03's patches and revision 0x04's
+(revision4/revision_0x04_rtl.patch, _tb.patch and _sim.patch), on release
+1.0's outline, pads and pins with release 1.1's spare clusters and release
+1.6's flow settings, read through revision4/config.mk; `make RELEASE=1.7
+handoff` writes its views at 10 ns, extracted as the sign-off extracts. The
+run record is runs/revision_0x04.rst, and its layout picture
+runs/edm_chip_1_7.png. What changed from 1.6, each in section Revision 0x04
+of the specification:
+- Fits: every bin of a candidate's window whose magnitude exceeds the
+  candidate's peak bounds its fits, at the bin of smallest value before the
+  nearest such bin on each side, the one nearer the candidate on a tie
+  (section Lane samples).
+- Peak search: after its list is complete it reads each candidate's window
+  as 48 pairs, folds two bins a cycle into one running minimum and rotates
+  the list, 56 cycles a candidate from *F* + 1,046. The fits start at *F* +
+  1,536, which report word 3 gives; the report still leaves at *F* +
+  10,240. Its bins, list values and minimum are 25 bits wide, which keeps
+  the starting utilization at 52.2% on release 1.0's core.
+- Bench: the run `revision4` runs `revision3`'s parts and then the echo
+  cases: the reported inputs 1 and 2, three echoes in a row checked against
+  a lone echo, a weak echo after an undershoot, and noisy pairs at 8 and 10
+  bins with ratios 5 to 100. `make RELEASE=1.7 revision-0x04-bad` runs it
+  on release 1.6's RTL, where it fails on each case, and release 1.5 has
+  the same check on its RTL of revision 0x03. `make RELEASE=1.7
+  window-check` runs the peak search alone on 302 frames against the rule,
+  with revision 0x03's peak search as its bad case.
+
+Figures of release 1.7 come from commit df77252, layout r4-2: `make
+RELEASE=1.7 signoff SIGNOFF_ARGS=--record` on a clean clone (signoff-21);
+the bench, coverage and mutants with the bench of commit 825a2c8 come from
+`make RELEASE=1.7 function` on a clean clone of that commit.
+
+| target (release 1.7) | measured | source |
+|---|---|---|
+| die within release 1.0's frozen outline, 7,817,040 um2; ports, pins and pin order of 1.0 | 2,961 x 2,640 um; ports, pins, pin order and outline unchanged | sign-off frozen and goals, signoff-21 |
+| starting utilization 52% +/- 0.5% | 52.2% (57.2% final) | own `check-targets`, signoff-21 build |
+| function: revision 0x04; the locked bench and the revision's run pass; the run fails on release 1.6's RTL on each reported case | 12 runs pass; `revision4` fails on release 1.6's RTL on inputs 1 and 2, the three echoes and the undershoot; the window check passes 1,871 candidates and refuses revision 0x03's peak search | sign-off bench, signoff-21; own `revision-0x04-bad`, `window-check` |
+| power in the second shot at most 55.04 mW (release 1.4's goal) | 53.70 mW (release 1.6: 54.40 mW) | sign-off power and goals, signoff-21 |
+| setup at 10.0 ns, func and bist, slow, extracted, 5% OCV, 300 ps; goal +0.30 ns | +0.436 ns | sign-off slack and goals, signoff-21 |
+| hold in every mode, fast and slow, 50 ps; project bar +0.10 ns fast | +0.153 ns fast, in every mode | sign-off slack and goals, signoff-21 |
+| crossings and asynchronous inputs bounded to 10.0 ns | every bound 10 ns, crossings 13 of 13 | sign-off sdc, crossings and goals, signoff-21 |
+| ports: ADC 4.5 ns, host 5.0 ns, ring 20 ns, 10 pF | pass; port skew 0.33 ns | sign-off sdc, electrical, clocks, signoff-21 |
+| core clock insertion at most 3.5 ns | 3.13 ns; clock slew 139 ps at typical against 150 ps | own `check-targets` and sign-off clocks, signoff-21 |
+| report latency 10,240 cycles, fit at most 8,192 | 10,240 in every report, spread 0; fit 6,240 cycles; at 7 lanes 10,240 and 7,800 | sign-off bench and goals, signoff-21; runs/revision_0x04.rst |
+| static IR drop in the second shot, 1.6% (2% at 1.25 times) | 0.31% at 53.7 mW | sign-off power and ir, signoff-21 |
+| static IR drop at 1.25 times shift power with random fill | VDD 0.20%, VSS 0.18%; shift power 14.60 mW | own `ir-shift`, signoff-21 build |
+| hold buffers under 8% of cell area, 3% at SRAM inputs | 3.89%, of which 0.91% at SRAM inputs | own `check-targets`, signoff-21 build |
+| eight chains within 5%, at most 30% on one shift edge | 902 to 904 a chain; 26.3% in group 3 | own `check-targets` and `final-sims`, signoff-21 build |
+| spare clusters 1 to 2%, every register within 200 um, tie fanout 8 | 42 clusters, 798 cells, 1.40%; farthest register 188 um; tie fanout 8 | own `spare-check`, signoff-21 build |
+| Metal1 to TopMetal1, no overflow; DRC with seal ring and fill; LVS; stricter antenna rules | overflow 0, router markers 0; DRC 0; LVS 28 of 28; no antenna violation, worst 198.4 against 200 | r4-2, sign-off routing, drc, lvs, signoff-21; own `antenna-strict` |
+| coverage 90%; mutants 85% of 30, 70% of 20; bench within 12 runs and 40 s | 99.27% lines, 98.88% branches; mutants 90% (27 of 30) and 85% (17 of 20) with the bench of 825a2c8 (80%, 16 of 20, in signoff-21), survivors in runs/mutants.rst; 12 runs in 42 s with other runs beside them | sign-off coverage, mutants and bench, function groups at 825a2c8 and signoff-21 |
+| scan, start-up, BIST on the final netlist; timed scan at 40 ns, timed BIST at 10 ns, slow and fast | pass, each bad case refused; BIST 10,257 cycles | own `final-sims` and `timed-sims`, signoff-21 build |
+
 ### Closed
 - Specification, interface, integration notes with the hand-off, and review
   table (rows DR, SR and LR, each with the run that covers it).
@@ -598,7 +679,7 @@ RELEASE=1.6 signoff SIGNOFF_ARGS=--record` on a clean clone (signoff-19).
   (runs/power_1_4.rst, runs/signoff.rst).
   `make RELEASE=1.3 signoff` passed with the lock that now holds 1.3's bench
   patch (signoff-13).
-- Release 1.5, the single-port derivative (not signed off, see Open):
+- Release 1.5, the single-port derivative (signed off at revision 0x04):
   release 1.4's records from two clean builds and its sign-off with the
   lock that holds its bench patch (signoff-16); the specification of the
   slot rule, the ring read that waits for the accumulator and the outline
@@ -624,20 +705,30 @@ RELEASE=1.6 signoff SIGNOFF_ARGS=--record` on a clean clone (signoff-19).
   release 1.6's sign-off (signoff-19), records and release run (release-7);
   release 1.5's sign-off, open on its power goal (signoff-20)
   (runs/revision_0x03.rst, runs/signoff.rst).
+- Revision 0x04, releases 1.7 and 1.5: the specification of the own-echo
+  mask over every bin of the window, by magnitude, and its review (rows
+  R17-1 to R17-7, with rows R16-1, R16-2 and R16-6 mended); the RTL patch
+  with the window reads and the 25-bit peak search; the bench patch with
+  the run `revision4`, its failure on the RTL before the revision on every
+  reported case, and the edge-lag case that catches mutant 92; the peak
+  search's window check; release 1.7's build, design file and
+  configuration; release 1.5's far clock leaves; layouts r4-2 and sp-6;
+  releases 1.0 and 1.6 up to date by content and equal to their records;
+  release 1.7's sign-off (signoff-21), records and release run (release-8);
+  release 1.5's sign-off (signoff-23) and release run (release-9)
+  (runs/revision_0x04.rst, runs/signoff.rst).
 - The interface and integration notes give the core reset's minimum against
   `ring_clk`, when `CTRL.bist_start` is taken, template writes during the
   fits, which buffer a frame fills, the edges of `STATUS` bit 2 and of
   `FRAMES`, the data of a refused answer, the first ring edge and trigger
   sample after the resets, `host_data` between reports, when the tracker
   takes its settings, the ring reset's minimum, a core reset just after a
-  shot, which access a core reset answers with error, and reports under the
-  BIST display.
+  shot, which access a core reset answers with error, reports under the
+  BIST display, and the frame that a BIST start drops.
 
 ### Open
-Release 1.5's power goal is open in sign-off (signoff/pending), as a fault
-of the sign-off's power check; release 1.5 is therefore not signed off and
-has no release run. Nothing is open in sign-off for releases 1.0 to 1.4 and
-1.6.
+Nothing is open in sign-off: signoff/pending is empty, and every release
+from 1.0 to 1.7 has passed its whole sign-off.
 These weaknesses are known and listed:
 - The sign-off's power check weights each state of an SRAM clock pin by the
   product of its enables' separate duties. The wrappers' enables are
@@ -645,8 +736,9 @@ These weaknesses are known and listed:
   shot by 8.46 mW in release 1.4 and 5.16 mW in release 1.5, counted edge by
   edge from the trace (runs/derivative_1_5.rst, section Power). The released
   power figures of releases 1.0 to 1.4 carry that error; the integration
-  notes give the counted figures for sizing a supply. The own check that
-  stands in for release 1.5's goal sets the goal on counted energy from
+  notes give the counted figures for sizing a supply. Release 1.5 meets its
+  goal by the sign-off's figure on sp-6, and the own check that counts its
+  SRAM energy passes too; that check sets the goal on counted energy from
   release 1.4's own correction, because release 1.2's layout, on which the
   goal was derived, has release 1.4's macros and equal macro figures; it
   was not counted on release 1.2's trace itself.
@@ -654,36 +746,62 @@ These weaknesses are known and listed:
   that executes in the first five cycles after capture goes idle returns a
   bin without the last shot's sample, or undefined data. The host must read
   `STATUS` and see capture idle before it reads a buffer (integration notes,
-  section Host rules). Revision 0x03 (releases 1.5 and 1.6) waits for the
-  accumulator itself.
+  section Host rules). From revision 0x03 (releases 1.5 to 1.7) the chip
+  waits for the accumulator itself.
 - In releases 1.0 to 1.4 a BIST run started from the pin during a shot or
   a frame's processing meets the units' accesses to the SRAMs; the host
-  starts BIST there only while `STATUS` bits 0 to 3 read 0. Revision 0x03
-  waits for the units.
-- Revision 0x03's echo mask looks only at the nearest local maximum on each
-  side, within 47 bins, and bins 0 and 2,047 are never maxima. A stronger
-  echo beyond a weaker one, one just over 47 bins away, or one cut by the
-  window's end still reaches a weak candidate's window, and `THRESHOLD` can
-  decide which maxima count (review rows R16-1, R16-2 and R16-6). Not
-  mended: a stack of maxima per side would cost more area than the frozen
-  dies leave.
+  starts BIST there only while `STATUS` bits 0 to 3 read 0. From revision
+  0x03 the chip waits for the units.
+- Release 1.6 keeps revision 0x03's echo mask, which looks only at the
+  nearest local maximum on each side, within 47 bins, with bins 0 and 2,047
+  never maxima. A stronger echo beyond a weaker one, one just over 47 bins
+  away, or one cut by the window's end still reaches a weak candidate's
+  window there (review rows R16-1, R16-2 and R16-6). Revision 0x04
+  (releases 1.5 and 1.7) mends it.
+- Revision 0x04 cuts only bins that exceed the candidate's peak in
+  magnitude. An undershoot or a flank that stays within the peak stays in
+  the window, and a broad, slow undershoot can still move the background
+  template that way (runs/revision_0x04.rst, section Not covered).
+- The noisy echo pairs of run `revision4` judge the weak echo's lag and
+  range (two bins) and print its class without judging it: at 20 shots and
+  20 counts of noise the specification's own rule gives class 2 in about 5%
+  of such fits and a range more than a bin off in about 7%, with the weak
+  echo fitted on its own samples. The noise-free cases judge class, lag and
+  range in full.
 - The stronger of two echoes of the same shape 8 or 10 bins apart at a
-  ratio of 5 comes out as background at lag -1 in revisions 0x02 and 0x03
-  (run `revision3`, which prints the stronger echo's class and does not
-  judge it). Its range is within a bin of its own.
-- The bench's run `revision3` places no trigger and no ring memory access
-  exactly on a BIST start edge (review rows R16-4 and R16-5); the
-  specification gives the outcome and the RTL follows it.
-- Release 1.5's port trace against release 1.6 compares the eleven runs of
-  release 1.4's bench and leaves out `revision3`, in which a BIST run that
+  ratio of 5 comes out as background at lag -1 in revisions 0x02 to 0x04
+  (runs `revision3` and `revision4`, which print the stronger echo's class
+  and do not judge it). Its range is within a bin of its own.
+- The bench's runs `revision3` and `revision4` place no trigger and no
+  ring memory access exactly on a BIST start edge (review rows R16-4 and
+  R16-5); the specification gives the outcome and the RTL follows it.
+- Release 1.5's port trace against release 1.7 compares the eleven runs of
+  release 1.4's bench and leaves out `revision4`, in which a BIST run that
   waits for a shot ends a cycle sooner on the single-port part.
+- The workload's power window, frame 2's second shot, starts at *F* + 1,553
+  of frame 1 in revision 0x04, after the fit start (*F* + 1,536) but 7
+  cycles before the first tap cycle, so the fits' taps run through all but
+  its first 7 of 255 cycles.
+- The bench of releases 1.5 and 1.7 took 44 s in all in signoff-21, over
+  the 40 s that the sign-off asks, with another sign-off and a CI run beside
+  it; `revision4` alone simulates about 0.8 million cycles.
+- Two whole sign-offs side by side with a layout and a third sign-off run
+  beside them exhausted the machine's memory, and the kernel ended release
+  1.5's first sign-off of revision 0x04 (runs/signoff.rst).
 - Release 1.6's bench patch changes one line of the released bench's
   `edges` run: its weak-echo scene checked that the background template
   peaked on the prism's flank, which revision 0x03 forbids, and now checks
   that it fits at the weak echo's own bin.
 - Revision 0x03 also gives the peak search's list entries and reference
   halves their own load-enabled clock gates, logic outside the three mends,
-  to stay within the frozen dies' utilization.
+  to stay within the frozen dies' utilization. Revision 0x04 likewise keeps
+  the peak search's bins, list values and running minimum in 25 bits, which
+  hold any frame (an assertion checks every bin read), so that release 1.5
+  stays within half a percent of 52%.
+- Mutant 98 of release 1.7's control draw (the compare against the peak
+  stuck at 0 above the candidate, in the logic of the minimum's valid flag)
+  is equivalent by an argument from the window step (runs/mutants.rst), not
+  by a proof.
 - Release 1.5's port-trace bad case, a write slot a cycle late, is refused
   because the RTL's own slot assertion stops ten of the eleven runs, not by
   a difference at a port. A slot parity flipped from reset changed no port
@@ -834,14 +952,16 @@ the placed design, the floorplan and scan check, and the project's own
 simulations on the placed netlist, release 1.3's bench at 8 ns (the
 lock, design and bench groups of its configuration), release 1.4's
 bench, its port trace against revision 0x02 and the bad cases of its power
-tables, release 1.6's bench and its run `revision3` on release 1.4's RTL,
-and release 1.5's bench, its port trace against release 1.6 with its bad
-case and its run `revision3` on its RTL of revision 0x02. Each own check is also
-run on a bad case that it must refuse. A clean clone of commit 3f0acb1
-passed `.ci/run` in 17.4 minutes on this machine (15 cores) with nothing
-beside it, one of a64a608 in 21.2 minutes with release 1.6's release run
-beside it, and one of fcaccf3 in 21.7 minutes with two whole sign-off runs
-beside it.
+tables, release 1.6's bench, release 1.7's bench, its run `revision4` on
+release 1.6's RTL and the peak search's window check with its bad case,
+and release 1.5's bench, its port trace against release 1.7 with its bad
+case and its run `revision4` on its RTL of revision 0x03. Each own check is
+also run on a bad case that it must refuse. Revision 0x03's runs on the RTL
+before it and release 1.7's run on mutant 92 run with the sign-offs. A
+clean clone of commit 6c11415 passed `.ci/run` in 32.2 minutes on this
+machine (15 cores) with release 1.5's release run and function groups
+beside it, one of 825a2c8 in 33.1 minutes with two sign-off runs beside it,
+and one of df77252 in 29.0 minutes with two sign-offs beside it.
 
 `make signoff` rebuilds everything from a clean checkout: the layout to GDS
 with seal ring and fill and the hand-off views with their manifest, the scan
@@ -868,17 +988,23 @@ release 1.4 at 10 ns and adds the port trace, the proof of mutant 29 and
 the bad cases of the power tables; it took 91 minutes in signoff-15, with
 other runs beside it. `make RELEASE=1.5 signoff` builds release 1.0's final
 layout for the frozen check and release 1.5's layout, GDS and views, and
-adds the port trace against release 1.6, the run `revision3` on its RTL of
-revision 0x02, the outline's bad case, the BIST check with the half flags
+adds the port trace against release 1.7, the runs `revision3` and
+`revision4` on its RTL before each revision, the window check, the
+outline's bad case, the BIST check with the half flags
 swapped, the seven macros, the bond pad
 table, the proofs of mutants 99 and 103 and, after the sign-off, the
 counted SRAM energy against the power goal. `make RELEASE=1.6 signoff`
 builds release 1.0's final layout for the frozen check and release 1.6's
 layout, GDS and views, and adds to release 1.4's checks the run
 `revision3` on release 1.4's RTL; it took 93 minutes in signoff-19, with release 1.5's sign-off and a CI
-run beside it. `make records-check` holds the final DEF and netlist
-of releases 1.0 to 1.4 and 1.6 to their records and the GDS of 1.3, 1.4 and
-1.6 to their digests, once each is built. `make RELEASE=1.3 grade-start` times release 1.2's
+run beside it. `make RELEASE=1.7 signoff` does the same for release 1.7
+with the run `revision4` on release 1.6's RTL, `revision3` on release
+1.4's and the window check; it took 104 minutes in signoff-21, with
+release 1.5's sign-off and a CI run beside it. Run one whole sign-off at a
+time where the machine has 48 GB: two side by side with more beside them
+ran out of memory. `make records-check` holds the final DEF and netlist
+of releases 1.0 to 1.4, 1.6 and 1.7 to their records and the GDS of 1.3,
+1.4, 1.6 and 1.7 to their digests, once each is built. `make RELEASE=1.3 grade-start` times release 1.2's
 layout at 8 ns, and `make RELEASE=1.3 grade-paths` sorts a layout's
 endpoints by unit.
 
@@ -904,9 +1030,9 @@ committed, and `make` rebuilds it from the committed files.
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | reference model, top-level testbench, SRAM models with a stuck cell, pad cell models for simulation |
-| tests/ | unit testbenches, and test inputs the project writes (tests/cases/) |
+| tests/ | unit testbenches, the peak search's window bounds against the rule (tests/peak/), and test inputs the project writes (tests/cases/) |
 | constraints/ | one SDC per mode (func, shift, capture, bist) |
-| flow/ | flow settings and the floorplan, pad ring, grid, scan, clock, routing, ECO, fill and hand-off scripts |
+| flow/ | flow settings and the floorplan, pad ring, grid, scan, clock, routing, ECO, fill and hand-off scripts, and the check of a revision's bench runs on the RTL before it |
 | tools/ | everything that names a particular tool |
 | scripts/ | the floorplan and scan check, the own sign-off checks and their make include, the hand-off manifest, the IR drop maps, the GDS digest, release 1.4's power table by unit, clock-gate activity and port trace, and release 1.5's bond pad table and counted SRAM energy |
 | sim/ | netlist simulations: scan flush with the per-edge clock count, start-up, BIST, lane count, shift power, and the timed scan and BIST runs |
@@ -914,8 +1040,9 @@ committed, and `make` rebuilds it from the committed files.
 | eco/ | release 1.2: the RTL, testbench and start-up patches, the patch file, the patch stage and its checks |
 | grade/ | release 1.3: design file, settings, host output delays and their balance in the ECO, endpoint classes, and the bench patch |
 | lowpower/ | release 1.4: design file, settings, RTL and bench patches, clock gate placement and power recovery hooks, power windows, activity and port trace rules |
-| derivative/ | release 1.5: design file, settings, outline script, RTL and bench patches with revision 0x03's single-port patches, half-aware stuck-cell model, macro list, bench, macro and power checks |
-| revision3/ | release 1.6 and revision 0x03: design file, settings, RTL, bench and start-up patches, and the check of the revision's run on the RTL before it |
+| derivative/ | release 1.5: design file, settings, outline script, RTL and bench patches with revision 0x03's single-port patches, the clock leaf hook, half-aware stuck-cell model, macro list, bench, macro and power checks |
+| revision3/ | release 1.6 and revision 0x03: design file, settings, RTL, bench and start-up patches |
+| revision4/ | release 1.7 and revision 0x04: design file, settings and the layout's configuration file, RTL, bench and start-up patches, the peak search's window check and the records of release 1.7 |
 | proofs/ | property proofs of mutant survivors |
 | doc/ | specification and notes |
 | runs/ | run table, records, sign-off figures (signoff.csv) and layout pictures |
