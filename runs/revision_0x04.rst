@@ -266,5 +266,7 @@ Not covered
 - An undershoot whose bins stay within the candidate's peak in magnitude is
   kept, and a slow or broad undershoot can still move the background
   template that way; the rule cuts only bins that exceed the peak.
-- The workload's power window (frame 2's second shot) starts at *F*\ :sub:`1`
-  + 1,553, after the fit start but 7 cycles before the first tap cycle.
+- The workload's first-shot window (frame 2's first shot) starts at
+  *F*\ :sub:`1` + 1,553, after the fit start but 7 cycles before the first
+  tap cycle. The second-shot window of the power figures starts at
+  *F*\ :sub:`1` + 4,153 (trigger spacing 2,600, reference delay 1,000).

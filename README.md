@@ -778,10 +778,12 @@ These weaknesses are known and listed:
 - Release 1.5's port trace against release 1.7 compares the eleven runs of
   release 1.4's bench and leaves out `revision4`, in which a BIST run that
   waits for a shot ends a cycle sooner on the single-port part.
-- The workload's power window, frame 2's second shot, starts at *F* + 1,553
-  of frame 1 in revision 0x04, after the fit start (*F* + 1,536) but 7
-  cycles before the first tap cycle, so the fits' taps run through all but
-  its first 7 of 255 cycles.
+- The workload's first-shot window (frame 2's first shot, the peak window
+  of releases 1.0 to 1.3) starts at *F* + 1,553 of frame 1 in revision
+  0x04, after the fit start (*F* + 1,536) but 7 cycles before the first tap
+  cycle, so the fits' taps run through all but its first 7 of 255 cycles.
+  The second-shot window in which releases 1.4 to 1.7 take their power
+  starts at *F* + 4,153, well inside the taps.
 - The bench of releases 1.5 and 1.7 took 44 s in all in signoff-21, over
   the 40 s that the sign-off asks, with another sign-off and a CI run beside
   it; `revision4` alone simulates about 0.8 million cycles.
