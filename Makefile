@@ -283,12 +283,25 @@ records-check-bad:
 # release 1.7, each with the new checks on the RTL before the revision,
 # which must fail. Revision 0x03's check and the mutant's run stay with the
 # sign-offs, to keep the run near 20 minutes.
-.PHONY: ci-grade
+# Each release builds in a folder of its own, so three run side by side.
+CI_RELEASES := 1.3 1.4 1.6 1.7 1.5
+.PHONY: ci-grade $(CI_RELEASES:%=ci-release-%)
 ci: function place equivalence early check-floorplan check-floorplan-bad outline-bad sim-checks sim-checks-bad ci-grade
 
 ci-grade:
-	$(MAKE) --no-print-directory RELEASE=1.3 bench
-	$(MAKE) --no-print-directory RELEASE=1.4 bench port-trace port-trace-bad power-units-bad power-activity-bad
-	$(MAKE) --no-print-directory RELEASE=1.6 bench
-	$(MAKE) --no-print-directory RELEASE=1.7 bench revision-0x04-bad window-check window-check-bad
-	$(MAKE) --no-print-directory RELEASE=1.5 bench port-trace port-trace-bad revision-0x04-bad
+	$(MAKE) --no-print-directory -j 3 $(CI_RELEASES:%=ci-release-%)
+
+ci-release-1.3:
+	$(MAKE) --no-print-directory -j1 RELEASE=1.3 bench
+
+ci-release-1.4:
+	$(MAKE) --no-print-directory -j1 RELEASE=1.4 bench port-trace port-trace-bad power-units-bad power-activity-bad
+
+ci-release-1.6:
+	$(MAKE) --no-print-directory -j1 RELEASE=1.6 bench
+
+ci-release-1.7:
+	$(MAKE) --no-print-directory -j1 RELEASE=1.7 bench revision-0x04-bad window-check window-check-bad
+
+ci-release-1.5:
+	$(MAKE) --no-print-directory -j1 RELEASE=1.5 bench port-trace port-trace-bad revision-0x04-bad
