@@ -959,11 +959,14 @@ release 1.6's RTL and the peak search's window check with its bad case,
 and release 1.5's bench, its port trace against release 1.7 with its bad
 case and its run `revision4` on its RTL of revision 0x03. Each own check is
 also run on a bad case that it must refuse. Revision 0x03's runs on the RTL
-before it and release 1.7's run on mutant 92 run with the sign-offs. A
-clean clone of commit 6c11415 passed `.ci/run` in 32.2 minutes on this
-machine (15 cores) with release 1.5's release run and function groups
-beside it, one of 825a2c8 in 33.1 minutes with two sign-off runs beside it,
-and one of df77252 in 29.0 minutes with two sign-offs beside it.
+before it and release 1.7's run on mutant 92 run with the sign-offs. The
+five releases' checks run three at a time, each release in its own build
+folder. A clean clone of commit 76a3a13 passed `.ci/run` in 22.9 minutes
+on this machine (15 cores) with nothing beside it. Before that, with the releases one after another, a clean
+clone of commit 6c11415 passed `.ci/run` in 32.2 minutes on this machine
+(15 cores) with release 1.5's release run and function groups beside it,
+one of 825a2c8 in 33.1 minutes with two sign-off runs beside it, and one of
+df77252 in 29.0 minutes with two sign-offs beside it.
 
 `make signoff` rebuilds everything from a clean checkout: the layout to GDS
 with seal ring and fill and the hand-off views with their manifest, the scan
