@@ -84,6 +84,7 @@ help:
 	@echo "make timed-sims  scan and BIST simulations on the final netlist with the layout's delays, slow and fast"
 	@echo "make hold-paths  the ten worst hold paths of func and shift at the fast corner"
 	@echo "make own-checks  shift-mode IR drop, insertion, hold-buffer area, utilization and scan on the final layout"
+	@echo "make topmetal2-wide | topmetal2-wide-bad  the kit's recommended rule TM2.bR on the GDS, and on a drawn case"
 	@echo "make signoff-release  the release run of the sign-off on the build that make signoff left"
 	@echo "RELEASE=1.1      any target above for release 1.1 (spare cells), built in build/release_1.1"
 	@echo "RELEASE=1.2      any target above for release 1.2 (revision 0x02, metal-only), built in build/release_1.2"
@@ -237,7 +238,7 @@ signoff: handoff picture bench-models
 	  $(MAKE) --no-print-directory $(foreach file,$(BACKGROUND_BUILT),-o $(file)) $(BACKGROUND_CHECKS) \
 	    > $(BUILD_DIR)/background_checks.log 2>&1 & background=$$!; fi; \
 	for target in final-sims final-sims-bad timed-sims timed-sims-bad handoff-manifest-bad own-checks own-checks-bad \
-	  hold-paths ir-maps-bad $(RELEASE_CHECKS); do \
+	  hold-paths ir-maps-bad topmetal2-wide-bad $(RELEASE_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target || status=1; done; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/$(SIGNOFF_NAME) || status=1; \
 	$(MAKE) --no-print-directory ir-maps || status=1; \
@@ -286,7 +287,7 @@ records-check-bad:
 # Each release builds in a folder of its own, so three run side by side.
 CI_RELEASES := 1.3 1.4 1.6 1.7 1.5
 .PHONY: ci-grade $(CI_RELEASES:%=ci-release-%)
-ci: function place equivalence early check-floorplan check-floorplan-bad outline-bad sim-checks sim-checks-bad ci-grade
+ci: function place equivalence early check-floorplan check-floorplan-bad outline-bad sim-checks sim-checks-bad topmetal2-wide-bad ci-grade
 
 ci-grade:
 	$(MAKE) --no-print-directory -j 3 $(CI_RELEASES:%=ci-release-%)

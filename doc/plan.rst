@@ -1116,7 +1116,9 @@ Six VDD and six VSS pads supply the core, three of each on the north and south
 edges. The grid is built as follows:
 
 - The core ring is on TopMetal1 and TopMetal2 and is joined to the north and
-  south supply pads. Each VDD pad has a TopMetal2 strap from its TopMetal2
+  south supply pads. Its lines are 10 um wide with 5 um between them, the
+  space that the kit's recommended TopMetal2 rule (TM2.bR) asks beside lines
+  over 5 um wide. Each VDD pad has a TopMetal2 strap from its TopMetal2
   pin to the outer (VDD) ring. In the pad cells a vss band on TopMetal1 lies
   between the ring and the vdd band, so each VSS pad has a TopMetal1 strap
   from that band, under the VDD ring, to the inner (VSS) ring. The ring also

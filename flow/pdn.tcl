@@ -14,9 +14,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # Metal1 rails under the rows, TopMetal1 and TopMetal2 straps, and a ring on
-# the two top layers that is joined to the supply pads.
+# the two top layers that is joined to the supply pads. The ring's lines are
+# 10 um wide and run the length of the core, so the kit's recommended TopMetal2
+# rule (TM2.bR) asks for 5 um between them.
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 3.0 \
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 \
   -core_offsets 10.0 -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_core_ring

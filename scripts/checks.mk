@@ -215,3 +215,35 @@ spare-check-bad: $(CHECKS_DEF)
 	  test -n "$$expect" && grep -F "$$expect" $(CHECKS_BUILD)/spares_bad/check_$$row.txt \
 	    || { echo "The spare check refused bad row $$row for another reason."; exit 1; }; \
 	done; echo "The spare check refused every bad row, as it must."
+
+# TOPMETAL2 BESIDE WIDE LINES
+# The sign-off runs this deck beside the kit's, since the kit's main deck
+# leaves out its recommended rules. Here it runs on any release's GDS, and on
+# a drawn case whose pairs it must and must not mark.
+TOPMETAL2_DECK := signoff/rules/topmetal2_wide.drc
+TOPMETAL2_CASE := tests/cases/topmetal2_wide
+
+.PHONY: topmetal2-wide topmetal2-wide-bad
+
+# $(call topmetal2_wide,GDS,NAME) writes the markers to $(CHECKS_BUILD)/NAME.txt.
+define topmetal2_wide
+	mkdir -p $(CHECKS_BUILD)
+	rm -f $(CHECKS_BUILD)/$(2).lyrdb $(CHECKS_BUILD)/$(2).txt
+	klayout -b -r $(TOPMETAL2_DECK) -rd input=$(abspath $(1)) -rd top_cell=edm_chip \
+	  -rd report=$(abspath $(CHECKS_BUILD)/$(2).lyrdb) > $(CHECKS_BUILD)/$(2).log 2>&1 || { tail -20 $(CHECKS_BUILD)/$(2).log; exit 1; }
+	python3 scripts/lyrdb_markers.py $(CHECKS_BUILD)/$(2).lyrdb > $(CHECKS_BUILD)/$(2).txt
+endef
+
+topmetal2-wide: $(BUILD_DIR)/final/edm_chip.gds
+	$(call topmetal2_wide,$<,topmetal2_wide)
+	@if [ -s $(CHECKS_BUILD)/topmetal2_wide.txt ]; then cat $(CHECKS_BUILD)/topmetal2_wide.txt; \
+	  echo "TM2.bR: $$(wc -l < $(CHECKS_BUILD)/topmetal2_wide.txt) markers in $<"; exit 1; \
+	else echo "TM2.bR: no marker in $<"; fi
+
+topmetal2-wide-bad:
+	mkdir -p $(CHECKS_BUILD)
+	$(KLAYOUT_PYTHON) $(TOPMETAL2_CASE)/draw.py --out $(CHECKS_BUILD)/topmetal2_case.gds
+	$(call topmetal2_wide,$(CHECKS_BUILD)/topmetal2_case.gds,topmetal2_case)
+	@if diff $(TOPMETAL2_CASE)/expected.txt $(CHECKS_BUILD)/topmetal2_case.txt; then \
+	  echo "The TM2.bR deck marked the three bad pairs of the drawn case and no other, as it must."; \
+	else echo "The TM2.bR deck did not mark the drawn case as expected."; exit 1; fi

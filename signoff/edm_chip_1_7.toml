@@ -177,3 +177,9 @@ reason = "in test mode the tester drives the resets straight past their synchron
 [power]
 from_ns = "$power_from"
 to_ns = "$power_to"
+
+# DECKS
+# The kit's recommended TopMetal2 rule TM2.bR, which its main deck leaves
+# out, runs beside it.
+[decks]
+own = ["signoff/rules/topmetal2_wide.drc"]
