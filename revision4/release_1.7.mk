@@ -17,3 +17,13 @@ RELEASE_SOURCE_PATCHES := eco/revision_0x02_rtl.patch eco/revision_0x02_tb.patch
 # Files that only release 1.7 reads, so that a change to them restarts its
 # layout and no other.
 LOWPOWER_SETTINGS := lowpower/release_1.4.mk revision4/release_1.7.mk revision4/config.mk
+
+# CLOCK TREE
+# As in release 1.5, a leaf with a load more than 200 um away takes the
+# strongest cell of its kind once the tree is built. On the layout with the
+# 5 um core ring an inverter of size 8 drove a register 269 um away, at
+# 160 ps at the typical corner against 150.
+export POST_CTS_TCL = derivative/post_cts.tcl
+export CTS_LEAF_REACH = 200
+CTS_EXTRA_INPUTS := lowpower/pre_cts.tcl derivative/post_cts.tcl
+CTS_EXTRA_VARIABLES := CTS_LEAF_REACH
