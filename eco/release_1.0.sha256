@@ -1,2 +1,2 @@
-2447af2cce725ebdc8a92abee7ea7a2a469b860ce5cc056d3cfa1e6deae794bb  build/final/edm_chip.def
-ad2edf8822d1cb448f2ef70d7148bd6fdb14b00fa140bd22c41f5cac0e4de541  build/final/edm_chip.v
+6479cb8562847005f8e81dfcca87b26f23acd3e92e82f9bb30d21ae6dda35442  build/final/edm_chip.def
+2dac7c9bf706827f3e9837944915c06e6d9842fd9fb7067ca07f66371c98d092  build/final/edm_chip.v

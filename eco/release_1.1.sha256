@@ -1,2 +1,2 @@
-d299c9a26cbfd6a01f5e2dcedfcbdbf33d8211c06e6a65841cb57d4da6fa5e96  build/release_1.1/final/edm_chip.def
-f968f5d2ff8300d6a6131c2806971a414dd93139b05553646cfd939bbac46173  build/release_1.1/final/edm_chip.v
+b56319a38a3a5087f6fac27bbfb38b7c748b17eda6870bdbf884d7e8cf9f552b  build/release_1.1/final/edm_chip.def
+644f25daefeb209c673458f7e5d7644f26925d412f867975891baa7b4961a507  build/release_1.1/final/edm_chip.v

@@ -1,2 +1,2 @@
-d65f80f24199c7c72217bdf03cc909e23d4ff3225f245f656346df2b62745678  build/release_1.2/final/edm_chip.def
-12fd3eaebe7830cc41ea74c0054f74a4ed9ad77c34508da9e2ba61f0f1a27add  build/release_1.2/final/edm_chip.v
+14c3a794d64ffd3050bce5999717d75f23d4955c55c805da722c6188cdb334b0  build/release_1.2/final/edm_chip.def
+2ae154023779d1e8bc6ad16e0abdba8f6440d66c01206e2d8ecdf7987c4d1f86  build/release_1.2/final/edm_chip.v
