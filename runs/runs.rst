@@ -364,3 +364,48 @@ beside this table.
      - 0
      - 0 router markers
      - 789,026
+   * - ring-1.0
+     - commit 4ca8708: release 1.0 with the core ring's lines 5 um apart (TM2.bR)
+     - hand-off, whole sign-off signoff-24 (make signoff on a clean clone): SIGNOFF PASS
+     - +1.44 (sign-off +1.370)
+     - 0
+     - +0.164 (fast, ECO; sign-off +0.130 in every mode)
+     - 0
+     - 0 router markers; deck: 0, TM2.bR: 0
+     - 794,774
+   * - ring-1.7
+     - commit 4ca8708: release 1.7 with the 5 um core ring
+     - hand-off, whole sign-off signoff-25: clock slew 160.35 ps at 2 pins behind one leaf, against 150
+     - +0.670 (ECO; sign-off +0.765)
+     - 0
+     - +0.155 (fast, ECO; sign-off +0.154)
+     - 0
+     - 0 router markers; deck: 0, TM2.bR: 0
+     - 814,446
+   * - ring-1.5
+     - commit 4ca8708: release 1.5 with the 5 um core ring
+     - hand-off, whole sign-off signoff-26 (make RELEASE=1.5 signoff on a clean clone): SIGNOFF PASS
+     - +0.668 (ECO; sign-off +0.853)
+     - 0
+     - +0.156 (fast, ECO; sign-off +0.154)
+     - 0
+     - 0 router markers; deck: 0, TM2.bR: 0
+     - 788,493
+   * - ring-1.6
+     - commit 4ca8708: release 1.6 with the 5 um core ring
+     - hand-off, whole sign-off signoff-27 (make RELEASE=1.6 signoff on a clean clone): SIGNOFF PASS
+     - +0.576 (ECO; sign-off +0.627)
+     - 0
+     - +0.166 (fast, ECO; sign-off +0.152)
+     - 0
+     - 0 router markers; deck: 0, TM2.bR: 0
+     - 822,413
+   * - ring-1.7b
+     - commit 3e73ae0: ring-1.7 with every clock leaf whose farthest load lies beyond 200 um at the strongest cell of its kind (27 leaves)
+     - hand-off, whole sign-off signoff-29 (make RELEASE=1.7 signoff on a clean clone): SIGNOFF PASS
+     - +0.563 (ECO; sign-off +0.645)
+     - 0
+     - +0.158 (fast, ECO; sign-off +0.157)
+     - 0
+     - 0 router markers; deck: 0, TM2.bR: 0
+     - 817,540

@@ -1,0 +1,51 @@
+Core ring: TopMetal2 space beside wide lines
+============================================
+
+The core ring's lines are 10 um wide, on TopMetal1 along the west and east
+sides and on TopMetal2 along the north and south sides, and the grid script
+drew them 3 um apart. The kit's recommended rule TM2.bR asks for 5 um beside
+a TopMetal2 line wider than 5 um over a parallel run of more than 50 um. On
+the north and south sides the two lines run side by side for the whole
+width of the ring (2,240 um in release 1.0), so every layout broke the rule
+once on each side. TopMetal1 has no such rule.
+
+The sign-off's DRC runs the kit's main deck without its recommended rules,
+so every whole run from signoff-3 to signoff-23 passed with these two
+markers. Release 1.0's GDS at commit 728accf, checked with the project's
+deck for the rule (``make topmetal2-wide``), gave them as the boxes between
+the lines::
+
+  TM2.bR 360.160 373.900 2600.480 376.900
+  TM2.bR 360.160 2265.320 2600.480 2268.320
+
+Fix
+---
+
+- The ring is drawn with 5 um between its lines on both layers (section
+  Power of the specification). The inner VSS line stays 10 um from the
+  core, and the outer VDD line moves 2 um outwards on every side. The
+  straps to the north and south supply pads follow it, since the pad feed
+  script finds the ring where the grid put it. Each VDD strap and row rail
+  that ends on the outer line reaches 2 um further, with its via stack.
+  Inside the core the grid is unchanged, and the ring still fits in the 60
+  um between pads and core that the outline keeps.
+- The deck signoff/rules/topmetal2_wide.drc holds a GDS to TM2.bR: metal
+  outside the seal ring, its lines of 5 um and more found by shrinking and
+  growing by 2.5 um, and the space beside them measured by projection over
+  runs of more than 50 um. Every release's sign-off runs it beside the
+  kit's deck (``[decks] own``, item ``own/topmetal2_wide``), and ``make
+  topmetal2-wide`` runs it alone on a release's GDS.
+- Its bad case (``make topmetal2-wide-bad``, in CI and in ``make signoff``)
+  draws seven pairs: 10 and 10 um lines 3 um apart over 100 um, 10 and 2.2
+  um lines 4.9 um apart over 60 um, and 2.2 and 6 um lines 4 um apart over
+  51 um, which it must mark, and pairs 5 um apart, over a run of exactly 50
+  um, of two 4.9 um lines, and of two 2.2 um lines 2 um apart, which it must
+  not. The deck marks exactly the first three. Written without the
+  ``transparent`` option, the wide lines (a copy of the metal) shield the
+  first pair, and the bad case refuses that deck.
+
+Every release's layout draws the ring with the same script, so each is a
+new layout. The placement follows from the new floorplan database and is
+not identical: in release 1.0, 1,743 of 43,851 placed cells (fill and
+antenna cells aside) moved or changed size, and the cell area fell from
+794,983 to 794,774 um2.
