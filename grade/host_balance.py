@@ -17,7 +17,11 @@ DELAY_NS = {
     "sg13g2_dlygate4sd3_1": (0.307, 0.744),
 }
 START = ("sg13g2_dlygate4sd2_1", "sg13g2_dlygate4sd1_1", "sg13g2_buf_1")
+# The project's hold bar at the fast corner, and a guard for the balance's
+# own timing, which read host_data[7] 11 ps above the sign-off's (0.109
+# against 0.098 ns on ring-1.3).
 HOLD_BAR_NS = 0.10
+HOLD_GUARD_NS = 0.015
 
 
 def slacks(path, check):
@@ -53,7 +57,7 @@ def main():
         for chain in chains:
             new_hold = hold[port] + sum(DELAY_NS[cell][0] for cell in chain) - start_fast
             new_setup = setup[port] - sum(DELAY_NS[cell][1] for cell in chain) + start_slow
-            margin = min(new_setup, 2.4 * (new_hold - HOLD_BAR_NS))
+            margin = min(new_setup, 2.4 * (new_hold - HOLD_BAR_NS - HOLD_GUARD_NS))
             if best is None or margin > best[0] + 0.005:
                 best = (margin, chain, new_setup, new_hold)
         margin, chain, new_setup, new_hold = best

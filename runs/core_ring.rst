@@ -49,3 +49,27 @@ new layout. The placement follows from the new floorplan database and is
 not identical: in release 1.0, 1,743 of 43,851 placed cells (fill and
 antenna cells aside) moved or changed size, and the cell area fell from
 794,983 to 794,774 um2.
+
+Sign-offs on the new layouts
+----------------------------
+
+Each release was signed off again from a clean clone with the locked files
+beside it, two sign-offs at a time (runs/signoff.rst, section Core ring at
+5 um, which gives each run's report lines and figures). The project's deck
+ran in every drc check, as item ``own/topmetal2_wide``, and found nothing.
+
+CORE_RING_TABLE
+
+Two runs did not end in a verdict on the first try:
+
+- Release 1.7's first layout (ring-1.7) failed the sign-off's clock slew at
+  2 pins, 160.35 ps at the typical corner against 150. Its leaf, a size-8
+  inverter, drove ``u_core.u_peak.ref_pos[14]`` and ``[15]`` 269 um away,
+  the fault that release 1.5's sp-5 had. Release 1.7 now runs release 1.5's
+  hook after the tree, which gives any leaf with a load beyond 200 um the
+  strongest cell of its kind (27 leaves on ring-1.7b), and the slew fell to
+  102 ps.
+- Release 1.1's first sign-off process was ended by the kernel for want of
+  memory, while release 1.7's sign-off and the own checks of two more
+  releases ran beside it. Its own checks had passed, and the sign-off run
+  again by itself on the same build passed.

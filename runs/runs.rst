@@ -409,3 +409,39 @@ beside this table.
      - 0
      - 0 router markers; deck: 0, TM2.bR: 0
      - 817,540
+   * - ring-1.1
+     - commit 4ca8708: release 1.1 with the 5 um core ring
+     - hand-off, own checks, whole sign-off signoff-28 stopped by the machine's memory, then signoff-30 on the same build: SIGNOFF PASS
+     - +1.320 (ECO; sign-off +1.442)
+     - 0
+     - +0.162 (fast, ECO; sign-off +0.162)
+     - 0
+     - 0 router markers; deck: 0, TM2.bR: 0
+     - 815,939
+   * - ring-1.3
+     - commit fe8dee6: release 1.3 (8 ns) with the 5 um core ring
+     - hand-off, whole sign-off signoff-31 (make RELEASE=1.3 signoff on a clean clone): the project's hold goal missed, 0.098 ns at the output hold of host_data[7] against 0.10
+     - +0.101 (ECO; sign-off +0.050 at host_data[15])
+     - 0
+     - +0.159 (fast, ECO; sign-off +0.098 at host_data[7])
+     - 0
+     - 0 router markers; deck: 0, TM2.bR: 0
+     - 810,667
+   * - ring-1.3b
+     - commit after fe8dee6: ring-1.3 with the host balance's 15 ps hold guard
+     - final; sign-off slack and goals only (--only slack,goals): slack 78 of 78, hold +0.120 ns, setup +0.026 ns; the whole sign-off not run
+     - +0.101 (ECO; sign-off +0.026)
+     - 0
+     - +0.159 (fast, ECO; sign-off +0.120)
+     - 0
+     - 0 router markers; TM2.bR: 0
+     - 810,665
+   * - ring-1.4
+     - commit fe8dee6: release 1.4 with the 5 um core ring
+     - hand-off, whole sign-off signoff-32 (make RELEASE=1.4 signoff on a clean clone): SIGNOFF PASS
+     - +0.623 (ECO; sign-off +0.677)
+     - 0
+     - +0.164 (fast, ECO; sign-off +0.155)
+     - 0
+     - 0 router markers; deck: 0, TM2.bR: 0
+     - 801,725

@@ -21,20 +21,20 @@ edm_chip_1_1,bench_fit_cycles,6240
 edm_chip_1_1,bench_peak_end_ns,733415
 edm_chip_1_1,bench_peak_start_ns,730865
 edm_chip_1_1,bench_report_latency_cycles,10240
-edm_chip_1_1,cell_area_um2,816406
+edm_chip_1_1,cell_area_um2,815939
 edm_chip_1_1,core_area_um2,4.06712e+06
 edm_chip_1_1,die_area_um2,7.81704e+06
 edm_chip_1_1,excepted_endpoints,30012
 edm_chip_1_1,exceptions,20
-edm_chip_1_1,hold_slack_ns,0.154915
+edm_chip_1_1,hold_slack_ns,0.161985
 edm_chip_1_1,max_delays_ns,10
 edm_chip_1_1,period_ns,10
-edm_chip_1_1,power_mw,50.6735
+edm_chip_1_1,power_mw,50.6687
 edm_chip_1_1,report_latency_spread,0
-edm_chip_1_1,setup_slack_ns,1.45386
+edm_chip_1_1,setup_slack_ns,1.44205
 edm_chip_1_1,synth_cells,33893
 edm_chip_1_1,timed_endpoints,89837
-edm_chip_1_1,wire_length_um,3.0619e+06
+edm_chip_1_1,wire_length_um,3.06313e+06
 edm_chip_1_2,bench_fit_cycles,6240
 edm_chip_1_2,bench_peak_end_ns,733415
 edm_chip_1_2,bench_peak_start_ns,730865
@@ -57,20 +57,20 @@ edm_chip_1_3,bench_fit_cycles,6240
 edm_chip_1_3,bench_peak_end_ns,688652
 edm_chip_1_3,bench_peak_start_ns,686612
 edm_chip_1_3,bench_report_latency_cycles,10240
-edm_chip_1_3,cell_area_um2,811033
+edm_chip_1_3,cell_area_um2,810667
 edm_chip_1_3,core_area_um2,4.06712e+06
 edm_chip_1_3,die_area_um2,7.81704e+06
 edm_chip_1_3,excepted_endpoints,30004
 edm_chip_1_3,exceptions,20
-edm_chip_1_3,hold_slack_ns,0.103592
+edm_chip_1_3,hold_slack_ns,0.09836
 edm_chip_1_3,max_delays_ns,8
 edm_chip_1_3,period_ns,8
-edm_chip_1_3,power_mw,62.7634
+edm_chip_1_3,power_mw,62.7467
 edm_chip_1_3,report_latency_spread,0
-edm_chip_1_3,setup_slack_ns,0.051582
+edm_chip_1_3,setup_slack_ns,0.0503
 edm_chip_1_3,synth_cells,34073
 edm_chip_1_3,timed_endpoints,89810
-edm_chip_1_3,wire_length_um,2.99989e+06
+edm_chip_1_3,wire_length_um,2.99874e+06
 edm_chip_1_4,bench_fit_cycles,6240
 edm_chip_1_4,bench_peak_end_ns,733415
 edm_chip_1_4,bench_peak_start_ns,730865
@@ -79,20 +79,20 @@ edm_chip_1_4,bench_second_end_ns,759415
 edm_chip_1_4,bench_second_start_ns,756865
 edm_chip_1_4,bench_workload_end_ns,1.45074e+06
 edm_chip_1_4,bench_workload_start_ns,14939
-edm_chip_1_4,cell_area_um2,804955
+edm_chip_1_4,cell_area_um2,801725
 edm_chip_1_4,core_area_um2,4.06712e+06
 edm_chip_1_4,die_area_um2,7.81704e+06
 edm_chip_1_4,excepted_endpoints,30042
 edm_chip_1_4,exceptions,20
-edm_chip_1_4,hold_slack_ns,0.165074
+edm_chip_1_4,hold_slack_ns,0.154836
 edm_chip_1_4,max_delays_ns,10
 edm_chip_1_4,period_ns,10
-edm_chip_1_4,power_mw,54.7304
+edm_chip_1_4,power_mw,54.3859
 edm_chip_1_4,report_latency_spread,0
-edm_chip_1_4,setup_slack_ns,0.830268
+edm_chip_1_4,setup_slack_ns,0.676649
 edm_chip_1_4,synth_cells,33956
 edm_chip_1_4,timed_endpoints,89868
-edm_chip_1_4,wire_length_um,3.12599e+06
+edm_chip_1_4,wire_length_um,3.1138e+06
 edm_chip_1_5,bench_fit_cycles,6240
 edm_chip_1_5,bench_peak_end_ns,733415
 edm_chip_1_5,bench_peak_start_ns,730865
