@@ -58,9 +58,77 @@ beside it, two sign-offs at a time (runs/signoff.rst, section Core ring at
 5 um, which gives each run's report lines and figures). The project's deck
 ran in every drc check, as item ``own/topmetal2_wide``, and found nothing.
 
-CORE_RING_TABLE
+.. list-table::
+   :header-rows: 1
 
-Two runs did not end in a verdict on the first try:
+   * - release
+     - layout
+     - run
+     - verdict
+     - setup (ns)
+     - hold, fast (ns)
+   * - 1.0
+     - ring-1.0
+     - signoff-24, commit 4ca8708
+     - SIGNOFF PASS
+     - +1.370
+     - +0.130
+   * - 1.1
+     - ring-1.1
+     - signoff-28 ended for want of memory; signoff-30 on the same build
+     - SIGNOFF PASS
+     - +1.442
+     - +0.162
+   * - 1.2
+     - ring-1.2
+     - signoff-33, working tree at commit fe8dee6
+     - SIGNOFF PASS
+     - +1.442
+     - +0.162
+   * - 1.3
+     - ring-1.3
+     - signoff-31, commit fe8dee6
+     - FAIL: hold goal, 0.098 ns at host_data[7] against 0.10
+     - +0.050
+     - +0.098
+   * - 1.3
+     - ring-1.3b
+     - slack and goals groups only, commit 3c4cb3c
+     - slack 78 of 78; whole run not made
+     - +0.026
+     - +0.120
+   * - 1.4
+     - ring-1.4
+     - signoff-32, commit fe8dee6
+     - SIGNOFF PASS
+     - +0.677
+     - +0.155
+   * - 1.5
+     - ring-1.5
+     - signoff-26, commit 4ca8708
+     - SIGNOFF PASS
+     - +0.853
+     - +0.154
+   * - 1.6
+     - ring-1.6
+     - signoff-27, commit 4ca8708
+     - SIGNOFF PASS
+     - +0.627
+     - +0.152
+   * - 1.7
+     - ring-1.7
+     - signoff-25, commit 4ca8708
+     - FAIL: clock slew 160.35 ps at 2 pins against 150
+     - +0.765
+     - +0.154
+   * - 1.7
+     - ring-1.7b
+     - signoff-29, commit 3e73ae0
+     - SIGNOFF PASS
+     - +0.645
+     - +0.157
+
+Three runs did not pass on the first try:
 
 - Release 1.7's first layout (ring-1.7) failed the sign-off's clock slew at
   2 pins, 160.35 ps at the typical corner against 150. Its leaf, a size-8
@@ -73,3 +141,11 @@ Two runs did not end in a verdict on the first try:
   memory, while release 1.7's sign-off and the own checks of two more
   releases ran beside it. Its own checks had passed, and the sign-off run
   again by itself on the same build passed.
+- Release 1.3 at 8 ns missed the project's hold bar by 1.6 ps at the output
+  hold of ``host_data[7]`` (0.098 ns against 0.10). The ECO's host balance
+  had predicted 0.109 ns for the chain that it chose there. It now aims 15
+  ps above the bar for that difference, which moves ``host_data[7]`` to a
+  chain predicted at 0.135 ns of hold and 0.016 ns of setup; the sign-off's
+  slack group on that layout (ring-1.3b) gives hold +0.120 ns and setup
+  +0.026 ns. The whole sign-off has not run on ring-1.3b, so the goal
+  stands in signoff/pending with signoff-31's figure.

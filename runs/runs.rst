@@ -445,3 +445,12 @@ beside this table.
      - 0
      - 0 router markers; deck: 0, TM2.bR: 0
      - 801,725
+   * - ring-1.2
+     - commit fe8dee6: revision 0x02's metal-only patch on ring-1.1, the same 11 nets, 4 of them new
+     - hand-off, whole sign-off signoff-33 (make RELEASE=1.2 signoff in the working tree): SIGNOFF PASS
+     - +1.320 (ring-1.1's ECO; sign-off +1.442)
+     - 0
+     - +0.162 (fast; sign-off +0.162)
+     - 0 (patched nets only)
+     - 0 router markers; deck: 0, TM2.bR: 0
+     - 815,939

@@ -39,20 +39,20 @@ edm_chip_1_2,bench_fit_cycles,6240
 edm_chip_1_2,bench_peak_end_ns,733415
 edm_chip_1_2,bench_peak_start_ns,730865
 edm_chip_1_2,bench_report_latency_cycles,10240
-edm_chip_1_2,cell_area_um2,816406
+edm_chip_1_2,cell_area_um2,815939
 edm_chip_1_2,core_area_um2,4.06712e+06
 edm_chip_1_2,die_area_um2,7.81704e+06
 edm_chip_1_2,excepted_endpoints,30012
 edm_chip_1_2,exceptions,20
-edm_chip_1_2,hold_slack_ns,0.154915
+edm_chip_1_2,hold_slack_ns,0.161985
 edm_chip_1_2,max_delays_ns,10
 edm_chip_1_2,period_ns,10
-edm_chip_1_2,power_mw,50.6738
+edm_chip_1_2,power_mw,50.669
 edm_chip_1_2,report_latency_spread,0
-edm_chip_1_2,setup_slack_ns,1.45386
+edm_chip_1_2,setup_slack_ns,1.44205
 edm_chip_1_2,synth_cells,33847
 edm_chip_1_2,timed_endpoints,89837
-edm_chip_1_2,wire_length_um,3.06239e+06
+edm_chip_1_2,wire_length_um,3.06363e+06
 edm_chip_1_3,bench_fit_cycles,6240
 edm_chip_1_3,bench_peak_end_ns,688652
 edm_chip_1_3,bench_peak_start_ns,686612

@@ -19,6 +19,36 @@ in [doc/integration.rst](doc/integration.rst) and the review result in
 
 ## Status
 
+**Core ring.** Up to commit 728accf every layout drew the core ring's 10 um
+TopMetal2 lines 3 um apart along the north and south sides. That breaks the
+kit's recommended rule TM2.bR (5 um beside a line over 5 um wide, over a
+run of more than 50 um), once on each side, and the sign-off's DRC, which
+runs the kit's main deck without its recommended rules, did not show it.
+From commit 4ca8708 the ring's lines are 5 um apart in every release, and
+every sign-off configuration runs the project's deck for TM2.bR beside the
+kit's deck (signoff/rules/topmetal2_wide.drc, with a drawn bad case in CI).
+Every release is therefore a new layout, and its records were renewed. The
+record is runs/core_ring.rst, and the whole sign-offs on the new layouts,
+each `make RELEASE=... signoff SIGNOFF_ARGS=--record` on a clean clone with
+the locked files beside it unless the row says otherwise, are these:
+
+| release | layout | whole sign-off on the new layout | setup (ns) | hold, fast (ns) | power (mW) | TM2.bR markers |
+|---|---|---|---|---|---|---|
+| 1.0 | ring-1.0 | SIGNOFF PASS, signoff-24, commit 4ca8708 | +1.370 | +0.130 | 50.30 (peak window) | 0 |
+| 1.1 | ring-1.1 | SIGNOFF PASS, signoff-30, commit 4ca8708 (the sign-off run again by itself after the machine's memory ended signoff-28; the own checks of signoff-28 passed) | +1.442 | +0.162 | 50.67 (peak window) | 0 |
+| 1.2 | ring-1.2 (revision 0x02's patch on ring-1.1) | SIGNOFF PASS, signoff-33, in the working tree at commit fe8dee6 (documents aside) | +1.442 | +0.162 | 50.67 (peak window) | 0 |
+| 1.3 | ring-1.3b (8 ns) | not signed off: signoff-31 on ring-1.3 (commit fe8dee6) passed every check but the project's hold goal, 0.098 ns at the output hold of `host_data[7]` against 0.10 (signoff/pending); on ring-1.3b, with the host balance's 15 ps guard (commit 3c4cb3c), the slack group alone gives +0.120 ns, and the whole sign-off has not run | +0.050 (ring-1.3); +0.026 (ring-1.3b, slack group) | +0.098 (ring-1.3); +0.120 (ring-1.3b, slack group) | 62.75 (peak window, ring-1.3) | 0 |
+| 1.4 | ring-1.4 | SIGNOFF PASS, signoff-32, commit fe8dee6 | +0.677 | +0.155 | 54.39 (second shot; goal 55.04) | 0 |
+| 1.5 | ring-1.5 | SIGNOFF PASS, signoff-26, commit 4ca8708; counted SRAM energy 59.98 against 63.50 mW | +0.853 | +0.154 | 54.93 (second shot; goal 55.04) | 0 |
+| 1.6 | ring-1.6 | SIGNOFF PASS, signoff-27, commit 4ca8708 | +0.627 | +0.152 | 54.39 (second shot) | 0 |
+| 1.7 | ring-1.7b | SIGNOFF PASS, signoff-29, commit 3e73ae0; on ring-1.7 (commit 4ca8708) signoff-25 failed the clock slew, 160.35 ps at 2 pins against 150, mended by release 1.5's far-leaf hook | +0.645 | +0.157 | 53.80 (second shot) | 0 |
+
+The release runs (`make RELEASE=... signoff-release`) were not run on the
+new layouts. The release paragraphs and tables below give each release's
+earlier layout and sign-off, where the ring still had 3 um between its
+lines; the figures that moved are in runs/signoff.rst, section Core ring at
+5 um, and the run table is runs/runs.rst.
+
 **Release 1.0** is commit 9aa1c6b, layout route-8. `make signoff
 SIGNOFF_ARGS=--record` on a clean clone of that commit built the layout to
 GDS with seal ring and fill and the hand-off views, ran the project's own
@@ -725,11 +755,28 @@ the bench, coverage and mutants with the bench of commit 825a2c8 come from
   takes its settings, the ring reset's minimum, a core reset just after a
   shot, which access a core reset answers with error, reports under the
   BIST display, and the frame that a BIST start drops.
+- The core ring's lines 5 um apart for the kit's recommended rule TM2.bR in
+  every release, the project's deck for that rule in every sign-off with its
+  drawn bad case in CI, release 1.7's far clock leaves, every release
+  rebuilt with its records renewed, and the whole sign-off on the new
+  layouts (runs/core_ring.rst, runs/signoff.rst).
 
 ### Open
-Nothing is open in sign-off: signoff/pending is empty, and every release
-from 1.0 to 1.7 has passed its whole sign-off.
+signoff/pending holds one row, release 1.3's hold goal, so **release 1.3
+is not signed off** on its new layout. signoff-31 on ring-1.3 passed every
+check but that goal: the output hold of `host_data[7]` at the fast corner
+is 0.098 ns against the project's 0.10 ns, because the ECO's host balance,
+which had predicted 0.109 ns there, reads that port 11 ps above the
+sign-off. With the balance's 15 ps guard, ring-1.3b gives +0.120 ns of hold
+and +0.026 ns of setup in the sign-off's slack group, and its own
+simulations and checks (final-sims, timed-sims, own-checks, spare-check)
+pass, but its whole sign-off has not run. Every other release
+passed its whole sign-off on its new layout. The release runs were not run
+on the new layouts.
 These weaknesses are known and listed:
+- Of the kit's recommended rules, the project checks only TM2.bR, with its
+  own deck. The sign-off's DRC leaves the recommended rules out, so any
+  other of them is checked by nothing here.
 - The sign-off's power check weights each state of an SRAM clock pin by the
   product of its enables' separate duties. The wrappers' enables are
   correlated, so it under-counts the SRAMs of every release: in the second
@@ -907,7 +954,8 @@ These weaknesses are known and listed:
   and 228 in release-1, rest on 64 random runs of 20,000 cycles. The equiv
   check proves the final netlist against the synthesized one in full.
 - Sign-off timing has no crosstalk analysis. The fast-corner hold margin
-  (+0.131 ns in 1.0, +0.155 ns in 1.1) is the project's allowance for
+  (+0.130 ns in 1.0, +0.162 ns in 1.1, signoff-24 and signoff-30) is the
+  project's allowance for
   it. The router's own coupling estimate flags the nets from the `rst_n` and
   `test_mode` pads into the core, which we have not changed (runs/hold.rst).
 - Release 1.0's ECO judged hold on its own extraction, which reads about
@@ -951,7 +999,8 @@ It runs the sign-off command's groups lock, design, bench, coverage and
 mutants, the flow through global placement from a clean build, the
 equivalence check of the placed netlist against the RTL, the early sign-off on
 the placed design, the floorplan and scan check, and the project's own
-simulations on the placed netlist, release 1.3's bench at 8 ns (the
+simulations on the placed netlist, the drawn case of the TM2.bR deck,
+release 1.3's bench at 8 ns (the
 lock, design and bench groups of its configuration), release 1.4's
 bench, its port trace against revision 0x02 and the bad cases of its power
 tables, release 1.6's bench, release 1.7's bench, its run `revision4` on
@@ -961,8 +1010,9 @@ case and its run `revision4` on its RTL of revision 0x03. Each own check is
 also run on a bad case that it must refuse. Revision 0x03's runs on the RTL
 before it and release 1.7's run on mutant 92 run with the sign-offs. The
 five releases' checks run three at a time, each release in its own build
-folder. A clean clone of commit 76a3a13 passed `.ci/run` in 22.9 minutes
-on this machine (15 cores) with nothing beside it. Before that, with the releases one after another, a clean
+folder. A clean clone of commit 3c4cb3c passed `.ci/run` in 16.1 minutes
+on this machine (15 cores) with a sign-off and other checks beside it, and one of 76a3a13
+in 22.9 minutes with nothing beside it. Before that, with the releases one after another, a clean
 clone of commit 6c11415 passed `.ci/run` in 32.2 minutes on this machine
 (15 cores) with release 1.5's release run and function groups beside it,
 one of 825a2c8 in 33.1 minutes with two sign-off runs beside it, and one of
@@ -973,8 +1023,8 @@ with seal ring and fill and the hand-off views with their manifest, the scan
 (with the per-edge clock count), start-up and BIST simulations on the final
 netlist, the timed scan and BIST simulations at slow and fast, the
 shift-mode IR drop and the insertion, hold-buffer, utilization and scan
-targets (each with its bad case), the hold path record, then the whole
-sign-off and the IR drop maps. It took 54 minutes on this machine, 17 of
+targets (each with its bad case), the hold path record, the drawn case of
+the TM2.bR deck, then the whole sign-off and the IR drop maps. It took 54 minutes on this machine, 17 of
 them before the sign-off and most of the rest in the sign-off's DRC.
 `make RELEASE=1.1 signoff` does the same for release 1.1 in
 `build/release_1.1`, after building 1.0's final layout for the frozen
@@ -1007,7 +1057,7 @@ with the run `revision4` on release 1.6's RTL, `revision3` on release
 1.4's and the window check; it took 104 minutes in signoff-21, with
 release 1.5's sign-off and a CI run beside it. Run one whole sign-off at a
 time where the machine has 48 GB: two side by side with more beside them
-ran out of memory. `make records-check` holds the final DEF and netlist
+ran out of memory (signoff-22 and signoff-28). `make records-check` holds the final DEF and netlist
 of releases 1.0 to 1.4, 1.6 and 1.7 to their records and the GDS of 1.3,
 1.4, 1.6 and 1.7 to their digests, once each is built. `make RELEASE=1.3 grade-start` times release 1.2's
 layout at 8 ns, and `make RELEASE=1.3 grade-paths` sorts a layout's
@@ -1017,7 +1067,9 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make grt`, `make route`, `make eco`, `make final`, `make gds`,
 `make handoff`, `make picture`, `make equivalence`, `make early`,
 `make check-floorplan`, `make bench`, `make final-sims`, `make timed-sims`,
-`make hold-paths`, `make ir-maps`, `make own-checks`, `make proof-95`,
+`make hold-paths`, `make ir-maps`, `make own-checks`, `make
+topmetal2-wide` (the kit's recommended rule TM2.bR on a release's GDS),
+`make proof-95`,
 `make proof-102` and `make proof-110` (`make help` lists them). The layout stages to the final DEF take about
 three minutes, and the fill of the GDS another nine.
 
@@ -1039,9 +1091,9 @@ committed, and `make` rebuilds it from the committed files.
 | constraints/ | one SDC per mode (func, shift, capture, bist) |
 | flow/ | flow settings and the floorplan, pad ring, grid, scan, clock, routing, ECO, fill and hand-off scripts, and the check of a revision's bench runs on the RTL before it |
 | tools/ | everything that names a particular tool |
-| scripts/ | the floorplan and scan check, the own sign-off checks and their make include, the hand-off manifest, the IR drop maps, the GDS digest, release 1.4's power table by unit, clock-gate activity and port trace, and release 1.5's bond pad table and counted SRAM energy |
+| scripts/ | the floorplan and scan check, the own sign-off checks and their make include, the hand-off manifest, the IR drop maps, the GDS digest, the marker list of a KLayout report, release 1.4's power table by unit, clock-gate activity and port trace, and release 1.5's bond pad table and counted SRAM energy |
 | sim/ | netlist simulations: scan flush with the per-edge clock count, start-up, BIST, lane count, shift power, and the timed scan and BIST runs |
-| signoff/ | sign-off configuration, the specification's limits, open items |
+| signoff/ | sign-off configuration, the specification's limits, the deck for the kit's recommended rule TM2.bR (signoff/rules/), open items |
 | eco/ | release 1.2: the RTL, testbench and start-up patches, the patch file, the patch stage and its checks |
 | grade/ | release 1.3: design file, settings, host output delays and their balance in the ECO, endpoint classes, and the bench patch |
 | lowpower/ | release 1.4: design file, settings, RTL and bench patches, clock gate placement and power recovery hooks, power windows, activity and port trace rules |
