@@ -93,8 +93,14 @@ ran in every drc check, as item ``own/topmetal2_wide``, and found nothing.
      - +0.098
    * - 1.3
      - ring-1.3b
-     - slack and goals groups only, commit 3c4cb3c
-     - slack 78 of 78; whole run not made
+     - signoff-34, commit aab1144
+     - FAIL: goals, the pending hold row covers no miss
+     - +0.026
+     - +0.120
+   * - 1.3
+     - ring-1.3b
+     - signoff-35, commit f01bb52
+     - SIGNOFF PASS
      - +0.026
      - +0.120
    * - 1.4
@@ -128,7 +134,7 @@ ran in every drc check, as item ``own/topmetal2_wide``, and found nothing.
      - +0.645
      - +0.157
 
-Three runs did not pass on the first try:
+These runs did not pass:
 
 - Release 1.7's first layout (ring-1.7) failed the sign-off's clock slew at
   2 pins, 160.35 ps at the typical corner against 150. Its leaf, a size-8
@@ -145,7 +151,9 @@ Three runs did not pass on the first try:
   hold of ``host_data[7]`` (0.098 ns against 0.10). The ECO's host balance
   had predicted 0.109 ns for the chain that it chose there. It now aims 15
   ps above the bar for that difference, which moves ``host_data[7]`` to a
-  chain predicted at 0.135 ns of hold and 0.016 ns of setup; the sign-off's
-  slack group on that layout (ring-1.3b) gives hold +0.120 ns and setup
-  +0.026 ns. The whole sign-off has not run on ring-1.3b, so the goal
-  stands in signoff/pending with signoff-31's figure.
+  chain predicted at 0.135 ns of hold and 0.016 ns of setup. The whole
+  sign-off of that layout (ring-1.3b) gives hold +0.120 ns at
+  ``host_data[3]`` and setup +0.026 ns at ``host_data[7]``. Its first run
+  (signoff-34) passed every group but goals, which failed only because
+  signoff/pending still held the hold goal that now passes. With the row
+  removed, signoff-35 passed.

@@ -429,12 +429,12 @@ beside this table.
      - 810,667
    * - ring-1.3b
      - commit after fe8dee6: ring-1.3 with the host balance's 15 ps hold guard
-     - final; sign-off slack and goals only (--only slack,goals): slack 78 of 78, hold +0.120 ns, setup +0.026 ns; the whole sign-off not run
-     - +0.101 (ECO; sign-off +0.026)
+     - hand-off, whole sign-off signoff-34 (clean clone of aab1144): every group but goals, which failed on the pending row that no longer covered a miss; signoff-35 (clean clone of f01bb52, row removed): SIGNOFF PASS
+     - +0.101 (ECO; sign-off +0.026 at host_data[7])
      - 0
-     - +0.159 (fast, ECO; sign-off +0.120)
+     - +0.159 (fast, ECO; sign-off +0.120 at host_data[3])
      - 0
-     - 0 router markers; TM2.bR: 0
+     - 0 router markers; deck: 0, TM2.bR: 0
      - 810,665
    * - ring-1.4
      - commit fe8dee6: release 1.4 with the 5 um core ring

@@ -57,20 +57,20 @@ edm_chip_1_3,bench_fit_cycles,6240
 edm_chip_1_3,bench_peak_end_ns,688652
 edm_chip_1_3,bench_peak_start_ns,686612
 edm_chip_1_3,bench_report_latency_cycles,10240
-edm_chip_1_3,cell_area_um2,810667
+edm_chip_1_3,cell_area_um2,810665
 edm_chip_1_3,core_area_um2,4.06712e+06
 edm_chip_1_3,die_area_um2,7.81704e+06
 edm_chip_1_3,excepted_endpoints,30004
 edm_chip_1_3,exceptions,20
-edm_chip_1_3,hold_slack_ns,0.09836
+edm_chip_1_3,hold_slack_ns,0.119555
 edm_chip_1_3,max_delays_ns,8
 edm_chip_1_3,period_ns,8
-edm_chip_1_3,power_mw,62.7467
+edm_chip_1_3,power_mw,62.7466
 edm_chip_1_3,report_latency_spread,0
-edm_chip_1_3,setup_slack_ns,0.0503
+edm_chip_1_3,setup_slack_ns,0.02648
 edm_chip_1_3,synth_cells,34073
 edm_chip_1_3,timed_endpoints,89810
-edm_chip_1_3,wire_length_um,2.99874e+06
+edm_chip_1_3,wire_length_um,2.99875e+06
 edm_chip_1_4,bench_fit_cycles,6240
 edm_chip_1_4,bench_peak_end_ns,733415
 edm_chip_1_4,bench_peak_start_ns,730865
